@@ -74,9 +74,11 @@ early-slice: place-slice
 # the fast view takes the slow clock-to-output. Sign-off also wants the typical view. VIEW_SOURCE=3_place or 4_cts gives early views
 # from the placed slice or its clock tree, for the top's first runs.
 VIEW_SOURCE ?= 6_final
-.PHONY: views
+.PHONY: views views-slice
 
-views: $(if $(filter 3_place,$(VIEW_SOURCE)),place-slice,$(if $(filter 4_cts,$(VIEW_SOURCE)),cts-slice,final-slice))
+views: views-slice views-top
+
+views-slice: $(if $(filter 3_place,$(VIEW_SOURCE)),place-slice,$(if $(filter 4_cts,$(VIEW_SOURCE)),cts-slice,final-slice))
 	$(SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  CORNERS=slow VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEWS)
 	$(SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
@@ -103,6 +105,9 @@ early-top: synth-top
 -include model/model.mk
 -include tests/reset_x/reset_x.mk
 -include tests/power/power.mk
+-include tests/flat_timing/flat_timing.mk
+-include tests/scan_shift/scan_shift.mk
+-include tests/design_checks/design_checks.mk
 
 # Continuous integration
 # Sources and benches of both levels, the slice through placement with its floorplan and
@@ -114,13 +119,8 @@ ci:
 	bash tests/ci.sh
 
 # Sign-off
-# Every level to GDS, then the sign-off command on each and the project's own checks.
+# Every level to GDS and its views, the sign-off command on each level and the project's own checks.
 .PHONY: signoff
 
 signoff:
-	$(MAKE) views
-	$(MAKE) final-top
-	$(MAKE) floorplan-check
-	$(MAKE) reset-x
-	$(SIGNOFF) run signoff/qsa_slice.toml
-	$(SIGNOFF) run signoff/qsa_top.toml
+	bash tests/signoff.sh

@@ -46,7 +46,11 @@ if {$qsa_mode eq "bist"} {
 }
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written with QSA_VIEWS set and no drivers, because a view would otherwise
+# count the clock port's driver into every arc.
+if {![info exists ::env(QSA_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Ingress ports, core_clk

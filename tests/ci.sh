@@ -48,7 +48,7 @@ step floorplan-check make --no-print-directory floorplan-check
 step early-slice make --no-print-directory early-slice
 
 # Top synthesis against early slice views, and its constraints
-step views make --no-print-directory views VIEW_SOURCE=3_place
+step views make --no-print-directory views-slice VIEW_SOURCE=3_place
 step early-top make --no-print-directory early-top
 
 echo

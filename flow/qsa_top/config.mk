@@ -64,3 +64,6 @@ export POST_CTS_TCL = $(QSA_TOP_DIR)/post_cts.tcl
 export QSA_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(QSA_TOP_DIR)/final_rc.tcl

@@ -47,6 +47,20 @@ if {[llength $slices] != 8} {
   error "floorplan.tcl: expected 8 slices, found [llength $slices]"
 }
 set master [[lindex $slices 0 1] getMaster]
+
+# Slice step
+# The slice's pins are on M5, whose tracks start at the same offset in the slice and at the top. A slice x that is a
+# multiple of both the M5 pitch and the site width keeps every pin on a top track; off the grid the router found no
+# access point for some pins (DRT-0073).
+set pin_layer [[$block getTech] findLayer M5]
+set m5_pitch [lindex [[$block findTrackGrid $pin_layer] getGridPatternX 0] 2]
+set site_dbu [expr {round($site_w * $dbu)}]
+set step_dbu $m5_pitch
+while {$step_dbu % $site_dbu != 0} {
+  incr step_dbu $m5_pitch
+}
+set slice_step [um $step_dbu]
+puts "slice x step [format %.3f $slice_step] um (M5 pitch [um $m5_pitch] um, site $site_w um)"
 set slice_w [um [$master getWidth]]
 set slice_h [um [$master getHeight]]
 set pin_y 0.0
@@ -79,7 +93,11 @@ foreach entry [lsort -integer -index 0 $slices] {
     set y $core_ly
     set orient $face_up
   }
-  set x [expr {$core_lx + round(($x - $core_lx) / $site_w) * $site_w}]
+  if {$index <= 4} {
+    set x [expr {ceil($x / $slice_step - 1e-6) * $slice_step}]
+  } else {
+    set x [expr {floor($x / $slice_step + 1e-6) * $slice_step}]
+  }
   set y [expr {$core_ly + floor(($y - $core_ly) / $row_h + 1e-6) * $row_h}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

@@ -1,9 +1,10 @@
 # qsa_top flow targets, included by the root Makefile
 
+TOP_CORES ?= 8
 QSA_TOP_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/qsa_top/config.mk \
   WORK_HOME=$(CURDIR)/build/qsa_top \
-  NUM_CORES=4 \
+  NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top
@@ -46,3 +47,21 @@ image-top: place-top
 	  $(OPENROAD) -no_init -no_splash -exit flow/qsa_top/image.tcl
 	IMAGE_BOXES=build/qsa_top/3_place_boxes.txt IMAGE_FILE=runs/qsa_top_place.png \
 	  $(PYTHON_EXE) flow/qsa_top/image.py
+
+# Hand-off views of the routed top
+# Each Liberty view comes from a session with its corner alone, as for the slice.
+TOP_VIEWS = $(CURDIR)/build/qsa_top/views
+.PHONY: views-top
+
+views-top: final-top
+	$(QSA_TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEWS)
+	$(QSA_TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEWS)
+	$(QSA_TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/qsa_slice_typical.lib' \
+	  VIEW_DIR=$(TOP_VIEWS) VIEW_SOURCE=6_final
+	cp $(QSA_TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/qsa_top.gds
+	cp $(QSA_TOP_RESULTS)/6_final.v $(TOP_VIEWS)/qsa_top.v
+	cp $(QSA_TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/qsa_top.spef
+	cp constraints/qsa_top_func.sdc $(TOP_VIEWS)/qsa_top.sdc
