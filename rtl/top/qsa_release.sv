@@ -52,6 +52,8 @@ module qsa_release
   logic [5:0] lane_ticket [5];
   logic [FREE_WIDTH-1:0] free_after [5];
   logic [FREE_WIDTH-1:0] free_returned;
+  logic [5:0] next_ticket_taken;
+  logic [FREE_WIDTH-1:0] free_taken;
   logic [31:0] candidate_ts;
   logic [31:0] candidate_lead;
   logic candidate_newer;
@@ -102,17 +104,24 @@ module qsa_release
     end
   end
 
+  // Exactly one bit of release_taken is set, so the ticket registers load every cycle. An AND-OR select
+  // keeps that visible to synthesis, which otherwise puts them behind a clock gate with its enable tied high.
+  always_comb begin
+    next_ticket_taken = '0;
+    free_taken = '0;
+    for (int k = 0; k < 5; k++) begin
+      next_ticket_taken = next_ticket_taken | ({6{release_taken[k]}} & lane_ticket[k]);
+      free_taken = free_taken | ({FREE_WIDTH{release_taken[k]}} & free_after[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_ticket <= '0;
       free_tickets <= FREE_WIDTH'(NUM_TICKETS);
     end else begin
-      for (int k = 0; k < 5; k++) begin
-        if (release_taken[k]) begin
-          next_ticket <= lane_ticket[k];
-          free_tickets <= free_after[k];
-        end
-      end
+      next_ticket <= next_ticket_taken;
+      free_tickets <= free_taken;
     end
   end
 
