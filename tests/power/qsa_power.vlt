@@ -1,5 +1,5 @@
 `verilator_config
-// Trace slice 0 alone. Verilator ignores the scope of $dumpvars, and the trace code of all
-// eight netlist slices takes about an hour to compile.
+// Trace slice 0 alone, which is all that the early run reads. The scope given to $dumpvars is
+// ignored, so the trace is limited here.
 tracing_off -scope "qsa_tb.*"
 tracing_on -scope "qsa_tb.dut.u_slice_0.*"

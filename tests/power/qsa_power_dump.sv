@@ -1,4 +1,4 @@
-// Activity dump of slice 0 over the bench's power window
+// Activity dump over the bench's power window
 module qsa_power_dump;
 
   string file;
@@ -16,9 +16,10 @@ module qsa_power_dump;
         $fatal(1, "power dump: empty window %.3f to %.3f ns", start_ns, end_ns);
       end
 
+      // The trace configuration decides what is dumped, because the scope given here is ignored.
       #(start_ns);
       $dumpfile(file);
-      $dumpvars(0, qsa_tb.dut.u_slice_0);
+      $dumpvars(0, qsa_tb.dut);
 
       #(end_ns - start_ns + 0.001);
       $dumpflush;

@@ -1,0 +1,5 @@
+`verilator_config
+// Trace the top netlist and all eight slices. The enable monitors are bench code, so they stay out.
+tracing_off -scope "qsa_tb*"
+tracing_on -scope "qsa_tb.dut*"
+tracing_off -scope "*.u_bank_enable_monitor*"
