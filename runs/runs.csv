@@ -29,3 +29,8 @@ top-2,qsa_top,4_cts,-92.1,,,,,,,0408e84,cts-1: stopped in setup repair at -92.1 
 top-3,qsa_top,3_place,-58.3,-2077.0,-7.4,,,8628,58367,ef79842,top-2 with the stitch keeping the port buffers and chain 16's pins on reg_clk; 51143 logic cells; hold with ideal clocks
 slice-6,qsa_slice,signoff,19.5,0.0,1.2,0,0,9998,17984,3c37490,SIGNOFF PASS (27 checks) on the slice-6 layout
 top-3,qsa_top,4_cts,-0.1,-0.1,9.8,,,9289,63314,ef79842,cts-3: stock tree; top flops at 628 ps mean and slice pins at 300 to 352 ps (SS); 1476 hold buffers; 284 SLVT swaps; setup FF +241.3 and hold SS +14.6
+top-4,qsa_top,4_cts,-148.6,,,,,,,686b45b,slices on the M5 track grid; stock tree; setup repaired to +0.3 ps with 2876 hold buffers
+top-4,qsa_top,5_1_grt,-65.2,,,0,,,,686b45b,no overflow (18.1% of M2-M7 resources); setup repaired to 0.0 ps; stopped in hold repair that looped on one scan input within its 10 ps margin
+top-5,qsa_top,3_place,-16.2,-83.2,,,,,,213dd19,ticket registers without the tied-high clock gate; worst paths merge-pool order bits and route_count
+top-5,qsa_top,4_cts,0.6,0.0,10.0,,,9302,63597,213dd19,stock tree after repair; 1875 hold buffers; top flops 629 ps mean and 805 ps max insertion; skew 244 ps across top flops (SS)
+top-6,qsa_top,3_place,-61.9,-2688.2,,,,,,213dd19 + router patch,third router place shared by all 16 queues: 47189 logic cells; worst paths through the shared-place offer into the release decision; not adopted
