@@ -506,6 +506,46 @@ enable is already high. ``busy`` covers the lane queues, reads, compare,
 write buffers, scrub, return and credit registers, so every slice output is
 idle before its clock stops.
 
+Clock trees
+-----------
+
+Inside the slice the root gate sits at the ``core_clk`` pin, the local gates
+hang below it, and the SRAM clock pins join the register tree rather than a
+macro tree of their own. The slice's Liberty views give the clock-tree latency
+from its pin to its registers: 171.6 to 250.6 ps at SS and 110.6 to 148.7 ps
+at FF (slice-6 views).
+
+At the top, ``core_clk`` enters on the notch's south edge beside the inner
+corner and drives a trunk of BUFx12 stations that runs west along the middle
+of the corridor and east under the notch, one station for each column of slice
+pins. Each slice's clock pin is tapped from its nearest station, and the top's
+flops and clock gates get tap nets of their own near the top logic. The tree
+builder then buffers only the tap nets and the gated clocks below them
+(``flow/qsa_top/clock_trunk.tcl``). Once the trees are built, pads are added in
+front of the taps until each group of top registers and each slice pin plus
+the slice's latency arrive together at SS. The constraints are then read again
+with the tree built, so the port budgets refer to the built clock.
+
+A trunk keeps the insertion short, which limits what the 5% OCV derate costs
+on paths that leave the common part of the tree, and keeps the slices close
+to the top registers that talk to them. We hold the tree to these targets at
+the slow corner, measured on the routed top with nominal delays:
+
+=====================================================  ===========
+Item                                                   Target
+=====================================================  ===========
+Skew across the top's ``core_clk`` flops               at most 150 ps
+Slice registers (pin plus mid latency) from the top
+flops' mean                                            within 100 ps
+Insertion delay at the latest sink                     at most 700 ps
+=====================================================  ===========
+
+The insertion target keeps the derate below 2 x 5% x 700 = 70 ps on a path
+whose ends part at the root, about two setup uncertainties. The slice target
+keeps a lane link, which has 65% of the cycle outside the slice, at least
+0.76 - 0.10 = 0.66 ns for its 300 um. The skew target bounds how much any top
+path can lose to the clock. ``make design-checks`` measures all three.
+
 Floorplan
 =========
 
@@ -715,16 +755,23 @@ flops, so no chain mixes clocks. In RTL the slices' ``test_scan_out`` are tied
 to 0 and chain 16 is tied to 0 at the top. The chains are stitched after
 synthesis.
 
-.. table:: Scan chains (estimated)
+.. table:: Scan chains (scan shift simulation of the clock-tree top, run top-4)
 
-   =========================================  ===========  =====================
-   Chain                                      Flops        Shift time at 100 MHz
-   =========================================  ===========  =====================
-   0 to 15 (top segment and one slice chain)  about 2,300  about 23 us
-   16 (``reg_clk`` flops)                     about 100    about 1 us
-   =========================================  ===========  =====================
+   =========================================  ==============  =====================
+   Chain                                      Flops           Shift time at 100 MHz
+   =========================================  ==============  =====================
+   0 to 15 (top segment and one slice chain)  2,487 or 2,488  about 25 us
+   16 (``reg_clk`` flops)                     42              0.4 us
+   =========================================  ==============  =====================
 
-The estimate assumes about 3,300 flops per slice and 11,000 at the top.
+Each slice chain holds 1,949 flops and each top segment 538 or 539. The kit's
+scan flop has only an inverted output, and the stitch closes every chain with
+an inverter where needed, so every chain is non-inverting from pin to pin.
+``make scan-shift`` traces each chain in the final netlists from its scan
+input to its scan output, fails on any flop left off a chain, and then shifts
+zeros, ones, a walking one and random streams through all chains at once in
+Verilator, checking every bit at the scan outputs. The slice alone also runs
+in Icarus, where an unknown at a scan output fails the run.
 
 Memory BIST runs March C- on all 32 SRAMs. A rising ``test_bist_run`` is
 synchronized, stops ingress, drains the block as for a slot-map commit and
@@ -776,16 +823,30 @@ estimate of 216,000. No logic is added to close the gap.
    Release                                          2,722
    Register block                                   2,566
    Verdict FIFO                                     1,487
-   Top, own logic                         39,500    51,143 (run top-3)
+   Top, own logic                         39,500    51,651 (run top-5)
    Slice                                  25,000    16,723 (run slice-6)
-   All levels                             239,500   184,927
+   All levels                             239,500   185,435
    =====================================  ========  ==========================
 
 Unit figures come from a synthesis of each unit alone with the flow's script
 and vary by about 1,500 cells between runs. The top's own logic is over the
 48,000 cells that its sign-off size check allows, because the merge pool and
 the three-deep router queues that answer the second review cost about 20,000
-cells more than the plan's estimate. This stays open.
+cells more than the plan's estimate. Three attempts to close the gap are
+recorded in ``runs/qsa_top_size.rst``. The only one that met the size, a third
+router place shared by all sixteen queues (47,189 cells), cost 46 ps of placed
+setup in the release decision loop and most of the throughput margin, so it
+was not adopted and the size stays open.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 213dd19. Its last change made the ticket
+registers of the release stage load every cycle through an AND-OR select,
+after the design checks found them behind a clock gate whose enable synthesis
+had tied high, which left them untimed. Later RTL changes need a reason from a
+report, a review or a failing test, and the bench's coverage is judged in CI
+from this commit on.
 
 .. table:: Targets and results
 

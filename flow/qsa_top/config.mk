@@ -58,6 +58,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Clock tree
 export LAYER_PARASITICS_FILE = $(QSA_ROOT)/flow/common/wire_rc.tcl
+export PRE_CTS_TCL = $(QSA_TOP_DIR)/clock_trunk.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(QSA_TOP_DIR)/post_cts.tcl

@@ -1,4 +1,6 @@
-# Port budgets and repair against the built tree
+# Trunk taps, then port budgets and repair against the built tree
+
+balance_clock_taps
 
 set ::clock_tree_built 1
 source $::env(QSA_SDC)

@@ -1,0 +1,305 @@
+# Clock trunk along the corridor, with taps for the slices and the top logic
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ::trunk_row [[lindex [$block getRows] 0] getSite]
+set ::trunk_count 0
+
+# Clock buffer centred on (x, y) in dbu and snapped to the row grid, driven from net. Returns its output net.
+proc trunk_buffer {prefix master_name x y net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set site_w [$::trunk_row getWidth]
+  set row_h [$::trunk_row getHeight]
+  set core [$block getCoreArea]
+  set x [expr {[$core xMin] + round(($x - [$master getWidth] / 2 - [$core xMin]) / double($site_w)) * $site_w}]
+  set y [expr {[$core yMin] + round(($y - [$core yMin]) / double($row_h)) * $row_h}]
+  set name "${prefix}_[incr ::trunk_count]"
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_clock"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# One more buffer in front of a tap buffer
+proc pad_tap {tap} {
+  set input [$tap findITerm A]
+  set net [$input getNet]
+  lassign [[$tap findITerm Y] getAvgXY] found x y
+  $input disconnect
+  $input connect [trunk_buffer clock_pad BUFx4_ASAP7_75t_L $x $y $net]
+}
+
+# Mean late arrival over pins, leaving out any that no clock reaches
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock_trunk.tcl: no clock arrival at [get_full_name [lindex $pins 0]]"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Clock port and its sinks
+set port [$block findBTerm core_clk]
+set clock_net [$port getNet]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set notch_y [$port_box yMin]
+set slices {}
+set top_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "qsa_slice"} {
+    lappend slices $inst
+  } else {
+    lappend top_sinks $iterm
+  }
+}
+if {[llength $slices] != 8} {
+  error "clock_trunk.tcl: expected 8 slices on core_clk, found [llength $slices]"
+}
+
+# Corridor
+# The west corridor lies between the north and south slice rows. East of the clock port it is bounded by
+# the south slices and the notch, whose south edge carries the port.
+set north_y [$core yMax]
+set south_y [$core yMin]
+foreach slice $slices {
+  set box [$slice getBBox]
+  lassign [[$slice findITerm core_clk] getAvgXY] found x y
+  if {$y < ([$box yMin] + [$box yMax]) / 2} {
+    set north_y [expr {min($north_y, [$box yMin])}]
+  } else {
+    set south_y [expr {max($south_y, [$box yMax])}]
+  }
+}
+set west_y [expr {($north_y + $south_y) / 2}]
+set east_y [expr {($notch_y + $south_y) / 2}]
+
+# Stations
+# One trunk buffer for each column of slice clock pins, chained westward and eastward from a root buffer
+# under the port. Slices 0 and 3, and 1 and 4, share a column.
+set columns {}
+foreach slice $slices {
+  lassign [[$slice findITerm core_clk] getAvgXY] found x y
+  set column ""
+  foreach seen [dict keys $columns] {
+    if {abs($seen - $x) < 10 * $dbu} {
+      set column $seen
+    }
+  }
+  if {$column eq ""} {
+    set column $x
+  }
+  dict lappend columns $column $slice
+}
+set root_y [expr {$notch_y - 2 * $dbu}]
+set root_net [trunk_buffer clock_trunk BUFx16f_ASAP7_75t_L $root_x $root_y $clock_net]
+dict set station_net root $root_net
+dict set station_xy root [list $root_x $root_y]
+set end_columns {}
+foreach side {west east} {
+  if {$side eq "west"} {
+    set order [lsort -integer -decreasing [dict keys $columns]]
+    set order [lmap x $order {expr {$x < $root_x ? $x : [continue]}}]
+    set y $west_y
+  } else {
+    set order [lsort -integer -increasing [dict keys $columns]]
+    set order [lmap x $order {expr {$x > $root_x ? $x : [continue]}}]
+    set y $east_y
+  }
+  lappend end_columns [lindex $order end]
+  set net $root_net
+  foreach x $order {
+    set net [trunk_buffer clock_trunk BUFx12_ASAP7_75t_L $x $y $net]
+    dict set station_net $x $net
+    dict set station_xy $x [list $x $y]
+  }
+}
+
+# Slice taps
+# A BUFx4 just outside each slice's clock pin, fed from its column's station. The slices at the ends of
+# the trunk come latest, so their pins are wired straight to their station and set the pace for the rest.
+set slice_taps {}
+dict for {column members} $columns {
+  foreach slice $members {
+    set pin [$slice findITerm core_clk]
+    $pin disconnect
+    if {$column in $end_columns} {
+      $pin connect [dict get $station_net $column]
+      lappend slice_taps [list "" [get_pins [$slice getName]/core_clk]]
+      continue
+    }
+    lassign [$pin getAvgXY] found x y
+    set box [$slice getBBox]
+    if {$y < ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMin] - 3 * $dbu}]
+    } else {
+      set y [expr {[$box yMax] + 3 * $dbu}]
+    }
+    set tap_net [trunk_buffer clock_tap BUFx4_ASAP7_75t_L $x $y [dict get $station_net $column]]
+    $pin connect $tap_net
+    lappend slice_taps [list [[$tap_net getFirstOutput] getInst] [get_pins [$slice getName]/core_clk]]
+  }
+}
+
+# Top taps
+# Each top sink joins the station nearest to it. Clock gates and flops get separate tap nets, so that
+# the gated flops, a gate later than the others, can be brought level by padding their tap. The tap
+# buffers stand at their station, which keeps the trunk's own nets short.
+set groups {}
+foreach iterm $top_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  dict for {station xy} $station_xy {
+    lassign $xy sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $station
+      set best_distance $distance
+    }
+  }
+  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gate" : "flop"}]
+  dict lappend groups [list $best $kind] $iterm
+}
+set clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  dict set clock_pins [string map {\\ {}} [get_full_name $pin]] $pin
+}
+set top_taps {}
+set gated_nets {}
+dict for {key iterms} $groups {
+  lassign $key station kind
+  lassign [dict get $station_xy $station] x y
+  set y [expr {$y + ($kind eq "flop" ? 2 : -2) * $dbu}]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set tap_net [trunk_buffer clock_tap BUFx12_ASAP7_75t_L $x $y [dict get $station_net $station]]
+  set leaves {}
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+    set inst [$iterm getInst]
+    if {$kind eq "flop"} {
+      lappend leaves [dict get $clock_pins [string map {\\ {}} [$inst getName]/CLK]]
+    } else {
+      set gated [[$inst findITerm GCLK] getNet]
+      lappend gated_nets [$gated getName]
+      foreach leaf [$gated getITerms] {
+        if {[$leaf isInputSignal]} {
+          lappend leaves [dict get $clock_pins [string map {\\ {}} [[$leaf getInst] getName]/CLK]]
+        }
+      }
+    }
+  }
+  lappend top_taps [list [[$tap_net getFirstOutput] getInst] $leaves [$tap_net getName]]
+}
+puts "clock_trunk: [dict size $station_net] stations, [llength $slice_taps] slice taps, [llength $top_taps] top taps"
+
+# Tree builder arguments
+# The tree builder buffers only the nets listed, so every clock gate's output is listed with the taps
+# and reg_clk. CTS_ARGS replaces the flow's own arguments, so those are repeated.
+set clock_nets [lmap tap $top_taps {lindex $tap 2}]
+lappend clock_nets {*}$gated_nets reg_clk
+foreach iterm [[$block findNet reg_clk] getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend clock_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $clock_nets]
+
+# Slice clock latency
+# The slow view's late clock-tree path from core_clk to the slice's registers
+set view [open $::env(SLICE_LIB_SLOW)]
+set text [read $view]
+close $view
+if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slice_latency]} {
+  error "clock_trunk.tcl: no max_clock_tree_path for core_clk in $::env(SLICE_LIB_SLOW)"
+}
+
+# Taps to balance once the tree is built
+set ::clock_taps {}
+foreach tap $top_taps {
+  lappend ::clock_taps [list [[lindex $tap 0] getName] [lindex $tap 1] 0.0]
+}
+foreach tap $slice_taps {
+  lassign $tap inst pin
+  lappend ::clock_taps [list [expr {$inst eq "" ? "" : [$inst getName]}] [list $pin] $slice_latency]
+}
+
+# Tap balance
+# POST_CTS_TCL calls this first. The tree builder stops with CTS-0065 when it runs a second time in one
+# session, so the taps are balanced against the built trees afterwards. Pads go in front of each top tap
+# until its registers' mean arrival at SS reaches the latest tap's, and in front of each slice tap until
+# its pin plus the slice latency does. Pads can only be added, so the first round aims short and later
+# rounds use the delay measured per pad.
+proc balance_clock_taps {} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set target 0.0
+  foreach tap $::clock_taps {
+    lassign $tap name pins offset
+    set target [expr {max($target, [mean_arrival $pins] + $offset)}]
+  }
+  set pad_delay [dict create]
+  set last [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals {}
+    foreach tap $::clock_taps {
+      lassign $tap name pins offset
+      if {$name ne ""} {
+        dict set arrivals $name [expr {[mean_arrival $pins] + $offset}]
+      }
+    }
+
+    # Arrivals are read before any pad goes in, since a new buffer leaves the timing stale until the
+    # next estimate.
+    set added 0
+    set worst 0.0
+    set typical ""
+    if {[dict size $pad_delay]} {
+      set typical [expr {[tcl::mathop::+ {*}[dict values $pad_delay]] / [dict size $pad_delay]}]
+    }
+    dict for {name arrival} $arrivals {
+      set worst [expr {max($worst, $target - $arrival)}]
+      if {[dict exists $last $name]} {
+        lassign [dict get $last $name] last_arrival last_count
+        if {$last_count > 0 && $arrival > $last_arrival} {
+          dict set pad_delay $name [expr {($arrival - $last_arrival) / $last_count}]
+        }
+      }
+      if {[dict exists $pad_delay $name]} {
+        set count [expr {int(floor(($target - $arrival) / [dict get $pad_delay $name] + 0.5))}]
+      } elseif {$typical ne ""} {
+        set count [expr {int(floor(($target - $arrival) / $typical + 0.5))}]
+      } else {
+        set count [expr {int(floor(($target - $arrival) / 40.0))}]
+      }
+      set count [expr {max($count, 0)}]
+      for {set i 0} {$i < $count} {incr i} {
+        pad_tap [$block findInst $name]
+      }
+      dict set last $name [list $arrival $count]
+      incr added $count
+    }
+    puts [format "clock_trunk: round %d, target %.1f ps, widest gap %.1f ps, %d pads added" $round $target $worst $added]
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
