@@ -35,3 +35,5 @@ top-5,qsa_top,3_place,-16.2,-83.2,,,,,,213dd19,ticket registers without the tied
 top-5,qsa_top,4_cts,0.6,0.0,10.0,,,9302,63597,213dd19,stock tree after repair; 1875 hold buffers; top flops 629 ps mean and 805 ps max insertion; skew 244 ps across top flops (SS)
 top-6,qsa_top,3_place,-61.9,-2688.2,,,,,,213dd19 + router patch,third router place shared by all 16 queues: 47189 logic cells; worst paths through the shared-place offer into the release decision; not adopted
 top-7,qsa_top,4_cts,0.3,0.0,10.0,,,9252,63251,bdd0d2e,corridor trunk on the top-5 placement; 107 tap pads; top flops 494.6 ps mean and 562.0 ps max insertion; skew 180.5 ps across top flops (SS); 2336 hold buffers
+top-7,qsa_top,5_1_grt,,,,0,,,,bdd0d2e,no overflow after 10 extra iterations (18.1%); hub cells left with one or two vertical tracks beside the M7 straps' via stacks; setup repaired to +0.2 ps
+top-7,qsa_top,5_2_route,,,,,51889,,,bdd0d2e,stopped after the first pass (47 min on 7 threads, 24 GB) with DRT-0206: the verdict pins were off the M4 tracks (DRT-0422) and never reached

@@ -15,7 +15,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# One column of cuts from the rails to each M7 strap. The default arrays span the strap's width on every
+# layer from M3 to M6 at every rail, which left one or two vertical tracks in the hub's global-route cells
+# (congestion report of run top-7) and 52,000 violations after the first detailed-route pass.
+add_pdn_connect -grid top -layers {M2 M7} -max_columns 1
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via arrays between M8 and M9 break the cut spacing rule.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -12,7 +12,24 @@ proc ports_of {patterns} {
 }
 
 # One row of pins; x y is the outer end of the first pin on its edge, and side the way the edge faces
+# The first pin is moved onto the nearest track of its layer, and the steps are whole track pitches, so every
+# pin lies on a track. Off the tracks the router found no access to the verdict pins (DRT-0422, DRT-0206).
 proc place_row {names layer side x y dx dy} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[$block getTech] findLayer $layer]]
+  if {$side in {west east}} {
+    lassign [$grid getGridPatternY 0] origin - pitch
+    set y [expr {($origin + round(($y * $dbu - $origin) / double($pitch)) * $pitch) / double($dbu)}]
+    set step [expr {round($dy * $dbu)}]
+  } else {
+    lassign [$grid getGridPatternX 0] origin - pitch
+    set x [expr {($origin + round(($x * $dbu - $origin) / double($pitch)) * $pitch) / double($dbu)}]
+    set step [expr {round($dx * $dbu)}]
+  }
+  if {$step % $pitch != 0} {
+    error "pins.tcl: a step of [expr {$step / double($dbu)}] um is no whole number of $layer tracks"
+  }
   set depth 0.6
   switch $side {
     west  { set x [expr {$x + $depth / 2}] }
