@@ -47,7 +47,7 @@ final-slice: route-slice
 # Slice reports
 # STAGE names a result of the flow (3_place, 4_cts, 5_route, 6_final).
 STAGE ?= 3_place
-.PHONY: report-slice image-slice floorplan-check early-slice
+.PHONY: report-slice image-slice image-slice-route floorplan-check early-slice
 
 report-slice:
 	$(SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl REPORT_STAGE=$(STAGE) RUN_LOG_NAME_STEM=report_$(STAGE)
@@ -57,6 +57,11 @@ image-slice: place-slice
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl
 	IMAGE_BOXES=$(SLICE_BUILD)/$(STAGE)_boxes.txt IMAGE_FILE=runs/qsa_slice_place.png \
 	  $(PYTHON_EXE) flow/common/image.py
+
+# Picture of the routed slice from its GDS, upper metals only
+image-slice-route: final-slice
+	IMAGE_GDS=$(SLICE_RESULTS)/6_final.gds IMAGE_LAYERS="40 50 60" IMAGE_FILE=runs/qsa_slice_route.png \
+	  IMAGE_WIDTH=420 IMAGE_HEIGHT=500 $(PYTHON_EXE) flow/common/gds_image.py
 
 floorplan-check: place-slice
 	CHECK_SYNTH_ODB=$(SLICE_RESULTS)/1_synth.odb \

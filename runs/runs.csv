@@ -37,3 +37,7 @@ top-6,qsa_top,3_place,-61.9,-2688.2,,,,,,213dd19 + router patch,third router pla
 top-7,qsa_top,4_cts,0.3,0.0,10.0,,,9252,63251,bdd0d2e,corridor trunk on the top-5 placement; 107 tap pads; top flops 494.6 ps mean and 562.0 ps max insertion; skew 180.5 ps across top flops (SS); 2336 hold buffers
 top-7,qsa_top,5_1_grt,,,,0,,,,bdd0d2e,no overflow after 10 extra iterations (18.1%); hub cells left with one or two vertical tracks beside the M7 straps' via stacks; setup repaired to +0.2 ps
 top-7,qsa_top,5_2_route,,,,,51889,,,bdd0d2e,stopped after the first pass (47 min on 7 threads, 24 GB) with DRT-0206: the verdict pins were off the M4 tracks (DRT-0422) and never reached
+top-8,qsa_top,3_place,-16.7,-233.5,,,,,,3ec2b60,pins on their tracks; one column of cuts from the rails to each M7 strap
+top-8,qsa_top,4_cts,0.0,0.0,10.0,,,,,3ec2b60,corridor trunk; 0 pads left after 3 rounds (widest gap 6.0 ps); setup repaired to 0.0 ps
+top-8,qsa_top,5_1_grt,0.0,0.0,10.0,0,,,,3ec2b60,no overflow and no extra iterations; M3 and M5 resources up by a fifth against top-7 (16.3% used); 229 hold buffers
+top-8,qsa_top,5_2_route,,,,,19621,,,3ec2b60,55073 violations after the first pass (35 min on 8 threads) and 19621 after the second (44 min); 4067 M6 spacing; still routing when recorded

@@ -65,3 +65,16 @@ views-top: final-top
 	cp $(QSA_TOP_RESULTS)/6_final.v $(TOP_VIEWS)/qsa_top.v
 	cp $(QSA_TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/qsa_top.spef
 	cp constraints/qsa_top_func.sdc $(TOP_VIEWS)/qsa_top.sdc
+
+# Timing ECO on the routed top
+# flow/qsa_top/eco.tcl repairs the routed database against its own extraction and writes the routed
+# database of the eco variant, which then gets the flow's finish and GDS steps.
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+QSA_TOP_ECO_RESULTS = build/qsa_top/results/asap7/qsa_top/eco
+.PHONY: eco-top
+
+eco-top: final-top
+	$(QSA_TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/qsa_top/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
+	  ECO_SOURCE=$(CURDIR)/$(QSA_TOP_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(QSA_TOP_MAKE) FLOW_VARIANT=eco do-finish do-gds
