@@ -68,3 +68,11 @@ export TNS_END_PERCENT = 100
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(QSA_TOP_DIR)/final_rc.tcl
+
+# Detailed routing
+# The first full pass of the top routes for a fixed number of router passes and carries the remaining
+# violations on to GDS and sign-off, so that every check of the routed top is measured; a DRC report
+# after every pass places the violations.
+export DETAILED_ROUTE_END_ITERATION ?= 4
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
