@@ -15,6 +15,8 @@ export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/qsa_slice_slow.lib
 export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/qsa_slice_fast.lib
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
+# The slice layout goes into the top's GDS; its SRAM cells stay empty there, as in the slice's own GDS.
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/qsa_slice.gds
 
 # Synthesis
 # The slice RTL and the SRAM wrapper stay out, so that qsa_slice is taken from its Liberty view as a black box.
