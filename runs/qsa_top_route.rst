@@ -82,11 +82,6 @@ After the second pass the largest groups were end-of-line keep-out on M2
 errors fell least between the passes (7,176 to 4,067, where the rest fell by
 about two thirds). The slices' supply pins and the macro grid's V6 cuts are
 on M6, so they are the first suspect, but no report places the errors yet,
-since the flow writes its first DRC report after the fifth pass. The run was still in its
-third pass when this record was written, so the top has no routed database,
-GDS, extraction or sign-off run. Memory peaked at 23 GB.
-
-Not done here: the routed top's sign-off run in its three modes, flat
-timing with its SPEF, the scan shift and power runs on its final netlist,
-and the timing ECO stage, which is written (``flow/qsa_top/eco.tcl``) but
-has not run.
+since the flow writes its first DRC report after the fifth pass. The run was
+still in its third pass when its session ended, and its results were lost
+with the build folder. Memory peaked at 23 GB.

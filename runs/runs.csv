@@ -41,3 +41,8 @@ top-8,qsa_top,3_place,-16.7,-233.5,,,,,,3ec2b60,pins on their tracks; one column
 top-8,qsa_top,4_cts,0.0,0.0,10.0,,,,,3ec2b60,corridor trunk; 0 pads left after 3 rounds (widest gap 6.0 ps); setup repaired to 0.0 ps
 top-8,qsa_top,5_1_grt,0.0,0.0,10.0,0,,,,3ec2b60,no overflow and no extra iterations; M3 and M5 resources up by a fifth against top-7 (16.3% used); 229 hold buffers
 top-8,qsa_top,5_2_route,,,,,19621,,,3ec2b60,55073 violations after the first pass (35 min on 8 threads) and 19621 after the second (44 min); 4067 M6 spacing; still routing when recorded
+slice-7,qsa_slice,5_2_route,,,,,0,,,07ad6c4,slice rebuilt from the committed flow; 739 hold buffers at the tree; detailed route clean in 32.7 min on 8 threads; no antenna violations
+slice-7,qsa_slice,signoff,15.9,0.0,5.3,0,0,9998,17933,f486ee9,SIGNOFF PASS (27 checks) on the rebuilt slice; 16732 cells at synthesis; 1.0% SLVT; 98.2% of flops gated
+top-9,qsa_top,3_place,-24.8,-242.3,,,,,,07ad6c4,placed against the slice views written from the slice's placed database (3_place) while the slice routed; identical abstract apart from the SLVT implant shapes
+top-9,qsa_top,4_cts,0.3,0.0,10.0,,,,,07ad6c4,corridor trunk against the routed slice's views; 107 pads in 3 rounds (widest gap 10.6 ps); 1764 hold buffers
+top-9,qsa_top,5_1_grt,-7.6,-10.9,10.0,0,,,,07ad6c4,no overflow after 3 extra iterations (16.4% of M2-M7); repair reached +0.2 ps and the report reads -7.6 ps; 106 hold buffers; top-flop skew 182.5 ps (SS) with 348 core_clk flops under the 408 ps that 150 ps would allow, most on the leaf buffers of one tap tree (clock_tap_21)
