@@ -47,6 +47,8 @@ export DIE_AREA = $(wordlist 2,13,$(OUTLINE))
 export CORE_AREA = $(wordlist 15,26,$(OUTLINE))
 export POST_FLOORPLAN_TCL = $(QSA_TOP_DIR)/floorplan.tcl
 export PDN_TCL = $(QSA_TOP_DIR)/pdn.tcl
+# The grid's M5-M6 via pads are redrawn along each layer (flow/qsa_top/pdn_pads.tcl); run top-9 was built before this.
+export POST_PDN_TCL = $(QSA_TOP_DIR)/pdn_pads.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
@@ -72,9 +74,10 @@ export TNS_END_PERCENT = 100
 export PRE_FINAL_REPORT_TCL = $(QSA_TOP_DIR)/final_rc.tcl
 
 # Detailed routing
-# The first full pass of the top routes for a fixed number of router passes and carries the remaining
-# violations on to GDS and sign-off, so that every check of the routed top is measured; a DRC report
-# after every pass places the violations.
+# The first full pass of the top stops the router after iteration 4 (its fifth pass) and carries the
+# remaining violations on to GDS and sign-off, so that every check of the routed top is measured; a DRC
+# report after every pass places the violations. Run top-9 ended there with 954 violations, falling by
+# two thirds a pass; DETAILED_ROUTE_END_ITERATION=64 on the command line gives the flow's own limit.
 export DETAILED_ROUTE_END_ITERATION ?= 4
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1

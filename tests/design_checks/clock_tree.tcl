@@ -85,6 +85,9 @@ if {[info exists ::env(CLOCK_CHECK_SPEF)] && [file isfile $::env(CLOCK_CHECK_SPE
   estimate_parasitics -placement
   puts "parasitics: estimated from placement (no SPEF beside the database)"
 }
+# The timing graph is built before any property is read: with parasitics from a SPEF alone, the first
+# arrival read on the routed top crashed (signal 11 in the graph's pin lookup).
+report_worst_slack -max -digits 1
 
 # Clock port of a sink, traced through buffers, inverters and gates
 set block [ord::get_db_block]

@@ -11,68 +11,71 @@ and is built in two levels: `qsa_slice` (hardened once, placed eight times, 4 SR
 
 ![routed slice, M4 to M6](runs/qsa_slice_route.png)
 
-The picture shows the routed slice (M4 to M6, run slice-6). The placed top is in
+The picture shows the routed slice (M4 to M6, run slice-7). The placed top of run top-9 is in
 `runs/qsa_top_place.png`.
 
 ## Status
 
-Not signed off. The slice is routed to GDS and signed off: `signoff run
-signoff/qsa_slice.toml` gives SIGNOFF PASS on the layout of run slice-6 at commit 3c37490
-(`runs/qsa_slice_signoff.rst`). The top is placed, has its corridor clock trunk and routes
-globally without overflow, but has no detailed routing, GDS or sign-off run yet: the first
-detailed route (run top-7) stopped on off-track verdict pins after a first pass with 51,889
-violations, and the run with both fixes (top-8, commit 3ec2b60) was still in its first
-passes when these records were written (`runs/qsa_top_route.rst`). The RTL is frozen at
-commit 213dd19. Open items are listed in `signoff/pending` and below.
+Not signed off. The slice is routed to GDS and signed off: `signoff run signoff/qsa_slice.toml`
+gives SIGNOFF PASS on run slice-7, rebuilt from the committed flow at commit f486ee9
+(`runs/runs.csv`). The top is routed to GDS with violations in run top-9 (commit f486ee9, build
+steps in `runs/qsa_top_route.rst`): the detailed route was stopped after its fifth pass with
+954 violations, and a full `signoff run signoff/qsa_top.toml` on that layout fails. Every
+failing check of that run is listed in `signoff/pending` with its figure and cause. The RTL is
+frozen at commit 213dd19.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, full load | at least 3.96 entries a cycle | 3.998 (3.989 in sign-off's bench) | bench `full_load`, 213dd19 |
-| latency from idle | at most 16 cycles | 10 | bench `idle_latency`, 213dd19 |
-| bench, coverage, mutants (both levels) | all runs pass, 90% lines and branches, mutant quotas | pass, 99.9% / 99.75% | CI dry run at 82c0be6 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-6 layout, 3c37490 |
-| slice setup, SS, routed | no violation | +19.5 ps | slice-6 sign-off, a26664b |
-| slice hold, FF, routed | no violation | +1.2 ps | slice-6 sign-off, a26664b |
-| slice static IR drop | at most 0.4% | 0.18% (estimate: SRAM power stated, typical-only model) | slice-6 sign-off, a26664b |
-| slice DRC, LVS, routing | clean | clean | slice-6 sign-off, a26664b |
-| slice utilization at start | 54% | 54.0% | slice-6, design checks |
-| scan shift, every chain | every bit through | slice 2 x 1,949 flops pass; top 16 x 2,487/2,488 and 42 pass on the clock-tree netlist | `make scan-shift`, slice-6 and top-4 |
-| top setup after global route, SS | no violation | +0.035 ps after repair | top-8 global route, 3ec2b60 |
-| top own logic cells | at most 48,000 | 51,651 (missed; three attempts in `runs/qsa_top_size.rst`) | top-5 synthesis, 213dd19 |
-| flops behind clock gates | at least 92% at each level | slice 98.2%, top 93.3% | design checks on slice-6 and top-7 |
-| SLVT share | at most 35% of instances | slice 1.1%, top 0.6%, whole design 0.9% | design checks on slice-6 and top-7 |
-| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 562 ps, -57 to -7 ps | design checks on top-7's tree |
-| top clock: skew across top flops | at most 150 ps | 180.5 ps (missed) | design checks on top-7's tree |
+| sustained throughput, full load | at least 3.96 entries a cycle | 3.998 (3.989 in sign-off's bench) | bench `full_load`, 213dd19; top-9 sign-off |
+| latency from idle | at most 16 cycles | 10 | bench `idle_latency`; top-9 sign-off |
+| bench, coverage, mutants, gate simulation (top) | all pass | pass (gatesim 24 of 24 on the routed top's netlist) | top-9 sign-off, f486ee9 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-7, f486ee9 |
+| slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-7 sign-off |
+| slice DRC, LVS, routing | clean | clean | slice-7 sign-off |
+| top sign-off | SIGNOFF PASS | fails: slack, clocks, electrical, LVS (89 shorts), structure, crossings, equiv, rtl, macros, size and more (`signoff/pending`) | top-9 sign-off, f486ee9 |
+| top detailed route | no violation | 954 after five passes (54,855, 19,576, 17,497, 2,692, 954) | top-9 |
+| top setup SS / hold, routed | no violation | -66.2 ps (87 endpoints) / -14.1 ps (2 scan inputs) | top-9 sign-off |
+| flat timing, both levels | no violation | setup -72.4 ps SS, hold -24.0 ps SS and -16.2 ps FF; no miss into or out of a slice | `make flat-timing`, top-9 and slice-7 |
+| scan shift, every chain | every bit through | slice 2 chains (1,950 and 1,948), top 16 chains of 2,486 to 2,489 and the 42-flop reg_clk chain: pass on the final netlists | `make scan-shift`, top-9 and slice-7 |
+| four-state reset simulation | no X after reset | pass | `make reset-x`, f486ee9 |
+| top own logic cells | at most 48,000 | 51,651 (missed; `runs/qsa_top_size.rst`) | top-9 synthesis |
+| flops behind clock gates | at least 92% at each level | slice 98.2%, top 93.3% | design checks, slice-7 and top-9 |
+| SLVT share | at most 35% of instances | slice 1.0%, top 0.9%, whole design 1.0% | design checks, slice-7 and top-9 |
+| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 521.9 ps; slices -67.3 to -0.2 ps | design checks, routed top-9 (SS) |
+| top clock: skew across top flops | at most 150 ps | 164.4 ps (missed) | design checks, routed top-9 (SS) |
+| top static IR drop | at most 2.0% | 1.19% VDD, 1.08% VSS, fed from the 216 bump points | top-9 sign-off |
 | idle power, standard cells | at most 15% of full load | 10.7% (estimate: top before routing) | `make power-final` on top-7's tree |
 | quarter-load power, standard cells | at most 40% of full load | 44.4% (missed; estimate: top before routing) | `make power-final` on top-7's tree |
 | SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final` on top-7's tree |
-| top static IR drop (estimate) | at most 2.0% | 1.76% | top-grid run, bb02a05 |
-| channel width between slices | at most 12 um | 10.75 um | top-8 floorplan |
-| cells in all | about 216,000 | 8 x 16,723 + 51,651 = 185,435 at synthesis | slice-6, top-5 |
+| slice utilization at start | 54% | 54.0% | slice-7 design checks |
+| channel width between slices | at most 12 um | 10.75 um | top-9 design checks |
+| cells in all | about 216,000 | 8 x 17,933 + 62,995 = 206,459 placed and routed | slice-7, top-9 |
 
 What is open:
 
-- The top has no detailed routing, GDS, views or sign-off run, so neither the top nor the
-  design is signed off. The first detailed route (top-7) found the verdict pins off their
-  tracks and the grid's wide via arrays from the rails to M7 blocking a fifth of the vertical
-  tracks; both are fixed in the floorplan scripts, and run top-8 with both fixes had not
-  finished its detailed route when this was recorded. The timing ECO stage (`make eco-top`)
-  is written but has never run, since there is no routed top yet.
-- Flat timing across both levels (`make flat-timing`) has run only on the clock-tree top
-  without its parasitics, which fails by design as an estimate; it needs the routed top.
-  The same holds for the power ratios, the scan shift simulation and the design checks of
-  the routed top.
-- The top's own logic is 51,651 cells against the 48,000 that its sign-off size check
-  allows. Three attempts are recorded in `runs/qsa_top_size.rst`; the one that met the size
-  cost 46 ps of placed setup in the release decision loop and was not adopted.
-- Quarter-load power is 44.4% of full load against 40% on the trunk's clock-tree database
-  (46.2% with the stock tree). The top's clock tree above its gates runs in every cycle and
-  is the largest part of the top's idle and quarter-load power; coarse gates for whole
-  units of the top are the next step and are not built.
-- Skew across the top's flops is 180.5 ps against the 150 ps that the specification sets
-  for the trunk; the earliest flops hang on the tap next to the root.
-- The slice's hold margin at sign-off is 1.2 ps; flat timing may read hold inside a slice a
-  few ps worse than the slice alone, which is not yet measured.
+- The top's detailed route was stopped after five passes with 954 violations (204 shorts),
+  so LVS finds 89 shorts and the layout is not clean. The count fell by two thirds a pass at
+  the end; the next run lets the router go on. The M6 spacing errors of the first passes were
+  the grid's M5-M6 via pads; `flow/qsa_top/pdn_pads.tcl` redraws them and is in the flow
+  after commit f486ee9, not yet measured (its trial was stopped for memory).
+- Timing of the routed top misses: setup -66.2 ps from slice 7 into the reorder buffer, where
+  slice 7's registers arrive 67 ps before the top flops after routing; hold -14.1 ps on two
+  scan inputs; port skew on vrd_valid, clock slew on three flops, and data slew and
+  capacitance on 47 pins. The timing ECO stage (`make eco-top`) has not run.
+- Sign-off configuration of the top: the register-port crossings are listed under RTL names
+  that flattening changed, the quote ID's unread high byte has no [[allow]] entry, and the
+  slice scan inputs that the layout re-stitches are not listed as inserted; the rtl check
+  leaves 3,747 registers unproven, not yet analysed.
+- Run top-9 was placed against slice views written from the placed slice (to start the top
+  while the slice routed), so sign-off's macros check finds the routed slice's SLVT implant
+  obstructions missing from the abstract that the top was built with. `make signoff` builds
+  the top from the routed slice's views.
+- The top's own logic is 51,651 cells against 48,000; skew across the top's flops is 164.4 ps
+  against 150 ps; quarter-load power is 44.4% against 40% on top-7's clock-tree estimate
+  (the final-netlist power run of top-9 is in `runs/` only if it finished, see below).
+- Flat timing finds no setup or hold miss on paths into or out of a slice; its worst hold
+  misses are the top's input ports (test_scan_in first, then vrd_ready and ingress data at FF).
+  Its setup miss (-72.4 ps) is the same slice-7 path that sign-off reports.
 
 ## Using the repository
 
