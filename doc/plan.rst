@@ -853,22 +853,21 @@ from this commit on.
    =====================================  =============================  ==========================================
    Figure                                 Target                         Result (run)
    =====================================  =============================  ==========================================
-   Sustained throughput (``full_load``)   at least 3.96 entries a cycle  3.998 (bench at commit ef79842)
-   Latency from idle (``idle_latency``)   at most 16 cycles              10 (bench at commit ef79842)
-   Slice setup and hold, routed           no violation                   +19.5 ps SS, +1.2 ps FF (slice-6)
-   Top setup at placement                 within 5% of the period        -58.3 ps (top-3)
-   Static IR drop, slice                  0.4%                           0.18%, estimate (slice-6)
-   Static IR drop, top grid               2.0%                           1.76%, estimate (top-grid run)
-   Idle power, standard cells             15% of full load               1.8%, slice only, early
-   Quarter-load power, standard cells     40% of full load               45.0%, slice only, early, missed
-   Flops behind clock gates               at least 92% at each level     97.6% slice, 93.5% top
-   SLVT share                             at most 35% of instances       5.8% slice after the tree, 0% top
-   Slice utilization at placement start   54%                            54.0% (slice-6)
+   Sustained throughput (``full_load``)   at least 3.96 entries a cycle  3.998 (bench at commit 213dd19)
+   Latency from idle (``idle_latency``)   at most 16 cycles              10 (bench at commit 213dd19)
+   Slice setup and hold, routed           no violation                   +15.9 ps SS, +5.3 ps FF (slice-7)
+   Top setup and hold, routed             no violation                   -66.2 ps SS, -14.1 ps (top-9), missed
+   Static IR drop, slice                  0.4%                           0.18%, estimate (slice-7)
+   Static IR drop, top                    2.0%                           1.19%, estimate (top-9 sign-off)
+   Idle power, standard cells             15% of full load               10.4% (top-9, routed)
+   Quarter-load power, standard cells     40% of full load               44.3% (top-9, routed), missed
+   Flops behind clock gates               at least 92% at each level     98.2% slice, 93.3% top (top-9)
+   SLVT share                             at most 35% of instances       1.0% slice, 0.9% top (top-9)
+   Skew across top flops                  at most 150 ps                 164.4 ps (top-9), missed
+   Slice utilization at placement start   54%                            54.0% (slice-7)
    =====================================  =============================  ==========================================
 
 The SRAM-based figures (IR drop and power) rest on the SRAM's typical-only
-model and the stated SRAM power, so they are estimates. The early power
-figures are for one slice on its clock-tree database with the workloads'
-activity (``runs/power_early.rst``). The top is not yet routed, and the
-figures that need its final netlist (power ratios, skew, flat timing) are not
-yet measured.
+model and the stated SRAM power, so they are estimates. The top-9
+figures are from its routed layout, which still has 954
+routing violations (``runs/qsa_top_route.rst``).

@@ -43,10 +43,10 @@ frozen at commit 213dd19.
 | SLVT share | at most 35% of instances | slice 1.0%, top 0.9%, whole design 1.0% | design checks, slice-7 and top-9 |
 | top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 521.9 ps; slices -67.3 to -0.2 ps | design checks, routed top-9 (SS) |
 | top clock: skew across top flops | at most 150 ps | 164.4 ps (missed) | design checks, routed top-9 (SS) |
-| top static IR drop | at most 2.0% | 1.19% VDD, 1.08% VSS, fed from the 216 bump points | top-9 sign-off |
-| idle power, standard cells | at most 15% of full load | 10.7% (estimate: top before routing) | `make power-final` on top-7's tree |
-| quarter-load power, standard cells | at most 40% of full load | 44.4% (missed; estimate: top before routing) | `make power-final` on top-7's tree |
-| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final` on top-7's tree |
+| top static IR drop | at most 2.0% | 1.19% VDD, 1.08% VSS, fed from the 216 bump points (estimate: each slice counts with its own run's power) | top-9 sign-off |
+| idle power, standard cells | at most 15% of full load | 10.4% (3.56 of 34.09 mW) | `make power-final` on the routed top-9 |
+| quarter-load power, standard cells | at most 40% of full load | 44.3% (missed) | `make power-final` on the routed top-9 |
+| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final` on the routed top-9 |
 | slice utilization at start | 54% | 54.0% | slice-7 design checks |
 | channel width between slices | at most 12 um | 10.75 um | top-9 design checks |
 | cells in all | about 216,000 | 8 x 17,933 + 62,995 = 206,459 placed and routed | slice-7, top-9 |
@@ -71,8 +71,9 @@ What is open:
   obstructions missing from the abstract that the top was built with. `make signoff` builds
   the top from the routed slice's views.
 - The top's own logic is 51,651 cells against 48,000; skew across the top's flops is 164.4 ps
-  against 150 ps; quarter-load power is 44.4% against 40% on top-7's clock-tree estimate
-  (the final-netlist power run of top-9 is in `runs/` only if it finished, see below).
+  against 150 ps; quarter-load power is 44.3% against 40% on the routed top-9
+  (7.40 mW of the quarter load's 15.10 mW is the top's, whose clock tree above its gates runs
+  every cycle; coarse gates for whole top units are not built).
 - Flat timing finds no setup or hold miss on paths into or out of a slice; its worst hold
   misses are the top's input ports (test_scan_in first, then vrd_ready and ingress data at FF).
   Its setup miss (-72.4 ps) is the same slice-7 path that sign-off reports.
