@@ -161,7 +161,13 @@ corners, sdc, constrained and exceptions. Failed, each with its row in
 high byte), crossings (register-port handshake listed under names that
 flattening changed), equiv and rtl (slice scan inputs re-stitched by the
 layout; 3,747 registers unproven in rtl), macros (the placed slice's abstract),
-electrical, slack, clocks and lvs::
+electrical, routing, drc (spacing and bend errors on M4 to M6 in the hub, in
+379 of the die's 1,891 windows that the deck sampled), slack, clocks and
+lvs. The last line::
+
+    SIGNOFF FAIL qsa_top (not signed off): 17 passed; failed: equiv, rtl, structure, crossings, macros, routing, drc, lvs, slack, clocks, electrical; open: size
+
+Excerpts::
 
     fail setup/func/SS: -0.066175 ns (at least 0), u_slice_7/ret1_verdict[2] to u_reorder_buffer.outcome[1][46]$_DFF_P_/D; 87 of 18949 endpoints miss
     fail hold/func/SS: -0.014126 ns (at least 0), test_scan_in[12] to u_dispatch.u_pool.quote_id[0][47]$_DFF_P_/SI; 2 of 18947 endpoints miss
@@ -171,7 +177,8 @@ electrical, slack, clocks and lvs::
 The setup miss follows the clock: after routing, slice 7's registers arrive
 67 ps before the mean of the top's flops (19 ps at global route), so paths
 out of slice 7 lose that much. The project's own checks on the same layout:
-scan shift passes on all 17 top chains and both slice chains, flat timing
+scan shift passes on all 17 top chains and both slice chains, power
+ratios read idle 10.4% and quarter load 44.3% (missed), flat timing
 fails with the same setup path (-72.4 ps) and hold misses only on the top's
 input ports, and the clock check reads 164.4 ps of skew across the top's flops
 (``runs/runs.csv``, rows top-9).

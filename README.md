@@ -20,7 +20,9 @@ Not signed off. The slice is routed to GDS and signed off: `signoff run signoff/
 gives SIGNOFF PASS on run slice-7, rebuilt from the committed flow at commit f486ee9
 (`runs/runs.csv`). The top is routed to GDS with violations in run top-9 (commit f486ee9, build
 steps in `runs/qsa_top_route.rst`): the detailed route was stopped after its fifth pass with
-954 violations, and a full `signoff run signoff/qsa_top.toml` on that layout fails. Every
+954 violations, and a full `signoff run signoff/qsa_top.toml` on that layout ends in
+`SIGNOFF FAIL qsa_top (not signed off): 17 passed; failed: equiv, rtl, structure, crossings,
+macros, routing, drc, lvs, slack, clocks, electrical; open: size`. Every
 failing check of that run is listed in `signoff/pending` with its figure and cause. The RTL is
 frozen at commit 213dd19.
 
@@ -32,7 +34,7 @@ frozen at commit 213dd19.
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-7, f486ee9 |
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-7 sign-off |
 | slice DRC, LVS, routing | clean | clean | slice-7 sign-off |
-| top sign-off | SIGNOFF PASS | fails: slack, clocks, electrical, LVS (89 shorts), structure, crossings, equiv, rtl, macros, size and more (`signoff/pending`) | top-9 sign-off, f486ee9 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks passed; failed: slack, clocks, electrical, routing, DRC, LVS (89 shorts), structure, crossings, equiv, rtl, macros; open: size (`signoff/pending`) | top-9 sign-off, f486ee9 |
 | top detailed route | no violation | 954 after five passes (54,855, 19,576, 17,497, 2,692, 954) | top-9 |
 | top setup SS / hold, routed | no violation | -66.2 ps (87 endpoints) / -14.1 ps (2 scan inputs) | top-9 sign-off |
 | flat timing, both levels | no violation | setup -72.4 ps SS, hold -24.0 ps SS and -16.2 ps FF; no miss into or out of a slice | `make flat-timing`, top-9 and slice-7 |
