@@ -48,5 +48,5 @@ top-9,qsa_top,4_cts,0.3,0.0,10.0,,,,,07ad6c4,corridor trunk against the routed s
 top-9,qsa_top,5_1_grt,-7.6,-10.9,10.0,0,,,,07ad6c4,no overflow after 3 extra iterations (16.4% of M2-M7); repair reached +0.2 ps and the report reads -7.6 ps; 106 hold buffers; top-flop skew 182.5 ps (SS) with 348 core_clk flops under the 408 ps that 150 ps would allow, most on the leaf buffers of one tap tree (clock_tap_21)
 top-9,qsa_top,5_2_route,,,,,954,,,f486ee9,stopped after the fifth pass (iteration 4): 54855 19576 17497 2692 954 violations; 2 h 57 min on 8 threads and 24 GB; 204 shorts left; M6 spacing errors of the first passes are signal wires against the grid's M5-M6 via pads under the M7 straps; no antenna violation
 top-9,qsa_top,6_final,,,,,954,,62995,f486ee9,final report after the L-outline obstruction fix; clock check on the routed top: skew 164.4 ps across top flops (SS) and slice 7 67 ps early; flat timing setup -72.4 ps and hold -24.0 ps (input ports only); scan shift passes on 17 chains
-top-9,qsa_top,signoff,-66.2,-1207,-14.1,,954,,62995,f486ee9,SIGNOFF FAIL (17 passed): slack clocks electrical lvs (89 shorts) structure crossings equiv rtl macros and drc, size open; passes bench coverage mutants gatesim grid power ir (1.19%) corners sdc constrained exceptions
+top-9,qsa_top,signoff,-66.2,-1207,-14.1,,954,,62995,f486ee9,SIGNOFF FAIL (17 passed): slack clocks electrical lvs (89 shorts) structure crossings equiv rtl macros routing and drc, size open; passes bench coverage mutants gatesim grid power ir (1.19%) corners sdc constrained exceptions
 top-9,qsa_top,power_final,,,,,,,,f486ee9,make power-final on the routed top and slice netlists with their SPEF: full load 34.09 mW standard cells (top 15.13); quarter load 44.3% (missed); idle 10.4%; SRAM enable check passes on 32 banks

@@ -78,3 +78,9 @@ eco-top: final-top
 	$(QSA_TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/qsa_top/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(CURDIR)/$(QSA_TOP_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(QSA_TOP_MAKE) FLOW_VARIANT=eco do-finish do-gds
+
+# Picture of the routed top from its GDS, M4 to M7
+.PHONY: image-top-route
+image-top-route: final-top
+	IMAGE_GDS=$(QSA_TOP_RESULTS)/6_final.gds IMAGE_LAYERS="40 50 60 70" IMAGE_FILE=runs/qsa_top_route.png \
+	  IMAGE_WIDTH=900 IMAGE_HEIGHT=460 $(PYTHON_EXE) flow/common/gds_image.py

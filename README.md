@@ -11,7 +11,8 @@ and is built in two levels: `qsa_slice` (hardened once, placed eight times, 4 SR
 
 ![routed slice, M4 to M6](runs/qsa_slice_route.png)
 
-The picture shows the routed slice (M4 to M6, run slice-7). The placed top of run top-9 is in
+The picture shows the routed slice (M4 to M6, run slice-7). The routed top of run top-9 (M4 to
+M7, with its 954 routing violations left) is in `runs/qsa_top_route.png` and its placement in
 `runs/qsa_top_place.png`.
 
 ## Status
@@ -94,7 +95,7 @@ What is open:
 | `make eco-top` | the timing ECO on the routed top (`flow/qsa_top/eco.tcl`), written as the flow's eco variant |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make reset-x` | the four-state reset simulation in Icarus |
-| `make image-slice-route` | the picture of the routed slice in `runs/` |
+| `make image-slice-route`, `make image-top-route` | the pictures of the routed slice and top in `runs/` |
 
 Build outputs go to `build/`, which is never committed.
 
