@@ -58,12 +58,13 @@ lib = { slow = "$slice_views/qsa_slice_slow.lib", typical = "$slice_views/qsa_sl
 # Register port crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr_port.request", "u_csr_core.response"]
-reason = "request and response are levels that each side holds until the other has answered"
+from = ["csr_request", "csr_response"]
+gated_by = ["rst_n", "reg_sync_rst_n"]
+reason = "request and response are levels that each side holds until the other has answered. Each synchronizer's stages take a synchronous clear from the synchronized reset of their own domain."
 
 [[crossing]]
 scheme = "qualified"
-from = ["csr_we", "csr_addr", "csr_wdata", "u_csr_core.read_data"]
+from = ["csr_we", "csr_addr", "csr_wdata", "csr_read_data"]
 reason = "the host holds the access while csr_req is high, and the core holds the read data until the request falls; each side samples them only after its synchronizer"
 
 # Asynchronous inputs
@@ -75,14 +76,21 @@ reason = "each reset pin enters its own domain's reset synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["test_bist_run"]
-reason = "the BIST request is an outside level"
+gated_by = ["rst_n"]
+reason = "the BIST request is an outside level. The synchronizer's stages take a synchronous clear from the synchronized core reset."
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ing*_data[69]", "ing*_data[70]", "ing*_data[71]", "ing*_data[72]", "ing*_data[73]", "ing*_data[74]", "ing*_data[75]", "ing*_data[76]"]
+reason = "bits 76:69 of each ingress word are the quote ID's high byte. The slice lane entry carries only the low 24 bits of the quote ID, so no logic reads them."
 
 # Scan
 [[inserted]]
-hold = { test_scan_en = 0 }
+hold = { test_scan_en = 0, "u_slice_*/test_scan_in" = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the top's flops for scan flops, opens the clock gates' test enables on test_scan_en, puts a top segment ahead of each slice chain and stitches the reg_clk chain to test_scan_out[16]"
+reason = "the layout flow swaps the top's flops for scan flops, opens the clock gates' test enables on test_scan_en, puts a top segment ahead of each slice chain and stitches the reg_clk chain to test_scan_out[16]. The slices' scan inputs are held as well, because a slice reads them only while test_scan_en is high."
 
 [power]
 workload = "test=full_load"
