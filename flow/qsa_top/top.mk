@@ -54,7 +54,9 @@ image-top: place-top
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 8
 QSA_TOP_ECO_RESULTS = build/qsa_top/results/asap7/qsa_top/eco
-QSA_TOP_ECO_MAKE = $(QSA_TOP_MAKE) FLOW_VARIANT=eco DETAILED_ROUTE_END_ITERATION=64
+# The eco variant routes on 12 threads, with nothing else of size beside it.
+ECO_CORES ?= 12
+QSA_TOP_ECO_MAKE = $(QSA_TOP_MAKE) FLOW_VARIANT=eco DETAILED_ROUTE_END_ITERATION=64 NUM_CORES=$(ECO_CORES)
 .PHONY: eco-top eco-top-route
 
 eco-top: final-top
