@@ -8,9 +8,8 @@ slice_views = "build/qsa_slice/views"
 
 [files]
 synth = "build/qsa_top/results/asap7/qsa_top/base/1_2_yosys.v"
-# Routed top after its timing ECO
-odb = "build/qsa_top/results/asap7/qsa_top/eco/6_final.odb"
-gds = "build/qsa_top/results/asap7/qsa_top/eco/6_final.gds"
+odb = "build/qsa_top/results/asap7/qsa_top/base/6_final.odb"
+gds = "build/qsa_top/results/asap7/qsa_top/base/6_final.gds"
 
 # Modes
 [[mode]]

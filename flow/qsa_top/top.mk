@@ -51,6 +51,8 @@ image-top: place-top
 # Timing ECO on the routed top
 # flow/qsa_top/eco.tcl repairs the routed database against its own extraction and writes the global-routed
 # database of the eco variant, which the flow then routes in detail, without the pass cap, fills and finishes.
+# Its detailed route stops with DRT-1231 in the third pass (runs/qsa_top_eco.rst), so the views, the picture,
+# sign-off and the project's checks still read the base variant.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 8
 QSA_TOP_ECO_RESULTS = build/qsa_top/results/asap7/qsa_top/eco
@@ -68,26 +70,26 @@ eco-top-route:
 	$(QSA_TOP_ECO_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(QSA_TOP_ECO_MAKE) do-finish do-gds
 
-# Hand-off views of the routed top, after its timing ECO
+# Hand-off views of the routed top
 # Each Liberty view comes from a session with its corner alone, as for the slice.
 TOP_VIEWS = $(CURDIR)/build/qsa_top/views
 .PHONY: views-top
 
-views-top: eco-top
-	$(QSA_TOP_ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+views-top: final-top
+	$(QSA_TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  CORNERS=slow VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEWS)
-	$(QSA_TOP_ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	$(QSA_TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  CORNERS=fast VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEWS)
-	$(QSA_TOP_ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	$(QSA_TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
 	  CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/qsa_slice_typical.lib' \
 	  VIEW_DIR=$(TOP_VIEWS) VIEW_SOURCE=6_final
-	cp $(QSA_TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS)/qsa_top.gds
-	cp $(QSA_TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/qsa_top.v
-	cp $(QSA_TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS)/qsa_top.spef
+	cp $(QSA_TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/qsa_top.gds
+	cp $(QSA_TOP_RESULTS)/6_final.v $(TOP_VIEWS)/qsa_top.v
+	cp $(QSA_TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/qsa_top.spef
 	cp constraints/qsa_top_func.sdc $(TOP_VIEWS)/qsa_top.sdc
 
 # Picture of the routed top from its GDS, M4 to M7
 .PHONY: image-top-route
-image-top-route: eco-top
-	IMAGE_GDS=$(QSA_TOP_ECO_RESULTS)/6_final.gds IMAGE_LAYERS="40 50 60 70" IMAGE_FILE=runs/qsa_top_route.png \
+image-top-route: final-top
+	IMAGE_GDS=$(QSA_TOP_RESULTS)/6_final.gds IMAGE_LAYERS="40 50 60 70" IMAGE_FILE=runs/qsa_top_route.png \
 	  IMAGE_WIDTH=900 IMAGE_HEIGHT=460 $(PYTHON_EXE) flow/common/gds_image.py

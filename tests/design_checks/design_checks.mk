@@ -3,7 +3,7 @@
 OPENROAD ?= openroad
 DESIGN_CHECKS_BUILD = $(CURDIR)/build/design_checks
 DESIGN_CHECK_SLICE_RESULTS = $(CURDIR)/build/qsa_slice/results/asap7/qsa_slice/base
-DESIGN_CHECK_TOP_RESULTS = $(CURDIR)/build/qsa_top/results/asap7/qsa_top/eco
+DESIGN_CHECK_TOP_RESULTS = $(CURDIR)/build/qsa_top/results/asap7/qsa_top/base
 
 # Routed databases by default
 # Another stage is checked by naming it, for example DESIGN_CHECK_TOP_ODB=build/qsa_top/results/asap7/qsa_top/base/4_cts.odb.

@@ -1,8 +1,8 @@
 # Flat timing across the hierarchy, included by the root Makefile
 
 FLAT_BUILD ?= build/flat_timing
-FLAT_TOP_NETLIST ?= build/qsa_top/results/asap7/qsa_top/eco/6_final.v
-FLAT_TOP_SPEF ?= build/qsa_top/results/asap7/qsa_top/eco/6_final.spef
+FLAT_TOP_NETLIST ?= build/qsa_top/results/asap7/qsa_top/base/6_final.v
+FLAT_TOP_SPEF ?= build/qsa_top/results/asap7/qsa_top/base/6_final.spef
 FLAT_SLICE_NETLIST ?= build/qsa_slice/views/qsa_slice.v
 FLAT_SLICE_SPEF ?= build/qsa_slice/views/qsa_slice.spef
 FLAT_SLICES ?= u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7
