@@ -83,7 +83,8 @@ second      2,969 (29 min)                 12,149 (30 min)
 third       stopped at 60% (DRT-1231)      stopped at 60% (DRT-1231)
 ==========  =============================  =============================
 
-A comparison of the two databases around the flop (1.5 um either side) then
+A comparison of the two databases around the flop (1.5 um along the row and
+two rows up and down) then
 showed that no cell there had moved or changed. Only the filler cells differ,
 and the flow places those after routing in both. So the placement around the
 pin is top-9's, where the router passed it, and what differs at that spot is

@@ -50,3 +50,7 @@ top-9,qsa_top,5_2_route,,,,,954,,,f486ee9,stopped after the fifth pass (iteratio
 top-9,qsa_top,6_final,,,,,954,,62995,f486ee9,final report after the L-outline obstruction fix; clock check on the routed top: skew 164.4 ps across top flops (SS) and slice 7 67 ps early; flat timing setup -72.4 ps and hold -24.0 ps (input ports only); scan shift passes on 17 chains
 top-9,qsa_top,signoff,-66.2,-1207,-14.1,,954,,62995,f486ee9,SIGNOFF FAIL (17 passed): slack clocks electrical lvs (89 shorts) structure crossings equiv rtl macros routing and drc, size open; passes bench coverage mutants gatesim grid power ir (1.19%) corners sdc constrained exceptions
 top-9,qsa_top,power_final,,,,,,,,f486ee9,make power-final on the routed top and slice netlists with their SPEF: full load 34.09 mW standard cells (top 15.13); quarter load 44.3% (missed); idle 10.4%; SRAM enable check passes on 32 banks
+top-9,qsa_top,signoff_config,,,,,,,,5f043e1,signoff run --only structure crossings equiv rtl on the top-9 layout with the fixed configuration: structure equiv rtl pass (8674 of 8674 registers proved); crossings fails in bist on 43 register-port data crossings (tool row); register-port capture check passes 43 of 43
+top-9e,qsa_top,5_0_eco,10.1,,8.0,,,,,e131545,timing ECO on top-9's routed database before routing (old wires' SPEF): 202 clock delay buffers on lone gated flops and vrd_valid; 2 leaf buffers upsized; 12 slew buffers; 148 cells resized (118 Vt); 44 hold buffers; 632 cells changed; grid M5-M6 pads redrawn; slice master takes the implant obstructions
+top-9e,qsa_top,5_2_route,,,,,,,,e131545,changed cells' nets cleared: 7614 and 2969 violations after two passes (8 threads); stopped in the third with DRT-1231 on u_dispatch.u_router.place[0][1076] D
+top-9e,qsa_top,5_2_route,,,,,,,,2395cda,neighbours' nets cleared too (9482 nets): 45303 and 12149 violations after two passes (12 threads); stopped in the third with DRT-1231 on the same pin; placement there unchanged from top-9

@@ -21,11 +21,14 @@ Not signed off. The slice is routed to GDS and signed off: `signoff run signoff/
 gives SIGNOFF PASS on run slice-7, rebuilt from the committed flow at commit f486ee9
 (`runs/runs.csv`). The top is routed to GDS with violations in run top-9 (commit f486ee9, build
 steps in `runs/qsa_top_route.rst`): the detailed route was stopped after its fifth pass with
-954 violations, and a full `signoff run signoff/qsa_top.toml` on that layout ends in
-`SIGNOFF FAIL qsa_top (not signed off): 17 passed; failed: equiv, rtl, structure, crossings,
-macros, routing, drc, lvs, slack, clocks, electrical; open: size`. Every
-failing check of that run is listed in `signoff/pending` with its figure and cause. The RTL is
-frozen at commit 213dd19.
+954 violations. Its first full `signoff run signoff/qsa_top.toml` failed 11 checks, four of them
+on faults of the top's sign-off configuration. With the configuration fixed (commit 5f043e1),
+structure, equiv and rtl pass on the same layout, and crossings fails only on the register
+port's data pins, a fault of the check that a project check stands in for
+(`runs/qsa_top_eco.rst`). Every failing check is listed in `signoff/pending` with its figure
+and cause. The timing ECO on top-9 (run top-9e, `make eco-top`) repairs setup and hold to
++10.1 and +8.0 ps before routing, but its detailed route stops with DRT-1231 in the third pass,
+so no ECO layout exists yet. The RTL is frozen at commit 213dd19.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -36,6 +39,9 @@ frozen at commit 213dd19.
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-7 sign-off |
 | slice DRC, LVS, routing | clean | clean | slice-7 sign-off |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks passed; failed: slack, clocks, electrical, routing, DRC, LVS (89 shorts), structure, crossings, equiv, rtl, macros; open: size (`signoff/pending`) | top-9 sign-off, f486ee9 |
+| top sign-off, structure, equiv, rtl, crossings with the fixed configuration | pass | structure, equiv and rtl pass (rtl: 8,674 of 8,674 registers proved); crossings fails in mode bist on 43 register-port data crossings (tool row) | `signoff run --only` on top-9, 5f043e1 |
+| register-port capture (stands in for the crossing check) | every access register behind the request synchronizer | 43 of 43 | `make design-checks-top`, top-9 |
+| top timing ECO | routed, no violation | +10.1 ps setup, +8.0 ps hold before routing; detailed route stops with DRT-1231 | top-9e (`runs/qsa_top_eco.rst`) |
 | top detailed route | no violation | 954 after five passes (54,855, 19,576, 17,497, 2,692, 954) | top-9 |
 | top setup SS / hold, routed | no violation | -66.2 ps (87 endpoints) / -14.1 ps (2 scan inputs) | top-9 sign-off |
 | flat timing, both levels | no violation | setup -72.4 ps SS, hold -24.0 ps SS and -16.2 ps FF; no miss into or out of a slice | `make flat-timing`, top-9 and slice-7 |
@@ -57,26 +63,30 @@ frozen at commit 213dd19.
 What is open:
 
 - The top's detailed route was stopped after five passes with 954 violations (204 shorts),
-  so LVS finds 89 shorts and the layout is not clean. The count fell by two thirds a pass at
-  the end; the next run lets the router go on. The M6 spacing errors of the first passes were
-  the grid's M5-M6 via pads; `flow/qsa_top/pdn_pads.tcl` redraws them and is in the flow
-  after commit f486ee9, not yet measured (its trial was stopped for memory).
+  so LVS finds 89 shorts and the layout is not clean. The deck's M6.S.1 errors all sit on the
+  grid's M5-M6 via pads, which `flow/qsa_top/pdn_pads.tcl` redraws (in the flow after commit
+  f486ee9, not yet in a routed layout).
 - Timing of the routed top misses: setup -66.2 ps from slice 7 into the reorder buffer, where
-  slice 7's registers arrive 67 ps before the top flops after routing; hold -14.1 ps on two
-  scan inputs; port skew on vrd_valid, clock slew on three flops, and data slew and
-  capacitance on 47 pins. The timing ECO stage (`make eco-top`) has not run.
-- Sign-off configuration of the top: the register-port crossings are listed under RTL names
-  that flattening changed, the quote ID's unread high byte has no [[allow]] entry, and the
-  slice scan inputs that the layout re-stitches are not listed as inserted; the rtl check
-  leaves 3,747 registers unproven, not yet analysed.
+  the path spends 393 ps of repeated wire across the hub and 539 ps in the buffer's select
+  logic; hold -14.1 ps on two scan inputs; port skew on vrd_valid and skew across the top's
+  flops, both from flops alone on a clock gate's output, a leaf level ahead of the rest; clock
+  slew on three flops of two long leaf nets; and data slew and capacitance on 47 pins.
+- The timing ECO (`make eco-top`, run top-9e) corrects all of these before routing and takes
+  the pad fix and the routed slice's implant obstructions, but its detailed route stopped twice
+  with DRT-1231 on the D pin of one flop whose surroundings it did not change. The cause is not
+  found, so the views, the layout picture, sign-off and the project's checks read top-9.
+- The sign-off crossings check fails on the register port's 43 data crossings in mode bist:
+  it takes the data pins as asynchronous inputs and accepts only a synchronizer of an
+  asynchronous input as their qualifier, while theirs synchronizes the reg_clk register
+  `csr_request`. The row in `signoff/pending` starts with 'tool:', and
+  `tests/design_checks/register_port.tcl` stands in (`make design-checks-top`).
 - Run top-9 was placed against slice views written from the placed slice (to start the top
   while the slice routed), so sign-off's macros check finds the routed slice's SLVT implant
   obstructions missing from the abstract that the top was built with. `make signoff` builds
   the top from the routed slice's views.
-- The top's own logic is 51,651 cells against 48,000; skew across the top's flops is 164.4 ps
-  against 150 ps; quarter-load power is 44.3% against 40% on the routed top-9
-  (7.40 mW of the quarter load's 15.10 mW is the top's, whose clock tree above its gates runs
-  every cycle; coarse gates for whole top units are not built).
+- The top's own logic is 51,651 cells against 48,000, and quarter-load power is 44.3% against
+  40% on the routed top-9 (7.40 mW of the quarter load's 15.10 mW is the top's, whose clock
+  tree above its gates runs every cycle; coarse gates for whole top units are not built).
 - Flat timing finds no setup or hold miss on paths into or out of a slice; its worst hold
   misses are the top's input ports (test_scan_in first, then vrd_ready and ingress data at FF).
   Its setup miss (-72.4 ps) is the same slice-7 path that sign-off reports.
@@ -88,11 +98,11 @@ What is open:
 | `make ci` | the test command, which `.ci/run` calls after installing what it needs: sign-off of sources, bench, coverage and mutants at both levels, model self-test, four-state reset check, the slice through placement with its floorplan and scan check, the top's synthesis, and early constraint checks on both levels; its last line counts passed and failed steps |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs the sign-off command on both levels and then the project's own checks (`tests/signoff.sh`, which counts passed and failed steps) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/qsa_slice/views` and `build/qsa_top/views`; `make views-slice` builds the slice's alone |
-| `make design-checks` | utilization, channels, clock-gated share and SLVT share of each level's database, and skew and insertion at the top |
+| `make design-checks` | utilization, channels, clock-gated share and SLVT share of each level's database, skew and insertion at the top, and the register port's capture behind its request synchronizer |
 | `make flat-timing` | both levels flat in sta with each level's parasitics, every mode at SS and FF, one session each |
 | `make scan-shift` | traces every scan chain in the final netlists and shifts patterns through all of them |
 | `make power-final` | standard-cell power of the final netlists on the three workloads, the power ratios, and the check that each SRAM is enabled only for accesses |
-| `make eco-top` | the timing ECO on the routed top (`flow/qsa_top/eco.tcl`), written as the flow's eco variant |
+| `make eco-top` | the timing ECO on the routed top (`flow/qsa_top/eco.tcl`), written as the flow's eco variant; its detailed route currently stops with DRT-1231 |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make reset-x` | the four-state reset simulation in Icarus |
 | `make image-slice-route`, `make image-top-route` | the pictures of the routed slice and top in `runs/` |
