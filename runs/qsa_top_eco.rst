@@ -87,12 +87,18 @@ A comparison of the two databases around the flop (1.5 um along the row and
 two rows up and down) then
 showed that no cell there had moved or changed. Only the filler cells differ,
 and the flow places those after routing in both. So the placement around the
-pin is top-9's, where the router passed it, and what differs at that spot is
-the guides of the incremental global route and the grid's redrawn M5-M6 via
-pads. The cause is not found. The next trial routes the ECO without the pad
-change, so that one of the two is ruled out. Until the ECO routes, the views,
-the layout picture, sign-off and the project's checks read top-9's base
-variant, and ``make eco-top`` is a stage that fails.
+pin is top-9's, where the router passed it. The flop was far from every
+changed cell, so its nets kept top-9's wires in both runs. What did change is
+the router's pin-access classes: the new masters (Vt swaps, BUFx16f, the delay
+and hold buffers) raised the unique instances from 400 to 427, so the access
+point chosen for this flop's class need no longer meet the wire that top-9
+left on its pin. That is the likely cause, not a confirmed one. The script now
+clears every signal wire and lets the router route the whole top again from
+the guides, as in top-9. A run of that kind was started between the two above
+and stopped in its first pass (28,797 violations at half of it on 12
+threads), so it is not yet measured, and it costs a full route (top-9 took
+2 h 57 min for five passes). Until the ECO routes, the views, the layout
+picture, sign-off and the project's checks read top-9's base variant.
 
 Sign-off configuration, judged on top-9
 ---------------------------------------

@@ -173,60 +173,29 @@ check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Wires of changed cells and their neighbours
-# The router keeps the old wires of every other net. With only the changed cells' nets cleared, it stopped in
-# its third pass on a flop's D pin beside a moved cell, whose access point had gone (DRT-1231), so the nets of
-# every cell within a micron of a changed one are cleared too.
-set reach [expr {round(1.0 * $dbu)}]
-set bucket [expr {round(4.0 * $dbu)}]
+# Changed cells
 set changed 0
-set zones [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  incr changed
-  set box [$inst getBBox]
-  set zone [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  for {set bx [expr {[lindex $zone 0] / $bucket}]} {$bx <= [lindex $zone 2] / $bucket} {incr bx} {
-    for {set by [expr {[lindex $zone 1] / $bucket}]} {$by <= [lindex $zone 3] / $bucket} {incr by} {
-      dict lappend zones "$bx,$by" $zone
-    }
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
   }
 }
+puts "eco: $changed cells new, moved or resized"
+
+# Every signal wire is routed again from the guides.
+# With old wires kept, the router stopped twice in its third pass on an untouched flop's D pin (DRT-1231).
+# The new cell masters change its pin-access classes (400 unique instances became 427), so a kept wire can
+# end where no access point is left. That is the likely cause, not a confirmed one.
 set cleared 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key "[expr {(([$box xMin] + [$box xMax]) / 2) / $bucket}],[expr {(([$box yMin] + [$box yMax]) / 2) / $bucket}]"
-  if {![dict exists $zones $key]} {
-    continue
-  }
-  set near 0
-  foreach zone [dict get $zones $key] {
-    lassign $zone x1 y1 x2 y2
-    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-puts "eco: $changed cells new, moved or resized; wires of $cleared nets on them and their neighbours cleared"
+puts "eco: wires of $cleared nets cleared"
 global_route -end_incremental
 global_connect
 

@@ -51,8 +51,8 @@ image-top: place-top
 # Timing ECO on the routed top
 # flow/qsa_top/eco.tcl repairs the routed database against its own extraction and writes the global-routed
 # database of the eco variant, which the flow then routes in detail, without the pass cap, fills and finishes.
-# Its detailed route stops with DRT-1231 in the third pass (runs/qsa_top_eco.rst), so the views, the picture,
-# sign-off and the project's checks still read the base variant.
+# With old wires kept its detailed route stopped with DRT-1231 (runs/qsa_top_eco.rst), and the full reroute
+# is not yet measured, so the views, the picture, sign-off and the project's checks still read the base variant.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 8
 QSA_TOP_ECO_RESULTS = build/qsa_top/results/asap7/qsa_top/eco

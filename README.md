@@ -27,7 +27,7 @@ structure, equiv and rtl pass on the same layout, and crossings fails only on th
 port's data pins, a fault of the check that a project check stands in for
 (`runs/qsa_top_eco.rst`). Every failing check is listed in `signoff/pending` with its figure
 and cause. The timing ECO on top-9 (run top-9e, `make eco-top`) repairs setup and hold to
-+10.1 and +8.0 ps before routing, but its detailed route stops with DRT-1231 in the third pass,
++10.1 and +8.0 ps before routing, but its detailed route stopped twice with DRT-1231 in the third pass,
 so no ECO layout exists yet. The RTL is frozen at commit 213dd19.
 
 | target | limit | measured | run, commit |
@@ -73,8 +73,10 @@ What is open:
   slew on three flops of two long leaf nets; and data slew and capacitance on 47 pins.
 - The timing ECO (`make eco-top`, run top-9e) corrects all of these before routing and takes
   the pad fix and the routed slice's implant obstructions, but its detailed route stopped twice
-  with DRT-1231 on the D pin of one flop whose surroundings it did not change. The cause is not
-  found, so the views, the layout picture, sign-off and the project's checks read top-9.
+  with DRT-1231 on the D pin of one flop whose surroundings it did not change, most likely
+  because that pin kept top-9's wire while the new cell masters changed its access point. The
+  script now clears every wire for a full reroute, which is not yet measured, so the views, the
+  layout picture, sign-off and the project's checks read top-9.
 - The sign-off crossings check fails on the register port's 43 data crossings in mode bist:
   it takes the data pins as asynchronous inputs and accepts only a synchronizer of an
   asynchronous input as their qualifier, while theirs synchronizes the reg_clk register
@@ -102,7 +104,7 @@ What is open:
 | `make flat-timing` | both levels flat in sta with each level's parasitics, every mode at SS and FF, one session each |
 | `make scan-shift` | traces every scan chain in the final netlists and shifts patterns through all of them |
 | `make power-final` | standard-cell power of the final netlists on the three workloads, the power ratios, and the check that each SRAM is enabled only for accesses |
-| `make eco-top` | the timing ECO on the routed top (`flow/qsa_top/eco.tcl`), written as the flow's eco variant; its detailed route currently stops with DRT-1231 |
+| `make eco-top` | the timing ECO on the routed top (`flow/qsa_top/eco.tcl`), written as the flow's eco variant; its full reroute is not yet measured |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make reset-x` | the four-state reset simulation in Icarus |
 | `make image-slice-route`, `make image-top-route` | the pictures of the routed slice and top in `runs/` |
