@@ -150,3 +150,8 @@ fails on a copy whose access registers are clocked ahead of their gate
 
     PASS qualified          43 of 43 take their own host pin behind u_csr_core.request_sync$_DFF_P_ alone;
     FAIL qualified          0 of 43 take their own host pin behind u_csr_core.request_sync$_DFF_P_ alone; {u_csr_core.access_addr\[0\]$_DFF_P_ (own pin yes, synchronizer no, others {})} ...
+
+A second full sign-off of top-9 with this configuration (commit cc65032)
+leaves only rows of ``signoff/pending`` failing::
+
+    SIGNOFF OPEN qsa_top (not signed off): 20 passed; open: size, crossings, macros, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record

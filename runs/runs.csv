@@ -54,3 +54,4 @@ top-9,qsa_top,signoff_config,,,,,,,,5f043e1,signoff run --only structure crossin
 top-9e,qsa_top,5_0_eco,10.1,,8.0,,,,,e131545,timing ECO on top-9's routed database before routing (old wires' SPEF): 202 clock delay buffers on lone gated flops and vrd_valid; 2 leaf buffers upsized; 12 slew buffers; 148 cells resized (118 Vt); 44 hold buffers; 632 cells changed; grid M5-M6 pads redrawn; slice master takes the implant obstructions
 top-9e,qsa_top,5_2_route,,,,,,,,e131545,changed cells' nets cleared: 7614 and 2969 violations after two passes (8 threads); stopped in the third with DRT-1231 on u_dispatch.u_router.place[0][1076] D
 top-9e,qsa_top,5_2_route,,,,,,,,2395cda,neighbours' nets cleared too (9482 nets): 45303 and 12149 violations after two passes (12 threads); stopped in the third with DRT-1231 on the same pin; placement there unchanged from top-9
+top-9,qsa_top,signoff,-66.2,,-14.1,,954,,62995,cc65032,second full sign-off with the fixed configuration: SIGNOFF OPEN (20 passed); open size crossings macros routing drc lvs slack clocks electrical; structure equiv rtl gatesim mutants pass

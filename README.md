@@ -22,11 +22,12 @@ gives SIGNOFF PASS on run slice-7, rebuilt from the committed flow at commit f48
 (`runs/runs.csv`). The top is routed to GDS with violations in run top-9 (commit f486ee9, build
 steps in `runs/qsa_top_route.rst`): the detailed route was stopped after its fifth pass with
 954 violations. Its first full `signoff run signoff/qsa_top.toml` failed 11 checks, four of them
-on faults of the top's sign-off configuration. With the configuration fixed (commit 5f043e1),
-structure, equiv and rtl pass on the same layout, and crossings fails only on the register
-port's data pins, a fault of the check that a project check stands in for
-(`runs/qsa_top_eco.rst`). Every failing check is listed in `signoff/pending` with its figure
-and cause. The timing ECO on top-9 (run top-9e, `make eco-top`) repairs setup and hold to
+on faults of the top's sign-off configuration. With the configuration fixed (commit 5f043e1), a
+second full run on the same layout ends in `SIGNOFF OPEN qsa_top (not signed off): 20 passed;
+open: size, crossings, macros, routing, drc, lvs, slack, clocks, electrical`: structure, equiv
+and rtl pass, and crossings fails only on the register port's data pins, a fault of the check
+that a project check stands in for (`runs/qsa_top_eco.rst`). Every failing check is listed in
+`signoff/pending` with its figure and cause. The timing ECO on top-9 (run top-9e, `make eco-top`) repairs setup and hold to
 +10.1 and +8.0 ps before routing, but its detailed route stopped twice with DRT-1231 in the third pass,
 so no ECO layout exists yet. The RTL is frozen at commit 213dd19.
 
@@ -39,7 +40,7 @@ so no ECO layout exists yet. The RTL is frozen at commit 213dd19.
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-7 sign-off |
 | slice DRC, LVS, routing | clean | clean | slice-7 sign-off |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks passed; failed: slack, clocks, electrical, routing, DRC, LVS (89 shorts), structure, crossings, equiv, rtl, macros; open: size (`signoff/pending`) | top-9 sign-off, f486ee9 |
-| top sign-off, structure, equiv, rtl, crossings with the fixed configuration | pass | structure, equiv and rtl pass (rtl: 8,674 of 8,674 registers proved); crossings fails in mode bist on 43 register-port data crossings (tool row) | `signoff run --only` on top-9, 5f043e1 |
+| top sign-off with the fixed configuration | SIGNOFF PASS | SIGNOFF OPEN, 20 checks passed (structure, equiv, rtl with 8,674 of 8,674 registers proved, gatesim, mutants among them); open: slack, clocks, electrical, routing, DRC, LVS, macros, crossings (tool row: 43 register-port data crossings in mode bist), size | second top-9 sign-off, cc65032 |
 | register-port capture (stands in for the crossing check) | every access register behind the request synchronizer | 43 of 43 | `make design-checks-top`, top-9 |
 | top timing ECO | routed, no violation | +10.1 ps setup, +8.0 ps hold before routing; detailed route stops with DRT-1231 | top-9e (`runs/qsa_top_eco.rst`) |
 | top detailed route | no violation | 954 after five passes (54,855, 19,576, 17,497, 2,692, 954) | top-9 |
