@@ -32,3 +32,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline frozen at RTL freeze: 54% starting utilization gives a die of
+# 91.206 x 109.620 um.
+[[goal]]
+figure = "die_area_um2"
+max = 10000

@@ -5,8 +5,11 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 16,000 cells of the top's own logic.
-cells = 32000
+# Planned cells of the top's own logic, corrected at the first synthesis
+# (51,651 at INGRESS_DEPTH 16): the merge pool that orders entries across
+# cycles and the three-place router queues take the top well above the
+# first estimate of 16,000.
+cells = 52000
 
 [limits]
 # 3.0 % at 1.25 x full-load power is 2.4 % at full load, shared as
@@ -65,3 +68,8 @@ min = 3.96
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 16
+
+# Outline frozen at RTL freeze: the L's bounding box, 602 x 302 um.
+[[goal]]
+figure = "die_area_um2"
+max = 182000
