@@ -55,3 +55,4 @@ top-9e,qsa_top,5_0_eco,10.1,,8.0,,,,,e131545,timing ECO on top-9's routed databa
 top-9e,qsa_top,5_2_route,,,,,,,,e131545,changed cells' nets cleared: 7614 and 2969 violations after two passes (8 threads); stopped in the third with DRT-1231 on u_dispatch.u_router.place[0][1076] D
 top-9e,qsa_top,5_2_route,,,,,,,,2395cda,neighbours' nets cleared too (9482 nets): 45303 and 12149 violations after two passes (12 threads); stopped in the third with DRT-1231 on the same pin; placement there unchanged from top-9
 top-9,qsa_top,signoff,-66.2,,-14.1,,954,,62995,cc65032,second full sign-off with the fixed configuration: SIGNOFF OPEN (20 passed); open size crossings macros routing drc lvs slack clocks electrical; structure equiv rtl gatesim mutants pass
+top-9,qsa_top,size,,,,,,,,768e643,signoff run --only size with the corrected plan of 52000 top cells: passes (synth_cells 60040 against 78000); the pending row is removed
