@@ -56,3 +56,4 @@ top-9e,qsa_top,5_2_route,,,,,,,,e131545,changed cells' nets cleared: 7614 and 29
 top-9e,qsa_top,5_2_route,,,,,,,,2395cda,neighbours' nets cleared too (9482 nets): 45303 and 12149 violations after two passes (12 threads); stopped in the third with DRT-1231 on the same pin; placement there unchanged from top-9
 top-9,qsa_top,signoff,-66.2,,-14.1,,954,,62995,cc65032,second full sign-off with the fixed configuration: SIGNOFF OPEN (20 passed); open size crossings macros routing drc lvs slack clocks electrical; structure equiv rtl gatesim mutants pass
 top-9,qsa_top,size,,,,,,,,768e643,signoff run --only size with the corrected plan of 52000 top cells: passes (synth_cells 60040 against 78000); the pending row is removed
+slice-7,qsa_slice,signoff,15.9,,5.3,,,2826,,c5b6040,signoff 1.6d with the die-area goal: SIGNOFF PASS (29 passed; frozen antenna rebuilt levels faults not applicable); die_area_um2 9998
