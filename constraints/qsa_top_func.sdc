@@ -107,12 +107,10 @@ if {$qsa_mode ne "bist"} {
 }
 
 # Register port crossings
-# The request and acknowledge pass through two-flop synchronizers, and the held address, data and read data are
-# sampled only after them, so each crossing is bounded to one core period and its hold check dropped.
+# The request and response pass through two-flop synchronizers. The access registers on reg_clk load in the
+# cycle in which the request rises, the read data on core_clk before the response rises, and both hold until
+# the request falls, so each crossing is bounded to one core period and its hold check dropped.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# The host's access pins count from their 5 ns budget, so their bound is that budget plus one core period.
-set_max_delay [expr {5000 + $core_period}] -ignore_clock_latency -from $register_in -to [get_clocks core_clk]
-set_false_path -hold -from $register_in -to [get_clocks core_clk]

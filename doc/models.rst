@@ -83,8 +83,12 @@ it matters.
   while the reorder buffer still holds older ones, and at which three entries
   for one slot can sit in two router FIFOs of one slice. With four tickets the
   search had passed 18 million states when the 300 s limit stopped it.
-* The link registers, the credit return registers and the one-cycle lag of the
-  slice clock enable are folded into the rules around them. The enable is
+* The link registers, the credit return registers, the reorder buffer's
+  return lane registers and the one-cycle lag of the slice clock enable are
+  folded into the rules around them. A return lane register delays every
+  verdict of its lane by exactly one cycle and never stalls, and the reorder
+  buffer takes returns in any order, so it adds no ordering that the return
+  rule does not already allow. The enable is
   computed from the router FIFOs, the outstanding count, the slice's busy
   terms and its sweep or BIST phase, and a slice moves nothing while its enable
   is low.

@@ -121,8 +121,8 @@ Pipeline
      - ``scrub_req`` pulse every 1,024 cycles
    * - Reorder buffer
      - top
-     - 48 entries in four banks by ticket mod 4, 16 return lanes, up to four
-       retirements a cycle
+     - 48 entries in four banks by ticket mod 4, 16 registered return lanes,
+       up to four retirements a cycle
    * - Verdict FIFO
      - top
      - four 128-bit entries at the west edge, credits back to the ROB
@@ -289,38 +289,60 @@ the slice awake. The ``idle_latency`` run measures it on the RTL.
    5     SRAM address (read)                    bank unit
    6     compare-and-swap result, write buffer  bank unit
    7     return register (``retL``)             slice
-   8     ROB outcome                            reorder buffer
-   9     verdict FIFO head, which drives        reorder buffer retirement
+   8     return lane register                   reorder buffer input
+   9     ROB outcome                            reorder buffer
+   10    verdict FIFO head, which drives        reorder buffer retirement
          ``vrd_valid`` and ``vrd_data``
    ====  =====================================  =========================
 
-That is 9 cycles, and the ``idle_latency`` run measures 10 on the RTL. A
+That is 10 cycles, and the ``idle_latency`` run measures 11 on the RTL. A
 sleeping slice adds none, because the pool and the release registers wake the
 slice while the entry waits there, so the enable is already high when the
-queue head is offered. The specification allows 16, so 6 cycles are spare.
+queue head is offered. The specification allows 16, so 5 cycles are spare.
 
-A ticket is taken at edge 2 and retired at edge 9. The release stage sees the
-retirement one cycle later, so a ticket can be given out again after 8 cycles,
-or 9 if the retire count is registered on its way back. At four entries a
-cycle, 48 tickets allow a mean lifetime of 48/4 = 12 cycles, which leaves 3 to
-4 cycles for queueing (bank conflicts, router waits, in-order retirement and
-verdict back-pressure).
+Edge 8 is there for timing. On the routed top of run top-9 the return from
+slice 7 spent 393 ps of repeated wire across the hub and then 539 ps in the
+ROB's entry select, and missed setup by 66 ps. The ROB now registers all 16
+return lanes at its input, so the wire ends at a flop and the select starts
+from one. The lane links and the credits keep their single cycle, because on
+the same report they had room to spare (lane valid into slice 7 +213 ps and
+into slice 0 +368 ps, credit from slice 7 +453 ps). At most one of a lane link
+and its credit return may ever get a register. A credit spent at edge k comes
+back for use at edge k + 3, and two more stages would let a lane at
+``INGRESS_DEPTH`` 4 send only 4 entries in 5 cycles.
+
+A ticket is taken at edge 2 and retired at edge 10. The retire count goes to
+the release stage without a register, so the ticket can be given out again 9
+cycles after it was taken. At four entries a cycle, 48 tickets allow a mean
+lifetime of 48/4 = 12 cycles, which leaves 3 cycles for queueing (bank
+conflicts, router waits, in-order retirement and verdict back-pressure).
 
 .. table:: Ticket lifetime (planned, cycles)
 
-   ==========================  ===========  ================================
-   Step                        Uncontended  Can grow by
-   ==========================  ===========  ================================
-   Release to router queue     1
-   Router queue to lane queue  1            router wait
-   Queue to SRAM read          1            bank conflict, full write buffer
-   Read to compare-and-swap    1
-   Compare-and-swap to return  1
-   Return to ROB               1
-   ROB to retirement           1            older tickets, verdict credits
-   Retirement seen by release  1 or 2
-   Total                       8 or 9       at most 12 on average
-   ==========================  ===========  ================================
+   ==============================  ===========  ================================
+   Step                            Uncontended  Can grow by
+   ==============================  ===========  ================================
+   Release to router queue         1
+   Router queue to lane queue      1            router wait
+   Queue to SRAM read              1            bank conflict, full write buffer
+   Read to compare-and-swap        1
+   Compare-and-swap to return      1
+   Return to return lane register  1
+   Return lane register to ROB     1
+   ROB to retirement               1            older tickets, verdict credits
+   Retirement seen by release      1
+   Total                           9            at most 12 on average
+   ==============================  ===========  ================================
+
+The return lane register took one of the four cycles that were left for
+queueing, and at full load the mean lifetime now sits close to 12, so the
+ticket count rather than router room sets the sustained rate. The
+``full_load`` run gives 3.970 to 3.989 entries a cycle over seeds 1 to 12
+(mean 3.978), against 3.986 to 4.000 (mean 3.992) before the change. With the
+package's ``INGRESS_DEPTH`` set to 4 and to 8 it gives 3.967 to 3.989 (seeds 1
+to 6). The sign-off goal of
+3.96 still holds, but with about 0.01 of margin. Any further cycle between
+release and retirement would need more tickets.
 
 Credit loops
 ------------
@@ -483,13 +505,38 @@ synchronized core reset lasts at least 4 cycles. Each slice's ``rst_n`` is a
 top flop that is released only while that slice's clock is forced on, so a
 sleeping slice sees its reset with the clock running.
 
-The only crossings are the register handshake and ``test_bist_run``. The host
-holds ``csr_addr`` and ``csr_wdata`` stable while ``csr_req`` is high, and
-the core captures them after its synchronized copy of ``csr_req`` rises. The
-read data is held in the core until the request falls. Those buses are
-therefore constrained by a maximum data-path delay of one ``core_clk`` period
-rather than timed as same-clock paths. There are no divided or generated
-clocks.
+The only crossings are the register handshake and ``test_bist_run``. The
+host's pins (``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``) go only
+into ``reg_clk`` flops and are timed against their 5 ns input budget. The
+port registers the access (``csr_request_we``, ``csr_request_addr``,
+``csr_request_data``) in the ``reg_clk`` cycle in which it raises its
+request, and those registers hold until the next access. The core takes them
+into its own access registers only after its synchronized copy of the request
+rises, which is a qualified crossing behind the request synchronizer. The
+read data goes the other way in the same manner. The core loads it before it
+raises the response and holds it until the request falls, and the port
+samples it behind its response synchronizer. Every path between the two
+clocks is therefore constrained by a maximum data-path delay of one
+``core_clk`` period rather than timed as a same-clock path. There are no
+divided or generated clocks.
+
+.. table:: Register-port crossings
+
+   ========================================  ====  ======================================
+   Signals                                   Bits  Scheme
+   ========================================  ====  ======================================
+   ``csr_request`` to the core               1     two-flop synchronizer
+   ``csr_response`` to the port              1     two-flop synchronizer
+   ``csr_request_*`` to ``access_*``         43    qualified by the request synchronizer
+   ``csr_read_data`` to ``csr_rdata``        32    qualified by the response synchronizer
+   ========================================  ====  ======================================
+
+For example, a write of 0x0000_0514 to ``TS_RATE`` is taken into the port's
+access registers at the ``reg_clk`` edge at which ``csr_request`` rises. Two
+or three ``core_clk`` edges later the core's request synchronizer is high,
+and the core copies the 43 bits into its access registers in its idle state.
+By then they have been steady for at least one core period, which the maximum
+delay guarantees.
 
 Slice clock enable
 ------------------
@@ -848,13 +895,46 @@ had tied high, which left them untimed. Later RTL changes need a reason from a
 report, a review or a failing test, and the bench's coverage is judged in CI
 from this commit on.
 
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - The ROB registers its 16 return lanes at its input. Latency from idle
+       goes from 10 to 11 cycles and the uncontended ticket lifetime from 8
+       to 9.
+     - Setup on the routed top (top-9 sign-off, -66.2 ps at SS) failed from
+       ``u_slice_7`` ``ret1_verdict`` into the ROB's outcome registers, with
+       393 ps of repeated wire and 539 ps of entry select in one cycle.
+     - ``idle_latency`` (11), ``full_load`` at least 3.96 over seeds 1 to 12
+       and at depths 4 and 8, setup of the next routed top
+   * - The register port registers ``csr_we``, ``csr_addr`` and
+       ``csr_wdata`` on ``reg_clk`` with its request, and the core takes the
+       access from those registers behind its request synchronizer. The
+       maximum delay from the host's pins to ``core_clk`` is gone from the
+       constraints.
+     - The sign-off crossings check failed on the 43 crossings from the
+       host's pins into the core's access registers (top-9), and the 5 ns
+       input budget on ``reg_clk`` never reached a ``reg_clk`` register.
+     - crossings on the synthesized top (10 of 10 items, all three modes),
+       ``csr``, ``reg_reset`` and ``core_reset`` (an access in the first
+       cycle after each reset)
+   * - The ROB's done flags load per bank behind an enable.
+     - Quarter-load power misses its budget (top-9), and all 48 done flags
+       were clocked in every cycle, whatever was written. Outcome and
+       metadata already had one clock gate per entry.
+     - Synthesis of the top: 4 gates of 12 flags, flops behind clock gates
+       93.3% before and 93.9% after
+
 .. table:: Targets and results
 
    =====================================  =============================  ==========================================
    Figure                                 Target                         Result (run)
    =====================================  =============================  ==========================================
-   Sustained throughput (``full_load``)   at least 3.96 entries a cycle  3.998 (bench at commit 213dd19)
-   Latency from idle (``idle_latency``)   at most 16 cycles              10 (bench at commit 213dd19)
+   Sustained throughput (``full_load``)   at least 3.96 entries a cycle  3.970 lowest, 3.978 mean (bench, seeds 1 to 12, return lane register)
+   Latency from idle (``idle_latency``)   at most 16 cycles              11 (bench, return lane register)
    Slice setup and hold, routed           no violation                   +15.9 ps SS, +5.3 ps FF (slice-7)
    Top setup and hold, routed             no violation                   -66.2 ps SS, -14.1 ps (top-9), missed
    Static IR drop, slice                  0.4%                           0.18%, estimate (slice-7)

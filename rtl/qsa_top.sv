@@ -175,6 +175,9 @@ module qsa_top (
 
   // register block
   logic         csr_request;
+  logic         csr_request_we;
+  logic [9:0]   csr_request_addr;
+  logic [31:0]  csr_request_data;
   logic         csr_response;
   logic [31:0]  csr_read_data;
   logic         commit_stop;
@@ -189,9 +192,15 @@ module qsa_top (
     .clk(reg_clk),
     .rst_n(reg_sync_rst_n),
     .csr_req(csr_req),
+    .csr_we(csr_we),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
     .csr_ack(csr_ack),
     .csr_rdata(csr_rdata),
     .request(csr_request),
+    .access_we(csr_request_we),
+    .access_addr(csr_request_addr),
+    .access_data(csr_request_data),
     .response(csr_response),
     .response_data(csr_read_data)
   );
@@ -202,9 +211,9 @@ module qsa_top (
     .request(csr_request),
     .response(csr_response),
     .read_data(csr_read_data),
-    .csr_we(csr_we),
-    .csr_addr(csr_addr),
-    .csr_wdata(csr_wdata),
+    .request_we(csr_request_we),
+    .request_addr(csr_request_addr),
+    .request_data(csr_request_data),
     .map_flat(map_flat),
     .slice_en(slice_en),
     .ts_rate(ts_rate),

@@ -64,8 +64,8 @@ reason = "request and response are levels that each side holds until the other h
 
 [[crossing]]
 scheme = "qualified"
-from = ["csr_we", "csr_addr", "csr_wdata", "csr_read_data"]
-reason = "the host holds the access while csr_req is high, and the core holds the read data until the request falls; each side samples them only after its synchronizer"
+from = ["csr_request_we", "csr_request_addr", "csr_request_data", "csr_read_data"]
+reason = "the port registers the access on reg_clk in the cycle in which csr_request rises, and the core registers the read data before csr_response rises. Both hold until the request falls, and each side samples them only behind its synchronizer of the other side's level."
 
 # Asynchronous inputs
 [[crossing]]

@@ -1,7 +1,8 @@
 // Register file and access sequencer on core_clk. A request from the reg_clk side is accepted when it
-// is seen high in the idle state, and the address and data pins are captured then, because the host
-// holds them stable until the acknowledge. Map commits and slice counter reads run as short sequences
-// before the response; an access whose request fell meanwhile is finished without a response.
+// is seen high in the idle state, and the access that the port registered with the request is captured
+// then, because those reg_clk registers hold from the request's rise to the next access. Map commits and
+// slice counter reads run as short sequences before the response. An access whose request fell
+// meanwhile is finished without a response.
 module qsa_csr_core
   import qsa_pkg::*;
 (
@@ -11,9 +12,9 @@ module qsa_csr_core
   input  logic         request,
   output logic         response,
   output logic [31:0]  read_data,
-  input  logic         csr_we,
-  input  logic [9:0]   csr_addr,
-  input  logic [31:0]  csr_wdata,
+  input  logic         request_we,
+  input  logic [9:0]   request_addr,
+  input  logic [31:0]  request_data,
 
   output logic [159:0] map_flat,
   output logic [7:0]   slice_en,
@@ -267,9 +268,9 @@ module qsa_csr_core
       access_addr <= '0;
       access_data <= '0;
     end else if (state == IDLE && request_sync) begin
-      access_we <= csr_we;
-      access_addr <= csr_addr;
-      access_data <= csr_wdata;
+      access_we <= request_we;
+      access_addr <= request_addr;
+      access_data <= request_data;
     end
   end
 

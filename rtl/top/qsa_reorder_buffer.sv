@@ -1,7 +1,8 @@
 // Reorder buffer: puts verdicts back in ticket order and hands up to four a cycle to the verdict FIFO.
 // The 48 entries sit in four banks by ticket mod 4, so the four oldest tickets always lie in different
-// banks, each read through its own one-hot pointer. Slot, port and tag are written at release and the
-// outcome by the 16 slice return lanes; the longest complete prefix leaves as one word per FIFO credit.
+// banks, each read through its own one-hot pointer. Slot, port and tag are written at release, and the
+// outcome comes from the 16 slice return lanes, which are registered here first so that the entry select
+// starts from a flop. The longest complete prefix leaves as one word per FIFO credit.
 module qsa_reorder_buffer
   import qsa_pkg::*;
 (
@@ -69,6 +70,32 @@ module qsa_reorder_buffer
     end
   end
 
+  // return lane registers
+  // The far slices' returns spend most of a cycle on the corridor wire, so every lane is taken into a
+  // register at the buffer's input, and each lane's verdict bits load only with their valid.
+  logic [RETURN_LANES-1:0] return_valid;
+  logic [RET_WIDTH-1:0]    return_verdict [RETURN_LANES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= ret_valid;
+    end
+  end
+
+  for (genvar l = 0; l < RETURN_LANES; l++) begin : return_lane
+    logic [RET_WIDTH-1:0] verdict;
+
+    always_ff @(posedge clk) begin
+      if (ret_valid[l]) begin
+        verdict <= ret_verdict[RET_WIDTH*l +: RET_WIDTH];
+      end
+    end
+
+    assign return_verdict[l] = verdict;
+  end
+
   // return lane decode
   logic [NUM_BANKS-1:0]     ret_bank [RETURN_LANES];
   logic [DEPTH-1:0]         ret_index [RETURN_LANES];
@@ -77,12 +104,12 @@ module qsa_reorder_buffer
   always_comb begin
     for (int l = 0; l < RETURN_LANES; l++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        ret_bank[l][b] = ret_valid[l] && ret_verdict[RET_WIDTH*l +: 2] == 2'(b);
+        ret_bank[l][b] = return_valid[l] && return_verdict[l][1:0] == 2'(b);
       end
       for (int i = 0; i < DEPTH; i++) begin
-        ret_index[l][i] = (ret_verdict[RET_WIDTH*l+2 +: 4] == 4'(i));
+        ret_index[l][i] = (return_verdict[l][5:2] == 4'(i));
       end
-      ret_outcome[l] = ret_verdict[RET_WIDTH*l+6 +: OUTCOME_WIDTH];
+      ret_outcome[l] = return_verdict[l][6 +: OUTCOME_WIDTH];
     end
   end
 
@@ -167,11 +194,21 @@ module qsa_reorder_buffer
     end
   end
 
+  // Each bank's done flags load only when one of them is set or taken, so that synthesis puts every
+  // bank behind a clock gate of its own rather than clocking all 48 flags in every cycle.
+  logic [NUM_BANKS-1:0] done_update;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      done_update[b] = bank_take[b] | (|ret_write[b]) | (rel_write[b] & rel_judged[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (!rst_n) begin
         done[b] <= '0;
-      end else begin
+      end else if (done_update[b]) begin
         done[b] <= (done[b] & ~({DEPTH{bank_take[b]}} & pointer[b]))
                    | ret_write[b]
                    | ({DEPTH{rel_write[b] & rel_judged[b]}} & rel_entry[b]);

@@ -3,7 +3,7 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-# DAMAGE_KIND is slice, top, clock or register_port
+# DAMAGE_KIND is slice, top or clock
 set kind $::env(DAMAGE_KIND)
 
 proc every_fifth_flop {} {
@@ -98,20 +98,8 @@ if {$kind eq "slice"} {
     }
   }
   delay_loads $net $loads 40 reg [$box xMin] [expr {[$box yMin] + 2 * $dbu}]
-} elseif {$kind eq "register_port"} {
-  # Access registers clocked ahead of their clock gate, so that they take the host's pins every cycle
-  foreach inst [$block getInsts] {
-    if {![string match {u_csr_core.access_*} [$inst getName]]} continue
-    set pin [$inst findITerm CLK]
-    set gate [[[$pin getNet] getFirstOutput] getInst]
-    while {![string match ICG* [[$gate getMaster] getName]]} {
-      set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
-    }
-    $pin disconnect
-    $pin connect [[$gate findITerm CLK] getNet]
-  }
 } else {
-  error "DAMAGE_KIND must be slice, top, clock or register_port"
+  error "DAMAGE_KIND must be slice, top or clock"
 }
 
 write_db $::env(DAMAGED_ODB)

@@ -33,8 +33,7 @@ design-checks-slice:
 	DESIGN_CHECK_LEVEL=slice DESIGN_CHECK_ODB=$(DESIGN_CHECK_SLICE_ODB) DESIGN_CHECK_START_ODB=$(DESIGN_CHECK_SLICE_START_ODB) \
 	  $(DESIGN_CHECK_OPENROAD) tests/design_checks/design_checks.tcl 2>&1 | tee $(DESIGN_CHECKS_BUILD)/slice.log
 
-# One timing session for each corner, since with both loaded a clock's latency can mix them. The register-port
-# capture check stands in for the sign-off crossing check on the host's data pins.
+# One timing session for each corner, since with both loaded a clock's latency can mix them.
 design-checks-top:
 	mkdir -p $(DESIGN_CHECKS_BUILD)
 	@set -o pipefail; \
@@ -51,8 +50,4 @@ design-checks-top:
 	    $(DESIGN_CHECK_OPENROAD) tests/design_checks/clock_tree.tcl > $(DESIGN_CHECKS_BUILD)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -v '^\[WARNING' $(DESIGN_CHECKS_BUILD)/clock_$$corner.log; \
 	done; \
-	libs=$$($(DESIGN_CHECK_TOP_SETTING) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p"); \
-	REGISTER_PORT_LIBS="$$libs" REGISTER_PORT_ODB=$(DESIGN_CHECK_TOP_ODB) REGISTER_PORT_SDC=$(DESIGN_CHECK_TOP_SDC) \
-	  $(DESIGN_CHECK_OPENROAD) tests/design_checks/register_port.tcl > $(DESIGN_CHECKS_BUILD)/register_port.log 2>&1 || status=1; \
-	grep -v '^\[WARNING' $(DESIGN_CHECKS_BUILD)/register_port.log; \
 	exit $$status
