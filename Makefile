@@ -108,6 +108,7 @@ early-top: synth-top
 
 # Models and own checks
 -include model/model.mk
+-include tb/bench.mk
 -include tests/reset_x/reset_x.mk
 -include tests/power/power.mk
 -include tests/flat_timing/flat_timing.mk

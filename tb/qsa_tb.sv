@@ -997,15 +997,17 @@ module qsa_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
-  task automatic csr_access(bit write, bit [9:0] address, bit [31:0] data, output bit [31:0] read_data,
-                            output longint request_cycle, output longint ack_cycle);
-    int waited;
+  task automatic csr_raise(bit write, bit [9:0] address, bit [31:0] data, output longint request_cycle);
     @(negedge reg_clk);
     csr_we = write;
     csr_addr = address;
     csr_wdata = data;
     csr_req = 1'b1;
     request_cycle = cycle;
+  endtask
+
+  task automatic csr_complete(bit [9:0] address, output bit [31:0] read_data, output longint ack_cycle);
+    int waited;
     waited = 0;
     do begin
       @(negedge reg_clk);
@@ -1030,6 +1032,12 @@ module qsa_tb;
         finish_run();
       end
     end while (csr_ack);
+  endtask
+
+  task automatic csr_access(bit write, bit [9:0] address, bit [31:0] data, output bit [31:0] read_data,
+                            output longint request_cycle, output longint ack_cycle);
+    csr_raise(write, address, data, request_cycle);
+    csr_complete(address, read_data, ack_cycle);
   endtask
 
   task automatic csr_write(bit [9:0] address, bit [31:0] data);
@@ -1111,7 +1119,13 @@ module qsa_tb;
     core_reset_rise = cycle;
     core_release = cycle;
     model_reset();
-    wait_ready_after_reset();
+
+    // A read raised in the first reg_clk cycle after both resets waits out the core reset if it must,
+    // and then returns the reset value.
+    fork
+      csr_expect(REG_TS_RATE, 32'd1200, "TS_RATE read in the first reg_clk cycle after reset");
+      wait_ready_after_reset();
+    join
   endtask
 
   task automatic stop_traffic();
@@ -1813,6 +1827,7 @@ module qsa_tb;
       send(s % 4, slots[s], now_ts() + 20, 32'd600 + 32'(s));
     end
     drain();
+    write_ts_rate(32'd2000);
     wait_cycles(120);
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -1823,14 +1838,30 @@ module qsa_tb;
     core_reset_rise = cycle;
     core_release = cycle;
     model_reset();
-    csr_access(1'b0, REG_STATUS, 32'd0, data, request_cycle, ack_cycle);
-    if (ack_cycle < core_reset_rise + INIT_CYCLES && data[0] !== 1'b0) begin
-      fail($sformatf("STATUS reads %08h during the init sweep", data));
-    end
-    wait_ready_after_reset();
+
+    // First accesses after the pulse. Ready may stay high until the fourth edge after the fall, so the
+    // entries wait at the pins from then on and must be taken as ready rises, finding every word cleared.
     for (int s = 0; s < 8; s++) begin
-      send(s % 4, slots[s], now_ts() + 10, 32'd400 + 32'(s), 1, 1);
+      send(s % 4, slots[s], now_ts() + 10, 32'd400 + 32'(s), 1, 1, core_reset_fall + 4);
     end
+    fork
+      begin
+        csr_expect(REG_TS_RATE, 32'd1200, "TS_RATE read in the first reg_clk cycle after a core reset");
+        csr_access(1'b0, REG_STATUS, 32'd0, data, request_cycle, ack_cycle);
+        if (ack_cycle < core_reset_rise + INIT_CYCLES && data[0] !== 1'b0) begin
+          fail($sformatf("STATUS reads %08h during the init sweep", data));
+        end
+      end
+      begin
+        while (cycle < core_reset_fall + 5) begin
+          @(negedge core_clk);
+        end
+        for (int p = 0; p < 4; p++) begin
+          watch_first[p] = 1'b1;
+        end
+      end
+    join
+    wait_ready_after_reset();
     drain();
 
     // a longer reset in mid-traffic, with a register write waiting on it
@@ -1941,6 +1972,18 @@ module qsa_tb;
     wait_cycles(100);
     blocked_groups = 32'h0;
     wait_cycles(300);
+
+    // A write raised during a reg reset and held as it ends is a new access, taken in the first cycle.
+    rate_change_begin(1400.0);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    csr_raise(1'b1, REG_TS_RATE, 32'd1400, request_cycle);
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    csr_complete(REG_TS_RATE, data, ack_cycle);
+    rate_change_done();
+    csr_expect(REG_TS_RATE, 32'd1400, "TS_RATE written by a request held across a reg reset");
+    wait_cycles(200);
     drain();
     check_top_counters();
   endtask
