@@ -297,8 +297,10 @@ new access and returns 0x05A00001.
 *Example.* ``core_rst_n`` pulses low for one ``core_clk`` cycle while all
 slices sleep. The synchronized reset lasts four cycles and every slice is
 reset with its clock forced on. ``STATUS[0]`` reads 0 until the init sweep has
-ended, and ready then rises on every port. An entry offered in the first cycle
-after the reset ends waits at the pin until then.
+ended, and ready then rises on every port. An entry offered from the fourth
+``core_clk`` edge after the fall waits at the pin until then. One offered in the
+first three cycles after the fall can still be taken while ready is high, and
+is dropped with the rest of the traffic in flight.
 
 BIST
 ====

@@ -37,6 +37,7 @@ signoff_step() {
 # Sources, bench, coverage and mutants
 step slice-function signoff_step signoff/qsa_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_slice
 step top-function signoff_step signoff/qsa_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_top
+step bench-depth make --no-print-directory bench-depth
 
 # Own quick checks
 step model-selftest make --no-print-directory model-selftest
