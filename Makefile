@@ -112,6 +112,7 @@ early-top: synth-top
 -include tests/power/power.mk
 -include tests/flat_timing/flat_timing.mk
 -include tests/scan_shift/scan_shift.mk
+-include tests/bist_final/bist_final.mk
 -include tests/design_checks/design_checks.mk
 
 # Continuous integration

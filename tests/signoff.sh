@@ -48,6 +48,8 @@ step floorplan-check-top make --no-print-directory check-floorplan-top
 step design-checks make --no-print-directory design-checks
 step reset-x make --no-print-directory reset-x
 step scan-shift make --no-print-directory scan-shift
+step scan-capture make --no-print-directory scan-capture
+step bist-final make --no-print-directory bist-final
 step flat-timing make --no-print-directory flat-timing
 step power-final make --no-print-directory power-final
 

@@ -167,6 +167,10 @@ class Netlist:
             master = self.masters[name]
             if "Y" in table and (BUFFER.match(master) or INVERTER.match(master)):
                 self.drivers[table["Y"]] = name
+        self.gates = {}
+        for name, table in self.connections.items():
+            if CLOCK_GATE.match(self.masters[name]) and "GCLK" in table:
+                self.gates[table["GCLK"]] = name
         self.inputs = {}
         for port, direction in self.module.ports.items():
             if direction == "input":
@@ -217,6 +221,21 @@ def source(netlist, net):
     return None
 
 
+def clock_inverted(netlist, net):
+    """Whether a clock net is inverted on its way back through buffers, inverters and clock gates."""
+    inversion = 0
+    for depth in range(256):
+        if net in netlist.drivers:
+            driver = netlist.drivers[net]
+            inversion ^= bool(INVERTER.match(netlist.masters[driver]))
+            net = netlist.connections[driver].get("A")
+        elif net in netlist.gates:
+            net = netlist.connections[netlist.gates[net]].get("CLK")
+        else:
+            break
+    return bool(inversion)
+
+
 def check_enables(netlist, modules, failures, prefix=""):
     """Every scan flop's SE on test_scan_en, every clock gate's SE on test_scan_en or test_mode."""
     count = 0
@@ -242,8 +261,11 @@ def check_enables(netlist, modules, failures, prefix=""):
 
 
 def trace(netlist, start, blocks, entries=None):
-    """Follow one chain from a net; returns (flops, inversion, end port or error)."""
+    """Follow one chain from a net; returns (flops, phases, inversion, end port or error).
+
+    A flop's phase is the inversion from the chain's input to its SI pin."""
     path = []
+    phases = []
     inversion = 0
     net = start
     visited = set()
@@ -251,33 +273,60 @@ def trace(netlist, start, blocks, entries=None):
         stops = netlist.next_stops(net)
         if len(stops) != 1:
             names = ", ".join(str(stop[1]) for stop in stops[:4]) or "nothing"
-            return path, inversion, "%s reaches %d scan loads (%s)" % (net, len(stops), names)
+            return path, phases, inversion, "%s reaches %d scan loads (%s)" % (net, len(stops), names)
         kind, target, step = stops[0]
         inversion ^= step
         if kind == "port":
-            return path, inversion, target
+            return path, phases, inversion, target
         if kind == "flop":
             if target in visited:
-                return path, inversion, "loop at %s" % target
+                return path, phases, inversion, "loop at %s" % target
             visited.add(target)
             path.append(target)
+            phases.append(inversion)
             inversion ^= 1
             net = netlist.connections[target].get("QN")
             if net is None:
-                return path, inversion, "%s has no QN net" % target
+                return path, phases, inversion, "%s has no QN net" % target
             continue
         instance, pin = target
         master = netlist.masters[instance]
-        inner, inner_inversion, end = blocks[master](pin)
+        inner, inner_phases, inner_inversion, end = blocks[master](pin)
         if not end.startswith("test_scan_out["):
-            return path, inversion, "%s/%s: %s" % (instance, pin, end)
+            return path, phases, inversion, "%s/%s: %s" % (instance, pin, end)
         path += [(instance, flop) for flop in inner]
+        phases += [inversion ^ phase for phase in inner_phases]
         if entries is not None:
             entries.append("%s/%s" % (instance, pin))
         inversion ^= inner_inversion
         net = netlist.connections[instance].get(end)
         if net is None:
-            return path, inversion, "%s/%s is not connected" % (instance, end)
+            return path, phases, inversion, "%s/%s is not connected" % (instance, end)
+
+
+def reference(flop):
+    """Hierarchical name of a flop below the bench's dut, escaped names closed by a space."""
+    parts = list(flop) if isinstance(flop, tuple) else [flop]
+    return ".".join(["dut"] + [part + " " if part.startswith("\\") else part for part in parts])
+
+
+def write_probes(path, flops, tasks=1000):
+    """Capture probes: one task per pin kind, each split into tasks of a thousand lines."""
+    with open(path, "w") as handle:
+        handle.write("// Written by tests/scan_shift/scan_chains.py\n")
+        for kind, pin in (("data", "D"), ("clock", "CLK"), ("state", "QN")):
+            names = []
+            for first in range(0, len(flops), tasks):
+                name = "probe_%s_%d" % (kind, first // tasks)
+                names.append(name)
+                handle.write("\ntask automatic %s();\n" % name)
+                for index in range(first, min(first + tasks, len(flops))):
+                    handle.write("  check.%s[%d] = %s.%s;\n" % (kind, index, reference(flops[index]), pin))
+                handle.write("endtask\n")
+            handle.write("\ntask automatic probe_%s();\n" % kind)
+            for name in names:
+                handle.write("  %s();\n" % name)
+            handle.write("endtask\n")
 
 
 def main():
@@ -285,8 +334,10 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--cells", action="append", default=[])
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains")
     parser.add_argument("--stubs", required=True)
+    parser.add_argument("--flops")
+    parser.add_argument("--probes")
     args = parser.parse_args()
 
     modules = {}
@@ -330,6 +381,12 @@ def main():
         handle.write("// Written by tests/scan_shift/scan_chains.py\n")
         handle.write("\n".join(stubs))
 
+    # Without a chain table only the models are wanted
+    if not args.chains:
+        for failure in failures:
+            print("scan_chains: " + failure)
+        sys.exit(1 if failures else 0)
+
     # Hardened blocks inside the top
     netlists = {}
     traces = {}
@@ -356,15 +413,17 @@ def main():
         sys.exit("scan_chains: %s has no test_scan_in bus" % args.top)
     rows = []
     on_chains = set()
+    table = []
     for index, port in enumerate(inputs):
         entries = []
-        path, inversion, end = trace(top, port, blocks, entries)
+        path, phases, inversion, end = trace(top, port, blocks, entries)
         expected = "test_scan_out[%d]" % index
         if end != expected:
             failures.append("chain %d: %s ends at %s after %d flops" % (index, port, end, len(path)))
             rows.append((index, len(path), inversion, False))
         else:
             rows.append((index, len(path), inversion, True))
+        table += [(index, position, phase, flop) for position, (flop, phase) in enumerate(zip(path, phases))]
         for flop in path:
             if flop in on_chains:
                 failures.append("chain %d: %s is on two chains" % (index, "/".join(flop) if isinstance(flop, tuple) else flop))
@@ -400,6 +459,30 @@ def main():
     with open(args.chains, "w") as handle:
         for index, length, inversion, traced in rows:
             handle.write("%d %d %d %d\n" % (index, length, inversion, int(traced)))
+
+    # Flop table and capture probes, in chain order
+    if args.flops:
+        with open(args.flops, "w") as handle:
+            for number, (index, position, phase, flop) in enumerate(table):
+                name = "/".join(flop) if isinstance(flop, tuple) else flop
+                handle.write("%d %d %d %d %s\n" % (number, index, position, phase, name))
+    if args.probes:
+        # The capture check reads a high clock pin after the edge as a rising edge, which holds
+        # only for flops that trigger on the rising edge of a clock that is not inverted. Inside a
+        # block the walk stops at the block's clock pin.
+        for index, position, phase, flop in table:
+            if isinstance(flop, tuple):
+                instance, name = flop
+                netlist = netlists[top.masters[instance]]
+            else:
+                name = flop
+                netlist = top
+            master = netlist.masters[name]
+            if not master.startswith("SDFH"):
+                failures.append("capture probes: %s is a %s, not a rising-edge scan flop" % (name, master))
+            elif clock_inverted(netlist, netlist.connections[name].get("CLK")):
+                failures.append("capture probes: the clock of %s is inverted" % name)
+        write_probes(args.probes, [flop for index, position, phase, flop in table])
 
     for failure in failures:
         print("scan_chains: " + failure)
