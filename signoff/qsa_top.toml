@@ -5,11 +5,13 @@ design = "design.json"
 # Slice views, written one corner per session by the slice flow
 [vars]
 slice_views = "build/qsa_slice/views"
+# Flow variant of the top that is judged
+variant = "base"
 
 [files]
-synth = "build/qsa_top/results/asap7/qsa_top/base/1_2_yosys.v"
-odb = "build/qsa_top/results/asap7/qsa_top/base/6_final.odb"
-gds = "build/qsa_top/results/asap7/qsa_top/base/6_final.gds"
+synth = "build/qsa_top/results/asap7/qsa_top/$variant/1_2_yosys.v"
+odb = "build/qsa_top/results/asap7/qsa_top/$variant/6_final.odb"
+gds = "build/qsa_top/results/asap7/qsa_top/$variant/6_final.gds"
 
 # Modes
 [[mode]]
