@@ -14,10 +14,11 @@ SIGNOFF ?= signoff
 SLICE_BUILD = $(CURDIR)/build/qsa_slice
 SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/qsa_slice/base
 SLICE_VIEWS = $(SLICE_BUILD)/views
+SLICE_CORES ?= 8
 SLICE_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/qsa_slice/config.mk \
   WORK_HOME=$(SLICE_BUILD) \
-  NUM_CORES=8 \
+  NUM_CORES=$(SLICE_CORES) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 slice_setting = $(shell $(SLICE_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 
@@ -77,8 +78,10 @@ early-slice: place-slice
 # Slice views
 # Each Liberty view is written in a session with its corner alone, since with both loaded
 # the fast view takes the slow clock-to-output. Sign-off also wants the typical view. VIEW_SOURCE=3_place or 4_cts gives early views
-# from the placed slice or its clock tree, for the top's first runs.
+# from the placed slice or its clock tree, for the top's first runs, with LEF and Liberty alone.
+# One SPEF serves every corner, because the kit has a single set of extraction rules.
 VIEW_SOURCE ?= 6_final
+VIEW_MODES = func shift bist
 .PHONY: views views-slice
 
 views: views-slice views-top
@@ -92,11 +95,16 @@ views-slice: $(if $(filter 3_place,$(VIEW_SOURCE)),place-slice,$(if $(filter 4_c
 	  CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEWS)
 	if [ $(VIEW_SOURCE) = 6_final ]; then \
-	  cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/qsa_slice.gds; \
-	  cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/qsa_slice.v; \
-	  cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/qsa_slice.spef; \
-	  cp constraints/qsa_slice.sdc $(SLICE_VIEWS)/qsa_slice.sdc; \
+	  cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/qsa_slice.gds && \
+	  cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/qsa_slice.v && \
+	  cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/qsa_slice.spef && \
+	  rm -f $(SLICE_VIEWS)/qsa_slice.sdc || exit 1; \
+	  for mode in $(VIEW_MODES); do \
+	    $(SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	      CORNERS=slow VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/qsa_slice.sdc VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	  done; \
 	fi
+	$(MAKE) --no-print-directory views-check-slice
 
 # Top flow
 -include flow/qsa_top/top.mk
@@ -113,6 +121,8 @@ early-top: synth-top
 -include tests/flat_timing/flat_timing.mk
 -include tests/scan_shift/scan_shift.mk
 -include tests/design_checks/design_checks.mk
+-include tests/reports/reports.mk
+-include tests/views/views.mk
 
 # Continuous integration
 # Sources and benches of both levels, the slice through placement with its floorplan and

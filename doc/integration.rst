@@ -12,18 +12,28 @@ Hand-off views
 ==============
 
 The Makefile builds every view from a clean checkout, as the README
-describes.
+describes, and ``make views`` then reads each one back in the tool that uses
+it (``tests/views``): the LEF in OpenROAD, the GDS in KLayout, and the
+Liberty, netlist, SPEF and SDC files in OpenSTA. A missing or unreadable view
+fails the target.
 
 ===========  ============================  ====================================================
 View         Levels                        Notes
 ===========  ============================  ====================================================
-GDS          qsa_top, qsa_slice            the top's GDS references the slice's
+GDS          qsa_top, qsa_slice            the top's GDS holds the slice's layout, merged
 LEF          qsa_top, qsa_slice            the slice LEF is the abstract used inside the top
 Liberty      qsa_top, qsa_slice            one file per corner, written from one corner at a time
 Netlist      qsa_top, qsa_slice            final netlists after scan insertion
-SPEF         qsa_top, qsa_slice            extracted at each corner
-SDC          qsa_top, qsa_slice            one file per mode: func, shift, bist
+SPEF         qsa_top, qsa_slice            one file for all corners, as the kit has one set of extraction rules
+SDC          qsa_top, qsa_slice            one file per mode (func, shift, bist), written out by the timer
 ===========  ============================  ====================================================
+
+The SDC views are plain SDC in ps and fF. Their port delays refer to the
+clock pin of one register near the mean clock arrival (``-reference_pin``),
+so they hold only for this layout. In ``shift`` every clock gate's test enable
+is held at 1, and OpenSTA then passes no clock edge through the gate, so the
+registers behind it go untimed unless the gates' ``SE`` pins are set to 0 in
+the timer alone, as ``tests/flat_timing`` does.
 
 The SRAMs are ``fakeram_256x64`` macros of the kit. Their timing view is
 typical only, so every figure that rests on it (SRAM timing, SRAM power) is an

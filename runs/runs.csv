@@ -55,3 +55,5 @@ top-9e,qsa_top,5_0_eco,10.1,,8.0,,,,,e131545,timing ECO on top-9's routed databa
 top-9e,qsa_top,5_2_route,,,,,,,,e131545,changed cells' nets cleared: 7614 and 2969 violations after two passes (8 threads); stopped in the third with DRT-1231 on u_dispatch.u_router.place[0][1076] D
 top-9e,qsa_top,5_2_route,,,,,,,,2395cda,neighbours' nets cleared too (9482 nets): 45303 and 12149 violations after two passes (12 threads); stopped in the third with DRT-1231 on the same pin; placement there unchanged from top-9
 top-9,qsa_top,signoff,-66.2,,-14.1,,954,,62995,cc65032,second full sign-off with the fixed configuration: SIGNOFF OPEN (20 passed); open size crossings macros routing drc lvs slack clocks electrical; structure equiv rtl gatesim mutants pass
+top-9,qsa_top,reports,-66.2,-1207.0,-14.1,,,,,after 768e643,make timing-reports and ir-reports on top-9 and slice-7 (runs/qsa_reports.rst): flat setup -72.4 SS and hold -24.0 / -18.2 / -16.2 ps at SS / TT / FF; top clock skew 164.4 ps SS; IR top 1.190% VDD and 1.080% VSS plus slice 0.180% is 1.713% at 1.25 times full load
+top-9,qsa_top,views,,,,,,,,after 768e643,make views recipes on top-9 and slice-7: every view reads back (LEF in OpenROAD; GDS in KLayout; Liberty netlist SPEF and SDC of each mode in OpenSTA); SDC of each mode written by write_sdc

@@ -71,7 +71,8 @@ eco-top-route:
 	$(QSA_TOP_ECO_MAKE) do-finish do-gds
 
 # Hand-off views of the routed top
-# Each Liberty view comes from a session with its corner alone, as for the slice.
+# Each Liberty view comes from a session with its corner alone, as for the slice, and each mode's SDC from
+# a session of its own.
 TOP_VIEWS = $(CURDIR)/build/qsa_top/views
 .PHONY: views-top
 
@@ -86,7 +87,12 @@ views-top: final-top
 	cp $(QSA_TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/qsa_top.gds
 	cp $(QSA_TOP_RESULTS)/6_final.v $(TOP_VIEWS)/qsa_top.v
 	cp $(QSA_TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/qsa_top.spef
-	cp constraints/qsa_top_func.sdc $(TOP_VIEWS)/qsa_top.sdc
+	rm -f $(TOP_VIEWS)/qsa_top.sdc
+	for mode in $(VIEW_MODES); do \
+	  $(QSA_TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	    CORNERS=slow VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/qsa_top_$$mode.sdc VIEW_DIR=$(TOP_VIEWS) || exit 1; \
+	done
+	$(MAKE) --no-print-directory views-check-top
 
 # Picture of the routed top from its GDS, M4 to M7
 .PHONY: image-top-route

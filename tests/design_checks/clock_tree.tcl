@@ -32,8 +32,8 @@ if {![llength $missing]} {
   }
 }
 set corner [expr {[info exists ::env(CLOCK_CHECK_CORNER)] ? $::env(CLOCK_CHECK_CORNER) : ""}]
-if {$corner ni {slow fast}} {
-  lappend missing "corner '$corner' is neither slow nor fast"
+if {$corner ni {slow typical fast}} {
+  lappend missing "corner '$corner' is not slow, typical or fast"
 }
 if {[llength $missing]} {
   foreach line $missing {

@@ -22,6 +22,7 @@ flat_setting = $(shell $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/qsa_top/config.mk print-$(1) | sed -n 's/^$(1): //p')
 FLAT_LIBS_slow ?= $(call flat_setting,WC_NLDM_LIB_FILES)
 FLAT_LIBS_fast ?= $(call flat_setting,BC_NLDM_LIB_FILES)
+FLAT_LIBS_typical ?= $(call flat_setting,TC_NLDM_LIB_FILES)
 FLAT_SRAM_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 .PHONY: flat-timing flat-timing-cts-netlist

@@ -172,7 +172,7 @@ if {[catch {
 
   # Constraints
   set ::env(SIGNOFF_MODE) $mode
-  set ::env(SIGNOFF_CORNER) [dict get {slow SS fast FF} $corner]
+  set ::env(SIGNOFF_CORNER) [dict get {slow SS typical TT fast FF} $corner]
   set ::env(SIGNOFF_ROLE) $corner
   set ::clock_tree_built 1
   source $::env(FLAT_SDC)
