@@ -30,15 +30,14 @@ set_timing_derate -late 1.05 -net_delay
 
 # Mode
 # Functional and BIST runs hold the scan controls off; shift holds them on. The place-and-route flow
-# runs without SIGNOFF_MODE and leaves test_scan_en free, so that the scan links get hold repair.
+# runs without SIGNOFF_MODE and leaves test_scan_en and test_mode free, so that the scan links get hold
+# repair and the test_mode net, which reaches all eight slices, gets a port buffer and slew repair.
 if {$qsa_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports test_scan_en]
-} else {
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports test_mode]
-  if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports test_scan_en]
-  }
+  set_case_analysis 0 [get_ports test_scan_en]
 }
 # The BIST mode times the March engines with the run request held high.
 if {$qsa_mode eq "bist"} {
@@ -55,15 +54,25 @@ set_load 4 [all_outputs]
 
 # Ingress ports, core_clk
 set core_outside [at_mean_arrival core_clk]
+
+# Hold at the core_clk inputs
+# The flow repairs hold at the core_clk inputs against an external delay 20 ps below the budget's. Its
+# estimate of a capturing flop's clock is the least certain part of those paths, and run top-9 lost
+# 24 ps of hold on test_scan_in between global and detailed routing, where the flow had met its margin.
+# Sign-off reads the budget itself.
+set input_hold 0
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set input_hold -20
+}
 set ingress_in [get_ports {ing*_valid ing*_data[*]}]
 set_input_delay {*}$core_outside -max $ingress_budget $ingress_in
-set_input_delay {*}$core_outside -min 0 $ingress_in
+set_input_delay {*}$core_outside -min $input_hold $ingress_in
 set_output_delay {*}$core_outside -max $ingress_budget [get_ports ing*_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports ing*_ready]
 
 # Verdict port, core_clk
 set_input_delay {*}$core_outside -max $verdict_budget [get_ports vrd_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports vrd_ready]
+set_input_delay {*}$core_outside -min $input_hold [get_ports vrd_ready]
 set_output_delay {*}$core_outside -max $verdict_budget [get_ports {vrd_valid vrd_data[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {vrd_valid vrd_data[*]}]
 
@@ -76,7 +85,7 @@ for {set i 0} {$i < 16} {incr i} {
   lappend core_scan_out "test_scan_out\[$i\]"
 }
 set_input_delay {*}$core_outside -max $test_budget [get_ports $core_scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min $input_hold [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max $test_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 

@@ -181,6 +181,7 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 set top_taps {}
 set gated_nets {}
+set ::clock_gates {}
 dict for {key iterms} $groups {
   lassign $key station kind
   lassign [dict get $station_xy $station] x y
@@ -198,11 +199,14 @@ dict for {key iterms} $groups {
     } else {
       set gated [[$inst findITerm GCLK] getNet]
       lappend gated_nets [$gated getName]
+      set gated_leaves {}
       foreach leaf [$gated getITerms] {
         if {[$leaf isInputSignal]} {
-          lappend leaves [dict get $clock_pins [string map {\\ {}} [[$leaf getInst] getName]/CLK]]
+          lappend gated_leaves [dict get $clock_pins [string map {\\ {}} [[$leaf getInst] getName]/CLK]]
         }
       }
+      lappend leaves {*}$gated_leaves
+      lappend ::clock_gates [list [$gated getName] $gated_leaves]
     }
   }
   lappend top_taps [list [[$tap_net getFirstOutput] getInst] $leaves [$tap_net getName]]
@@ -302,4 +306,174 @@ proc balance_clock_taps {} {
     }
     estimate_parasitics -placement
   }
+}
+
+# Gated groups
+# The tree builder builds each gate's tree on its own and does not balance them: a gate with a single flop
+# gets no buffer and one with a few flops a single level, so those flops are clocked one or two buffers
+# ahead of the flops of large gates (125 lone flops about 75 ps early in run top-9, vrd_valid among them,
+# which set the top's skew and the verdict port's skew). POST_CTS_TCL calls this before the tap balance.
+# Buffers go between each early gate and its loads until its flops reach the mean arrival of all top
+# flops at SS, to within half a buffer.
+proc balance_gated_groups {} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set groups $::clock_gates
+  set all_pins {}
+  foreach tap $::clock_taps {
+    lassign $tap name pins offset
+    if {$offset == 0.0} {
+      lappend all_pins {*}$pins
+    }
+  }
+  set target [mean_arrival $all_pins]
+
+  set pad_delay 25.0
+  set last [dict create]
+  set next {}
+  set count 0
+  for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    set worst 0.0
+    foreach gate $groups {
+      lassign $gate name pins
+      set arrival [mean_arrival $pins]
+      set worst [expr {max($worst, $target - $arrival)}]
+      if {[dict exists $last $name]} {
+        lassign [dict get $last $name] last_arrival last_count
+        if {$last_count > 0 && $arrival > $last_arrival} {
+          set pad_delay [expr {($arrival - $last_arrival) / $last_count}]
+        }
+      }
+      set pads [expr {max(0, int(floor(($target - $arrival) / $pad_delay + 0.5)))}]
+      for {set i 0} {$i < $pads} {incr i} {
+        set net [$block findNet $name]
+        set loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+          }
+        }
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        foreach iterm $loads {
+          $iterm disconnect
+        }
+        set output [trunk_buffer clock_gate_pad BUFx4_ASAP7_75t_L $x $y $net]
+        foreach iterm $loads {
+          $iterm connect $output
+        }
+        set name [$output getName]
+      }
+      dict set last $name [list $arrival $pads]
+      if {$pads} {
+        set gate [list $name $pins]
+      }
+      lappend next $gate
+      incr added $pads
+    }
+    set groups $next
+    set next {}
+    incr count $added
+    puts [format "clock_trunk: gated groups, round %d, target %.1f ps, widest gap %.1f ps, %d buffers added" \
+      $round $target $worst $added]
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts "clock_trunk: [llength $groups] gated groups, $count buffers in all"
+}
+
+# Long clock nets
+# The tree builder's leaf and gate nets reach up to 140 um where the spread placement leaves a gate's
+# flops or a tap's gates far apart, and their far pins see clock slews over the 60 ps allowed at TT (81 ps
+# on a 71 um leaf net with 18 gates); its sink clustering limits change nothing there. POST_CTS_TCL calls
+# this first. The loads of every such net that drives only flops and gates are cut in halves across their
+# longer side until each part spans at most half the limit, and each part gets a buffer at its centre.
+# Nets that drive the tree's own buffers are left alone, since a buffer on every level of a path added up
+# to five (run top-10b).
+proc split_clock_loads {loads limit} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign $load iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || $dx + $dy <= $limit} {
+    return [list $loads]
+  }
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_clock_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_clock_loads [lrange $sorted $half end] $limit]]
+}
+
+proc split_long_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set long {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf* [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]
+          && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    set box [$net getTermBBox]
+    if {$leaf && [$box dx] + [$box dy] > $limit * $dbu} {
+      lappend long $net
+    }
+  }
+  set count 0
+  foreach net $long {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    foreach part [split_clock_loads $loads [expr {$limit * $dbu / 2}]] {
+      set sum_x 0
+      set sum_y 0
+      foreach load $part {
+        lassign $load iterm x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+      }
+      set x [expr {$sum_x / [llength $part]}]
+      set y [expr {$sum_y / [llength $part]}]
+      set output [trunk_buffer clock_split BUFx4_ASAP7_75t_L $x $y $net]
+      foreach load $part {
+        [lindex $load 0] connect $output
+      }
+      incr count
+    }
+  }
+  puts "clock_trunk: [llength $long] clock nets over $limit um split with $count buffers"
 }

@@ -40,21 +40,33 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 
 # Floorplan
-# The L outline follows the slice abstract, and the decode block's notch is its northeast quarter.
-# The die is rectilinear, and OpenROAD reserves every layer outside it, so the notch needs no blockage of its own.
-OUTLINE := $(shell tclsh $(QSA_TOP_DIR)/outline.tcl $(SLICE_LEF))
-export DIE_AREA = $(wordlist 2,13,$(OUTLINE))
-export CORE_AREA = $(wordlist 15,26,$(OUTLINE))
+# The L outline is frozen at 602 x 302 um with the decode block's notch over x > 301, y > 151 (136,353 um2),
+# and the core keeps a 1.08 um margin. The die is rectilinear, and OpenROAD reserves every layer outside it,
+# so the notch needs no blockage of its own.
+export DIE_AREA = 0 0 602 0 602 151 301 151 301 302 0 302
+export CORE_AREA = 1.08 1.08 600.92 1.08 600.92 149.92 299.92 149.92 299.92 300.92 1.08 300.92
 export POST_FLOORPLAN_TCL = $(QSA_TOP_DIR)/floorplan.tcl
 export PDN_TCL = $(QSA_TOP_DIR)/pdn.tcl
 # The grid's M5-M6 via pads are redrawn along each layer (flow/qsa_top/pdn_pads.tcl); run top-9 was built before this.
 export POST_PDN_TCL = $(QSA_TOP_DIR)/pdn_pads.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
+# The top's own cells take about 9,200 um2 of the 56,000 um2 that the slices leave. At a target of 0.55 the
+# placer packed them into the inner corner (tiles of 10 um up to 71% full in run top-9) and left the hub south
+# of the corridor empty, and the detailed route's M2 to M4 shorts lay there. A lower target spreads them into
+# that area, and a site of padding on each side keeps pins apart on M1 and M2.
+export PLACE_DENSITY = 0.38
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(QSA_TOP_DIR)/place.tcl
 # The top is wire-bound at low density, so the routability passes only cost time.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Repair margins
+# repair_design at placement and at global route works on estimated wires. Run top-9's routed top still had
+# 46 pins over the slew limit and one over its capacitance limit, so repair keeps a fifth of each limit back.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -51,9 +51,6 @@ foreach {-> layer_name body} [regexp -all -inline {LAYER\s+(\S+)\s*;((?:\s*RECT[
 }
 puts "eco: $added obstructions added to the qsa_slice master"
 
-# Grid via pads
-source $::env(POST_PDN_TCL)
-
 # Cell locations and masters before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -63,108 +60,26 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock arrival of a pin at the slow corner, with the constraints' derate
-proc clock_arrival {pin_name} {
-  set value [get_property [get_pins $pin_name] arrival_max_rise]
-  if {![string is double -strict $value] || abs($value) > 1e6} {
-    error "eco.tcl: no clock arrival at $pin_name"
-  }
-  return $value
-}
-
-# Delay buffers in front of one flop's clock pin
-# Used where a flop hangs alone on a clock gate's output, which puts it a whole leaf level ahead of its peers.
-set ::delay_count 0
-proc delay_clock_pin {inst_name target} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  set clock_pin [$inst findITerm CLK]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set inserted 0
-  while {[clock_arrival "$inst_name/CLK"] < $target && $inserted < 4} {
-    set net [$clock_pin getNet]
-    set name "clock_delay_[incr ::delay_count]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block "${name}_clock"]
-    $output setSigType CLOCK
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $clock_pin connect $output
-    set location [$inst getLocation]
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
-    incr inserted
-  }
-  return $inserted
-}
-
-# Top flops on core_clk
-set top_flops {}
+# Masters
+# Repair may use only the masters that the routed database already holds, so that the router keeps its
+# pin-access classes. Run top-9e's new masters (Vt swaps, BUFx16f, delay buffers) took the unique instances
+# from 400 to 427, and both of its routes stopped in the third pass with DRT-1231 on a flop whose cell and
+# wires had not changed. The clock tree's own repairs are made in the tree stage (clock_trunk.tcl).
+set used [dict create]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-    continue
-  }
-  set pin [$inst findITerm CLK]
-  if {$pin eq "NULL"} {
-    continue
-  }
-  set value [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-  if {[string is double -strict $value] && $value > 300 && $value < 1e6} {
-    lappend top_flops [list [$inst getName] $value]
+  dict set used [[$inst getMaster] getName] 1
+}
+unset_dont_use [get_lib_cells */SDFH*]
+set unused {}
+foreach lib_cell [get_lib_cells */*] {
+  if {![dict exists $used [get_name $lib_cell]]} {
+    lappend unused $lib_cell
   }
 }
-set sum 0.0
-foreach entry $top_flops {
-  set sum [expr {$sum + [lindex $entry 1]}]
-}
-set mean [expr {$sum / [llength $top_flops]}]
-puts [format "eco: %d core_clk top flops, mean clock arrival %.1f ps" [llength $top_flops] $mean]
-
-# Late leaves
-# A leaf buffer whose flops sit more than 45 ps after the mean drives a long wire: it takes the next size up.
-set upsized {}
-foreach entry $top_flops {
-  lassign $entry name value
-  if {$value < $mean + 45.0} {
-    continue
-  }
-  set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
-  set leaf [$driver getInst]
-  if {[$leaf getName] in $upsized} {
-    continue
-  }
-  set sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-  lappend upsized [$leaf getName]
-  if {[dict exists $sizes [[$leaf getMaster] getName]]} {
-    $leaf swapMaster [[ord::get_db] findMaster [dict get $sizes [[$leaf getMaster] getName]]]
-  }
-}
-puts "eco: leaf buffers upsized: $upsized"
-
-# Early flops
-# Flops alone on a clock gate are brought to within 75 ps of the mean, and the verdict port's valid
-# register to within 25 ps of its data registers, which share one leaf level.
-set delayed 0
-foreach entry $top_flops {
-  lassign $entry name value
-  set net [[[$block findInst $name] findITerm CLK] getNet]
-  if {$value < $mean - 75.0 && [llength [$net getITerms]] == 2} {
-    incr delayed [delay_clock_pin $name [expr {$mean - 70.0}]]
-  }
-}
-set port_sum 0.0
-set port_count 0
-foreach pin [get_pins -of_objects [get_cells {vrd_data*}] -filter "name==CLK"] {
-  set port_sum [expr {$port_sum + [get_property $pin arrival_max_rise]}]
-  incr port_count
-}
-incr delayed [delay_clock_pin {vrd_valid$_DFF_P_} [expr {$port_sum / $port_count - 25.0}]]
-puts "eco: $delayed clock delay buffers; vrd_valid at [format %.1f [clock_arrival {vrd_valid$_DFF_P_/CLK}]] ps"
+set_dont_use $unused
+puts "eco: [dict size $used] masters in use, [llength $unused] library cells kept out"
 
 # Repair
-unset_dont_use [get_lib_cells */SDFH*]
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -184,15 +99,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new, moved or resized"
 
-# Every signal wire is routed again from the guides.
-# With old wires kept, the router stopped twice in its third pass on an untouched flop's D pin (DRT-1231).
-# The new cell masters change its pin-access classes (400 unique instances became 427), so a kept wire can
-# end where no access point is left. That is the likely cause, not a confirmed one.
+# Wires of every net on a new, moved or resized cell are routed again from the guides.
 set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
   }
 }
 puts "eco: wires of $cleared nets cleared"

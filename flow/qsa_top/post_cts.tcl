@@ -1,5 +1,7 @@
-# Trunk taps, then port budgets and repair against the built tree
+# Tree repairs and trunk taps, then port budgets and repair against the built tree
 
+split_long_clock_nets 60
+balance_gated_groups
 balance_clock_taps
 
 set ::clock_tree_built 1

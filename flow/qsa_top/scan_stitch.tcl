@@ -110,7 +110,7 @@ proc prune {net} {
 proc chain_order {groups start} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set centres {}
-  dict for {net flops} $groups {
+  dict for {key flops} $groups {
     set sum_x 0
     set sum_y 0
     foreach flop $flops {
@@ -118,11 +118,11 @@ proc chain_order {groups start} {
       incr sum_y [lindex $flop 1]
     }
     set count [llength $flops]
-    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $net]
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $key]
   }
   set last $start
   set ordered {}
-  foreach centre [snake $centres [expr {15 * $dbu}]] {
+  foreach centre [snake $centres [expr {$::scan_tile * $dbu}]] {
     set members [snake [dict get $groups [lindex $centre 2]] [expr {8 * $dbu}]]
     if {[distance $last [lindex $members end]] < [distance $last [lindex $members 0]]} {
       set members [lreverse $members]
@@ -201,6 +201,9 @@ proc join_net {iterm net} {
 }
 
 # Links from a net through the flops; returns the last scan output net
+# A slice enable flop's output is kept from the resizer, so its scan link leaves through a buffer of its
+# own. Wired straight on, the link to the next flop could not be repaired (0.83 ns of slew and 54 fF on
+# slice 7's enable flop in run top-9).
 proc link {from flops} {
   set block [ord::get_db_block]
   foreach flop $flops {
@@ -211,6 +214,13 @@ proc link {from flops} {
     if {$from eq "NULL"} {
       set from [odb::dbNet_create $block "scan_link_[$inst getName]"]
       $output connect $from
+    } elseif {[$from isDoNotTouch]} {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_tap_[$inst getName]"]
+      join_net [$cell findITerm A] $from
+      set from [odb::dbNet_create $block "scan_link_[$inst getName]"]
+      [$cell findITerm Y] connect $from
+      $cell setLocation [lindex $flop 0] [lindex $flop 1]
+      $cell setPlacementStatus PLACED
     }
   }
   return $from
@@ -232,17 +242,24 @@ proc close_segment {from flops name} {
   return $net
 }
 
-# Flops by clock port and clock net
+# Flops by clock port, clock net and tile
+# A clock net's flops can lie hundreds of microns apart (a slice's enable flop beside its pins, the
+# clear rows along the corridor), and one group for each net then gave scan links up to 340 um (run
+# top-9), the worst data slew after routing. Each group is cut into square tiles, so that the chain
+# changes clock net more often but never links two distant flops.
+set ::scan_tile 20
+set tile_dbu [expr {$::scan_tile * [$block getDbUnitsPerMicron]}]
 set groups [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    dict lappend groups [[$inst findITerm CLK] getNet] [list $x $y $inst]
+    set key [list [[$inst findITerm CLK] getNet] [expr {$x / $tile_dbu}] [expr {$y / $tile_dbu}]]
+    dict lappend groups $key [list $x $y $inst]
   }
 }
 set domains [dict create]
-dict for {net flops} $groups {
-  dict set domains [clock_port $net] $net $flops
+dict for {key flops} $groups {
+  dict set domains [clock_port [lindex $key 0]] $key $flops
 }
 if {[lsort [dict keys $domains]] ne {core_clk reg_clk}} {
   error "scan_stitch.tcl: scan flops on clocks [dict keys $domains]"

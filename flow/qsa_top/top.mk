@@ -7,7 +7,7 @@ QSA_TOP_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
   NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top
 
 synth-top:
 	$(QSA_TOP_MAKE) synth
@@ -21,7 +21,10 @@ place-top: floorplan-top
 cts-top: place-top
 	$(QSA_TOP_MAKE) cts
 
-route-top: cts-top
+grt-top: cts-top
+	$(QSA_TOP_MAKE) grt
+
+route-top: grt-top
 	$(QSA_TOP_MAKE) route
 
 final-top: route-top
@@ -31,7 +34,7 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 QSA_TOP_RESULTS = build/qsa_top/results/asap7/qsa_top/base
 
-.PHONY: bumps-top check-floorplan-top image-top
+.PHONY: bumps-top check-floorplan-top image-top congestion-top
 
 # Regenerates the committed bump sources from the floorplan's power grid
 bumps-top: floorplan-top
@@ -42,6 +45,11 @@ check-floorplan-top: place-top
 	CHECK_ODB=$(QSA_TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/qsa_top/config.mk \
 	  $(OPENROAD) -no_init -no_splash -threads 4 -exit tests/floorplan_check_top/floorplan_check.tcl
 
+# Global-route usage per layer over the hub and the corridor
+congestion-top: grt-top
+	CONGESTION_ODB=$(QSA_TOP_RESULTS)/5_1_grt.odb \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/qsa_top/congestion.tcl
+
 image-top: place-top
 	IMAGE_ODB=$(QSA_TOP_RESULTS)/3_place.odb IMAGE_BOXES=build/qsa_top/3_place_boxes.txt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/qsa_top/image.tcl
@@ -49,10 +57,10 @@ image-top: place-top
 	  $(PYTHON_EXE) flow/qsa_top/image.py
 
 # Timing ECO on the routed top
-# flow/qsa_top/eco.tcl repairs the routed database against its own extraction and writes the global-routed
-# database of the eco variant, which the flow then routes in detail, without the pass cap, fills and finishes.
-# With old wires kept its detailed route stopped with DRT-1231 (runs/qsa_top_eco.rst), and the full reroute
-# is not yet measured, so the views, the picture, sign-off and the project's checks still read the base variant.
+# flow/qsa_top/eco.tcl repairs the last violations of the routed database against its own extraction, with
+# the masters that the database already holds, and writes the global-routed database of the eco variant, which
+# the flow then routes in detail, without the pass cap, fills and finishes. Only the nets of changed cells are
+# routed again. The views, the picture, sign-off and the project's checks read the base variant.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 8
 QSA_TOP_ECO_RESULTS = build/qsa_top/results/asap7/qsa_top/eco

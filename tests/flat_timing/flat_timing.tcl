@@ -175,7 +175,38 @@ if {[catch {
   set ::env(SIGNOFF_CORNER) [dict get {slow SS typical TT fast FF} $corner]
   set ::env(SIGNOFF_ROLE) $corner
   set ::clock_tree_built 1
+
+  # Port budgets count from the mean clock arrival at the top's own registers, as in sign-off, which
+  # reads each slice by its Liberty view. Flat, the slices' 31,000 registers would join that mean and
+  # move the reference to an earlier slice register (10 ps at SS on the top-9 layout, so that every
+  # input port's hold read worse than sign-off's). Their clock pins are left out of the measurement.
+  # The constraints source the measuring procedures themselves, so the filter goes in as soon as that
+  # file has been read.
+  proc top_registers_only {args} {
+    if {[info procs ::clock_arrival::latencies] eq ""
+        || [string match *u_slice_* [info body ::clock_arrival::latencies]]} {
+      return
+    }
+    catch {rename ::clock_arrival::all_latencies {}}
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+        dict for {pin corners} $pins {
+          if {![string match u_slice_*/* [sta::get_full_name $pin]]} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+  }
+  trace add execution source leave top_registers_only
   source $::env(FLAT_SDC)
+  trace remove execution source leave top_registers_only
+  if {![string match *u_slice_* [info body ::clock_arrival::latencies]]} {
+    problem "port delays were measured over the slices' registers too"
+  }
   foreach {name pin} [array get ::clock_arrival::chosen] {
     puts "flat_timing: port delays of [lindex [split $name ,] 0] refer to [get_full_name $pin]"
   }

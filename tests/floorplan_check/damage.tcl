@@ -24,6 +24,11 @@ foreach inst [$block getInsts] {
 # Pin on the west edge
 place_pin -pin_name busy -layer M4 -location {0 50} -pin_size {0.024 0.288} -force_to_die_boundary
 
+# Die one row taller
+set die [$block getDieArea]
+$die set_yhi [expr {[$die yMax] + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+$block setDieArea $die
+
 # Core one row shorter
 set core [$block getCoreArea]
 $core set_yhi [expr {[$core yMax] - [[[lindex [$block getRows] 0] getSite] getHeight]}]

@@ -38,6 +38,13 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
 
+# Frozen outline
+# The top's floorplan and every placed copy rest on run slice-7's die.
+set die_w [microns $block [$die dx]]
+set die_h [microns $block [$die dy]]
+verdict outline [expr {abs($die_w - 91.206) < 0.001 && abs($die_h - 109.620) < 0.001}] \
+  [format "die %.3f x %.3f um (%.0f um2), frozen at 91.206 x 109.620" $die_w $die_h [expr {$die_w * $die_h}]]
+
 # Utilization
 set utilization [expr {100.0 * $start_area / $core_area}]
 verdict utilization [expr {abs($utilization - 54.0) <= 1.0}] \

@@ -5,6 +5,13 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
+# Notch corner a micron west of the frozen outline's
+set points [odb::new_Points]
+foreach {x y} {0 0 602 0 602 151 300 151 300 302 0 302} {
+  $points push [odb::new_Point [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+$block setDieArea [odb::new_Polygon $points]
+
 # Slice 2 facing away from the corridor
 set slice [$block findInst u_slice_2]
 $slice setPlacementStatus PLACED

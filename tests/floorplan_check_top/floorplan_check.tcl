@@ -51,6 +51,15 @@ if {!$is_l} {
   puts "FAIL (the remaining targets need the L)"
   exit 1
 }
+
+# Frozen outline
+# A 602 x 302 um bounding box with the notch corner at (301, 151), 136,353 um2 of L.
+set l_area [expr {$die_ux * $die_uy - ($die_ux - $notch_x) * ($die_uy - $notch_y)}]
+set frozen [expr {abs($die_ux - 602.0) < 0.001 && abs($die_uy - 302.0) < 0.001 \
+  && abs($notch_x - 301.0) < 0.001 && abs($notch_y - 151.0) < 0.001}]
+verdict outline_size $frozen [format "box %.3f x %.3f um, notch corner (%.3f, %.3f), %.0f um2; frozen at 602 x 302, (301, 151)" \
+  $die_ux $die_uy $notch_x $notch_y $l_area]
+
 set notch_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [$die xMax] [$die yMax]]
 proc in_notch {box} {
   lassign $::notch_box lx ly ux uy
