@@ -211,10 +211,10 @@ counterexample.
        cycle for the clock enable, so both are at FIFO heads together.
        Expected: accepted version 1, then accepted version 2. The wrong order
        gives accepted version 1, then reordered. The RTL wakes the slice
-       while the entries are still in the pool, so the ``idle_latency`` run
-       also sends 0x10D ahead of the first 0x105 entry on the same slice
-       lane, which holds the lane for a cycle and brings both 0x105 entries
-       to FIFO heads together.
+       while the entries are still in the release registers, so the
+       ``idle_latency`` run also sends 0x10D ahead of the first 0x105 entry
+       on the same slice lane, which holds the lane for a cycle and brings
+       both 0x105 entries to FIFO heads together.
    * - ``messages_clock_enable_router_only``
      - liveness
      - Entries move from the router FIFOs into slice 1's lane queue, the FIFOs

@@ -295,9 +295,9 @@ the slice awake. The ``idle_latency`` run measures it on the RTL.
    ====  =====================================  =========================
 
 That is 9 cycles, and the ``idle_latency`` run measures 10 on the RTL. A
-sleeping slice adds none, because the pool and the release registers wake the
-slice while the entry waits there, so the enable is already high when the
-queue head is offered. The specification allows 16, so 6 cycles are spare.
+sleeping slice adds none, because an entry in the release registers wakes its
+slice, so the enable is already high when the queue head is offered. The
+specification allows 16, so 6 cycles are spare.
 
 A ticket is taken at edge 2 and retired at edge 9. The release stage sees the
 retirement one cycle later, so a ticket can be given out again after 8 cycles,
@@ -496,15 +496,29 @@ Slice clock enable
 
 Each slice has one root ICG (``qsa_clock_gate`` with ``test_mode`` on its test
 enable) at its clock pin. The enable comes from a top flop beside the slice's
-pins with no logic after it. The flop's input is high while the slice's router
-queues hold an entry, while the slice has outstanding entries
-(sent but not yet returned), while ``busy`` is high, while ``force_enable`` is
-set (counter read, clear sweep, BIST, init), while a scrub request is pending
-for the slice, and during reset. It stays high one cycle after all of these
-end. The router offers a queue head to a slice only in a cycle in which the
-enable is already high. ``busy`` covers the lane queues, reads, compare,
-write buffers, scrub, return and credit registers, so every slice output is
-idle before its clock stops.
+pins with no logic after it. The flop's input is high while an entry for the
+slice is in the release registers or its router queues, while the slice has
+outstanding entries (sent but not yet returned), while ``busy`` is high, while
+``force_enable`` is set (counter read, clear sweep, BIST, init), while a scrub
+request is due for the slice, and during reset. The router offers a queue
+head to a slice only in a cycle in which the enable is already high. ``busy``
+covers the lane queues, reads, compare, write buffers, scrub, return and
+credit registers, so every slice output is idle before its clock stops.
+
+``busy`` is a slice register and lags the slice's work by a cycle. In the
+cycle after the outstanding count falls to zero it only reports the verdict
+that has just come back, so it is ignored in that one cycle. If the slice
+still has work then (a write buffer that has not drained, a scrub), it keeps
+its state for that cycle and ``busy`` opens the gate again in the next. Every
+registered credit or verdict belongs to an entry that is still outstanding,
+so the gate always passes the edge that follows it.
+
+With the edges of the latency table, an isolated entry needs edges 4 to 9.
+The slice takes the entry from the link at edge 4, its return register is
+read at edge 8, and edge 9 clears ``busy``. The release registers raise the
+enable in time for edge 4, and the outstanding count holds it through edge 9.
+The enable of top-9 also woke the slice from the merge pool and stayed high
+one cycle after every reason, which passed edges 3 to 11.
 
 Clock trees
 -----------
@@ -705,37 +719,106 @@ Power budgets
 Budgets are judged on standard-cell power from the final netlists, relative
 to the ``full_load`` run (all four ports saturated, every bank active).
 
-================  ===========  ==========================================================================
-Workload          Limit        Planning assumption
-================  ===========  ==========================================================================
+================  ===========  ==================================================
+Workload          Limit        Traffic
+================  ===========  ==================================================
 ``full_load``     reference    four entries a cycle, uniformly random slots
-``quarter_load``  at most 40%  one entry a cycle, so one per 8 cycles per slice, root gate open about 60%
-``idle``          at most 15%  slices asleep except for scrub visits
-================  ===========  ==========================================================================
-
-An isolated entry keeps its slice's root gate open for about 7 cycles (one
-before the link, queue, read, compare, return, the outstanding count and the
-extra cycle). At one entry per 8 cycles the gate is closed only when no entry
-arrives in a 7-cycle window, so it is open about 1 - (7/8)^7 = 61% of the time.
-That is why the quarter-load budget rests on the local gates and on each
-slice's ungated tree (root buffers and the local gates' clock pins).
-
-We split full-load standard-cell power into three parts: power that never
-stops (the top's clock trunk and ungated tree, and leakage), the slices'
-ungated trees, and power that follows activity (gated flops and data). Idle
-leaves the first part and a little scrub work, so the always-on part must
-stay below about 10% to keep a margin against the 15%. At quarter load the
-slice trees run 60% of the time and the rest about 25%, so
-
-    10 + 0.6 U + 0.25 (90 - U) <= 40, which gives U <= 21,
-
-where U is the slices' ungated trees in percent of full load. We therefore
-limit each slice's ungated tree to 2.5% of full-load standard-cell power, 20%
-for all eight. The first placement measures these parts on the three
-workloads, and the final netlists are judged on the ratios.
+``quarter_load``  at most 40%  one entry a cycle, so one per 8 cycles per slice
+``idle``          at most 15%  no entries, slices asleep except for scrub visits
+================  ===========  ==================================================
 
 At least 92% of the flops at each level must sit behind a clock gate. Each
 SRAM's ``ce_in`` is high only in cycles that read or write it.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` splits the power of the final netlists into the
+clock tree above the local gates, the gate cells, the gated branches,
+registers, logic and leakage, and assigns every cell to a unit. It reads the
+dumps and databases of ``make power-final``, and its parts add up to that
+target's figures. For the routed top-9 and slice-7 (mW at the typical corner,
+both levels, all eight slices):
+
+=================================  =========  ============  =====  ============
+Part                               Full load  Quarter load  Idle   Quarter/full
+=================================  =========  ============  =====  ============
+Top tree above the gates           2.355      2.355         2.355  100%
+Slice trees above the local gates  4.375      3.010         0.030  69%
+Gate cells, both levels            0.652      0.393         0.126  60%
+Gated branches                     4.557      1.301         0.004  29%
+Registers                          7.500      2.966         0.628  40%
+Logic                              14.294     4.706         0.022  33%
+Leakage                            0.356      0.367         0.395  103%
+Total                              34.089     15.098        3.560  44.3%
+=================================  =========  ============  =====  ============
+
+The top's tree above its gates never stops. Most of it (1.81 mW) is the tree
+builder's buffers on the tap nets, which reach 355 gates and 577 ungated
+flops spread over the hub. The trunk stations take 0.10 mW, the taps
+0.08 mW, the balance pads 0.22 mW and the dummy loads 0.14 mW. The slices'
+trees run whenever their root gate is open, which was 68.5% of the
+``quarter_load`` cycles. ``runs/power_breakdown.rst`` has the unit tables.
+
+The budget
+~~~~~~~~~~
+
+We write full-load power F as three parts: the power that also runs at idle
+(A), the slices' root-gated trees and local gate cells less their idle share
+(S), and the rest (R). At quarter load A stays, S runs for the fraction r of
+the cycles in which the root gates are open, and R falls to a share g, so
+
+    Q/F = a + r s + g (1 - a - s),
+
+with a = A/F and s = S/F. Top-9 gives a = 10.4%, s = 13.8%, r = 67.6% and
+g = 32.3%, so Q/F = 10.4 + 9.4 + 24.5 = 44.3%. The first plan assumed
+r = 60% and g = 25%, and the measured g is what broke it. Per entry, some
+register groups clock far more at quarter load than at full load. A
+retirement loads the whole 128-bit verdict word in the reorder buffer and
+again in the verdict FIFO, whether it carries one verdict or four. The
+slices' locally ungated flops and SRAM clock pins run for every open
+root-gate cycle, of which an entry gets 5.5 at quarter load and 2 at full
+load. With g at 32%, coarse gates above busy units change little, because at
+one entry a cycle the pool, router and reorder buffer have work in nearly
+every cycle.
+
+We keep a margin of 2 points, so the target is Q/F at most 38%. With
+g = 32% that needs a + r s at most 38 - 32 (1 - a - s), that is
+0.68 a + (r - 0.32) s <= 6.0 (in percent). The RTL now opens a slice's root
+gate for exactly the 6 edges that an isolated entry needs (see *Slice clock
+enable*), which brings r to about 54%, gates the router's credit counters and
+the slices' outstanding counts, and clocks the merge pool's order matrix in
+10 blocks rather than with 120 single-flop gates. The estimate below, from the
+synthesized top with the routed slices (``runs/power_breakdown.rst``), still
+leaves Q/F at about 41%. The rest has to come from the always-on part and
+from per-lane clocking of the verdict words:
+
+=============================================================  =========  ============  ============
+Step (mW, estimates below the first row)                       Full load  Quarter load  Quarter/full
+=============================================================  =========  ============  ============
+Routed top-9 and slice-7                                       34.09      15.10         44.3%
+Slices: root gate open 54.0% instead of 68.5% at quarter load  -0.15      -0.77
+Top without its tree: gated counters, matrix in blocks         -0.17      -0.19
+Top tree above the gates, scaled by its sinks (940 to 638)     -0.63      -0.63
+After the RTL change                                           33.15      13.52         40.8%
+Release stage: counters and route counts behind gates          -0.43      -0.43
+Reorder buffer and register block: counters behind gates       -0.23      -0.23
+Verdict words clocked per 32-bit lane (buffer and FIFO)        0          -0.30
+Flow: a third less in the top's tap-tree buffers               -0.44      -0.44
+With all of these                                              32.05      12.12         37.8%
+=============================================================  =========  ============  ============
+
+The slice and top rows of the RTL change compare simulations of the
+synthesized top, before and after, with the routed slices, so the slice rows
+carry slice-7's parasitics and the top rows no wires and no tree. The tree
+row and the four rows after the RTL change are rough estimates from the top-9
+breakdown. A flop that is clocked in every cycle costs about 1.1 uW, and every
+sink of the top's tree above the gates about 2.1 uW, which is what its buffers
+and dummy loads (1.95 mW for 940 sinks) come to per sink. Those four rows are
+work outside this RTL change and are not yet done.
+
+Idle stays far inside its limit (about 8% estimated), and the top's flops
+behind gates rise from 93.3% to 95.8% in synthesis.
 
 Threshold voltage
 -----------------
@@ -847,6 +930,14 @@ after the design checks found them behind a clock gate whose enable synthesis
 had tied high, which left them untimed. Later RTL changes need a reason from a
 report, a review or a failing test, and the bench's coverage is judged in CI
 from this commit on.
+
+The first change after the freeze answers the quarter-load ratio of 44.3% on
+the routed top-9 and its breakdown (``runs/power_breakdown.rst``). The slice
+control opens a slice's root gate only for the edges that the slice needs
+(see *Slice clock enable*), the router's valid flags and credit counters and
+the slices' outstanding counts load only when they change, and the merge
+pool's order matrix is clocked in 10 blocks by port pair instead of through
+one gate per bit. The top's interfaces to other units are unchanged.
 
 .. table:: Targets and results
 

@@ -77,7 +77,6 @@ module qsa_dispatch
   logic [3:0] lane_disabled;
   logic [3:0] release_lane;
   logic pool_empty;
-  logic [7:0] slice_wanted;
 
   logic [3:0] route_valid;
   logic [11:0] route_slice;
@@ -150,8 +149,7 @@ module qsa_dispatch
     .lane_expired(lane_expired),
     .lane_disabled(lane_disabled),
     .release_lane(release_lane),
-    .pool_empty(pool_empty),
-    .slice_wanted(slice_wanted)
+    .pool_empty(pool_empty)
   );
 
   qsa_release u_release (
@@ -217,7 +215,8 @@ module qsa_dispatch
   assign epoch = newest_ts[31:28];
 
   // slice control
-  // Released entries on their way into the router keep their slice awake as well.
+  // An entry in the release registers raises its slice's enable for the cycle in which the router
+  // first offers it, which is also the first edge that the slice needs.
   always_comb begin
     route_pending = '0;
     for (int r = 0; r < 4; r++) begin
@@ -230,7 +229,6 @@ module qsa_dispatch
       .clk(clk),
       .rst_n(rst_n),
       .router_pending(router_pending[s] | route_pending[s]),
-      .pool_pending(slice_wanted[s]),
       .lane_sent(slice_lane_valid[2*s +: 2]),
       .lane_credit(slice_lane_credit[2*s +: 2]),
       .ret_valid(slice_ret_valid[2*s +: 2]),

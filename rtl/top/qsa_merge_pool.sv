@@ -36,8 +36,7 @@ module qsa_merge_pool
   output logic [3:0]   lane_disabled,
   input  logic [3:0]   release_lane,
 
-  output logic         pool_empty,
-  output logic [7:0]   slice_wanted
+  output logic         pool_empty
 );
 
   localparam int SLOTS = NUM_PORTS * POOL_PER_PORT;
@@ -66,6 +65,8 @@ module qsa_merge_pool
   logic [SLOTS-1:0] precedes [SLOTS];
 
   logic [SLOTS-1:0] insert;
+  logic [NUM_PORTS-1:0] port_insert;
+  logic [NUM_PORTS-1:0] block_load [NUM_PORTS];
   logic [SLOTS-1:0] new_ahead_pool [NUM_PORTS];
   logic [NUM_PORTS-1:0] new_ahead_new [NUM_PORTS];
   logic [SLOTS-1:0] leaving;
@@ -124,19 +125,29 @@ module qsa_merge_pool
   end
 
   // order matrix update
+  // The matrix is clocked in blocks, one for each pair of ports, and a block loads only when one
+  // of its ports inserts. Each bit's next value is written as AND-OR terms rather than as a select
+  // that returns the bit itself, because synthesis would otherwise derive an enable, and so a clock
+  // gate, for every one of the 120 bits.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       ahead_next[i] = '0;
       for (int j = i + 1; j < SLOTS; j++) begin
-        if (insert[i] && insert[j]) begin
-          ahead_next[i][j] = new_ahead_new[i / POOL_PER_PORT][j / POOL_PER_PORT];
-        end else if (insert[i]) begin
-          ahead_next[i][j] = new_ahead_pool[i / POOL_PER_PORT][j];
-        end else if (insert[j]) begin
-          ahead_next[i][j] = !new_ahead_pool[j / POOL_PER_PORT][i];
-        end else begin
-          ahead_next[i][j] = ahead[i][j];
-        end
+        ahead_next[i][j] = (insert[i] & insert[j] & new_ahead_new[i / POOL_PER_PORT][j / POOL_PER_PORT])
+                         | (insert[i] & !insert[j] & new_ahead_pool[i / POOL_PER_PORT][j])
+                         | (!insert[i] & insert[j] & !new_ahead_pool[j / POOL_PER_PORT][i])
+                         | (!insert[i] & !insert[j] & ahead[i][j]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_insert[p] = |insert[POOL_PER_PORT*p +: POOL_PER_PORT];
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        block_load[p][q] = port_insert[p] | port_insert[q];
       end
     end
   end
@@ -340,9 +351,11 @@ module qsa_merge_pool
   end
 
   always_ff @(posedge clk) begin
-    if (|insert) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        ahead[i] <= ahead_next[i];
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = i + 1; j < SLOTS; j++) begin
+        if (block_load[i / POOL_PER_PORT][j / POOL_PER_PORT]) begin
+          ahead[i][j] <= ahead_next[i][j];
+        end
       end
     end
   end
@@ -358,14 +371,6 @@ module qsa_merge_pool
   end
 
   assign pool_empty = !(|valid);
-
-  // slices with an entry waiting here, to wake them before the router needs them
-  always_comb begin
-    slice_wanted = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      slice_wanted = slice_wanted | ({7'd0, valid[i]} << slice[i]);
-    end
-  end
 
   // Checks arm only after sixteen cycles of reset, so that a random or all-ones start, whose
   // synchronizer output can glitch for a few cycles, cannot trip them.

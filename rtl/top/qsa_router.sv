@@ -37,6 +37,7 @@ module qsa_router
   logic [QUEUES-1:0] spare_credit;
   logic [QUEUES-1:0] sure_credit;
   logic [QUEUES-1:0] send_promised;
+  logic [QUEUES-1:0] queue_load;
 
   logic [QUEUES-1:0] send;
   logic [DEPTH-1:0] kept [QUEUES];
@@ -172,14 +173,18 @@ module qsa_router
     end
   end
 
+  // A queue's valid flags and credit counter change only when it sends, is written or gets a
+  // credit back, so its ten flops share one clock gate. Their resets go through that enable.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_load[q] = send[q] || slice_lane_credit[q] || route_count[4*q];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        valid[q] <= '0;
-      end
-    end else begin
-      for (int q = 0; q < QUEUES; q++) begin
-        valid[q] <= valid_next[q];
+    for (int q = 0; q < QUEUES; q++) begin
+      if (!rst_n || queue_load[q]) begin
+        valid[q] <= rst_n ? valid_next[q] : '0;
       end
     end
   end
@@ -203,18 +208,20 @@ module qsa_router
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        credit[q] <= CREDIT_WIDTH'(INGRESS_DEPTH);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (!rst_n || queue_load[q]) begin
+        credit[q] <= rst_n ? credit_next[q] : CREDIT_WIDTH'(INGRESS_DEPTH);
+        has_credit[q] <= !rst_n || (credit_next[q] != '0);
+        spare_credit[q] <= !rst_n || (credit_next[q] > CREDIT_WIDTH'(1));
       end
-      has_credit <= '1;
-      spare_credit <= '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       send_promised <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        credit[q] <= credit_next[q];
-        has_credit[q] <= (credit_next[q] != '0);
-        spare_credit[q] <= (credit_next[q] > CREDIT_WIDTH'(1));
         send_promised[q] <= valid_next[q][0] && sure_credit[q];
       end
     end

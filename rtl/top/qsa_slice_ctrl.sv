@@ -6,7 +6,6 @@ module qsa_slice_ctrl
   input  logic       rst_n,
 
   input  logic       router_pending,
-  input  logic       pool_pending,
   input  logic [1:0] lane_sent,
   input  logic [1:0] lane_credit,
   input  logic [1:0] ret_valid,
@@ -27,34 +26,41 @@ module qsa_slice_ctrl
   logic [OUTSTANDING_WIDTH-1:0] outstanding;
   logic [OUTSTANDING_WIDTH-1:0] sent;
   logic [OUTSTANDING_WIDTH-1:0] returned;
+  logic [OUTSTANDING_WIDTH-1:0] outstanding_next;
+  logic emptied;
   logic wake;
-  logic wake_last;
   logic clk_en_last;
 
   // outstanding entries
   assign sent = OUTSTANDING_WIDTH'(lane_sent[0]) + OUTSTANDING_WIDTH'(lane_sent[1]);
   assign returned = OUTSTANDING_WIDTH'(ret_valid[0]) + OUTSTANDING_WIDTH'(ret_valid[1]);
+  assign outstanding_next = outstanding + sent - returned;
+
+  // The count loads only on a send or a return, and its reset goes through that enable, so that
+  // it can sit behind a clock gate.
+  always_ff @(posedge clk) begin
+    if (!rst_n || lane_sent != 2'b00 || ret_valid != 2'b00) begin
+      outstanding <= rst_n ? outstanding_next : '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= '0;
+      emptied <= 1'b0;
     end else begin
-      outstanding <= outstanding + sent - returned;
+      emptied <= (outstanding != '0) && (outstanding_next == '0);
     end
   end
 
   // clock enable
-  // The enable stays high one cycle after the last reason, so that a registered credit or
-  // verdict launched in the final enabled cycle is still followed by a clock edge.
-  assign wake = pool_pending | router_pending | (outstanding != '0) | busy | force_enable | scrub_wake;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wake_last <= 1'b1;
-    end else begin
-      wake_last <= wake;
-    end
-  end
+  // The gate passes the edges that change the slice and no others. An entry needs the edge that
+  // takes it off the link (edge 4) through the one that clears busy after its verdict (edge 9).
+  // busy lags the slice's own work by a cycle, so in the cycle after the last verdict came back it
+  // only reports that verdict and is ignored. If work remains then (a write buffer still draining,
+  // a scrub), the slice holds its state for that cycle and busy opens the gate again. Every
+  // registered credit or verdict belongs to an entry that is still counted, so the count keeps the
+  // gate open for the edge that follows it.
+  assign wake = router_pending | (outstanding != '0) | (busy && !emptied) | force_enable | scrub_wake;
 
   // Two flops hold the same enable. clk_en_flop sits at the slice pin and drives nothing else, and
   // send_enable_flop sits beside the router, because one flop cannot be near both ends of the corridor.
@@ -64,7 +70,7 @@ module qsa_slice_ctrl
     if (!rst_n) begin
       clk_en_flop <= 1'b1;
     end else begin
-      clk_en_flop <= wake | wake_last;
+      clk_en_flop <= wake;
     end
   end
 
@@ -73,7 +79,7 @@ module qsa_slice_ctrl
     if (!rst_n) begin
       send_enable_flop <= 1'b1;
     end else begin
-      send_enable_flop <= wake | wake_last;
+      send_enable_flop <= wake;
     end
   end
 

@@ -156,3 +156,46 @@ power-final: power-final-runs
 	  test $$status -eq 0 || { echo "power: a $$level session failed"; exit 1; }; \
 	done
 	POWER_DIR=$(POWER_FINAL_BUILD) POWER_WORKLOADS="$(POWER_WORKLOADS)" tclsh tests/power/power_summary.tcl
+
+# Breakdown of the final netlists' power
+# The same dumps and databases as power-final, split per unit into the clock tree above the local
+# gates, the gates, the gated branches, registers, logic and leakage. The dumps and ratios of an
+# earlier power-final are reused as they stand, so the breakdown always describes those figures.
+POWER_BREAKDOWN_BUILD ?= build/power_breakdown
+POWER_FINAL_DUMPS = $(foreach workload,$(POWER_WORKLOADS),$(POWER_FINAL_BUILD)/$(workload).vcd)
+
+.PHONY: power-breakdown
+
+# power-final exits non-zero when a ratio misses, which is the case the breakdown is for, so only a
+# missing table stops here.
+$(POWER_FINAL_DUMPS) $(POWER_FINAL_BUILD)/power_final.tsv &:
+	rm -f $(POWER_FINAL_BUILD)/power_final.tsv
+	$(MAKE) --no-print-directory power-final || test -s $(POWER_FINAL_BUILD)/power_final.tsv
+
+power-breakdown: | $(POWER_FINAL_DUMPS) $(POWER_FINAL_BUILD)/power_final.tsv
+	mkdir -p $(POWER_BREAKDOWN_BUILD)
+	set -e; for level in slice top; do \
+	  pids=""; \
+	  for workload in $(POWER_WORKLOADS); do \
+	    if [ $$level = slice ]; then \
+	      odb=$(POWER_SLICE_ODB); sdc=$(POWER_RESULTS)/6_final.sdc; spef=$(POWER_SLICE_SPEF); scopes="$(POWER_SLICE_SCOPES)"; \
+	      libs="$(POWER_CELL_LIBS) $(POWER_LIB_DIR)/fakeram_256x64.lib"; \
+	    else \
+	      odb=$(POWER_TOP_ODB); sdc=$(POWER_TOP_SDC); spef="$(POWER_TOP_SPEF)"; scopes=qsa_tb/dut; \
+	      libs="$(POWER_CELL_LIBS) $(POWER_SLICE_LIB)"; \
+	    fi; \
+	    POWER_LIBS="$$libs" POWER_ODB=$$odb POWER_SDC=$$sdc POWER_SPEF="$$spef" POWER_SCOPES="$$scopes" \
+	    POWER_LEVEL=$$level POWER_WORKLOAD=$$workload POWER_VCD=$(POWER_FINAL_BUILD)/$$workload.vcd \
+	    POWER_WIRE_RC=flow/common/wire_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    POWER_ANNOTATION_FLOOR=$(POWER_ANNOTATION_FLOOR) \
+	    POWER_TABLE=$(POWER_BREAKDOWN_BUILD)/$$workload.$$level.tsv \
+	      $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/power/breakdown.tcl \
+	      > $(POWER_BREAKDOWN_BUILD)/$$workload.$$level.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  grep -h "^breakdown\|Error" $(POWER_BREAKDOWN_BUILD)/*.$$level.log || true; \
+	  test $$status -eq 0 || { echo "power: a $$level breakdown session failed"; exit 1; }; \
+	done
+	POWER_DIR=$(POWER_BREAKDOWN_BUILD) POWER_FINAL_TABLE=$(POWER_FINAL_BUILD)/power_final.tsv \
+	  POWER_WORKLOADS="$(POWER_WORKLOADS)" tclsh tests/power/breakdown_summary.tcl

@@ -157,8 +157,8 @@ if {[dict exists $results full_load]} {
     }
   }
   puts $summary [format "SRAM at full load %.3f mW (typical-only model, estimate)" $full_sram]
-  # The limit is a share of the whole block's power, so eight slices alone give an upper bound.
-  puts $summary [format "ungated tree at full load %.3f mW, %.1f%% of the slice and at most %.1f%% of the block (limit 2.5%%)" \
+  # Eight slices alone give an upper bound on the tree's share of the whole block.
+  puts $summary [format "ungated tree at full load %.3f mW, %.1f%% of the slice and at most %.1f%% of the block" \
     [expr {$full_tree * 1e3}] [expr {100.0 * $full_tree / $full}] [expr {100.0 * $full_tree / (8 * $full)}]]
   close $summary
   puts [exec cat $::env(POWER_DIR)/power_early.txt]
