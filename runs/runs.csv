@@ -59,3 +59,5 @@ top-9,qsa_top,size,,,,,,,,768e643,signoff run --only size with the corrected pla
 slice-7,qsa_slice,signoff,15.9,,5.3,,,2826,,c5b6040,signoff 1.6d with the die-area goal: SIGNOFF PASS (29 passed; frozen antenna rebuilt levels faults not applicable); die_area_um2 9998
 top-9,qsa_top,reports,-66.2,-1207.0,-14.1,,,,,after 768e643,make timing-reports and ir-reports on top-9 and slice-7 (runs/qsa_reports.rst): flat setup -72.4 SS and hold -24.0 / -18.2 / -16.2 ps at SS / TT / FF; top clock skew 164.4 ps SS; IR top 1.190% VDD and 1.080% VSS plus slice 0.180% is 1.713% at 1.25 times full load
 top-9,qsa_top,views,,,,,,,,after 768e643,make views recipes on top-9 and slice-7: every view reads back (LEF in OpenROAD; GDS in KLayout; Liberty netlist SPEF and SDC of each mode in OpenSTA); SDC of each mode written by write_sdc
+top-9,both,power_breakdown,,,,,,,,f486ee9,make power-breakdown on the power-final dumps: top tree above the gates 2.355 mW at every load; slice trees 4.375 mW full and 3.010 quarter (root gate open 68.5%); quarter/full 44.3% (runs/power_breakdown.rst)
+power-est,qsa_top,1_synth,,,,,,,58523,this change,synthesized top before and after the quarter-load RTL change with the routed slice-7: slices -0.765 mW and top -0.190 mW at quarter load; root gate open 54.0%; estimate 40.8% with the tree scaled by its sinks (runs/power_breakdown.rst)
