@@ -986,7 +986,7 @@ had tied high, which left them untimed. Later RTL changes need a reason from a
 report, a review or a failing test, and the bench's coverage is judged in CI
 from this commit on.
 
-The first change after the freeze answers the quarter-load ratio of 44.3% on
+One change after the freeze answers the quarter-load ratio of 44.3% on
 the routed top-9 and its breakdown (``runs/power_breakdown.rst``). The slice
 control opens a slice's root gate only for the edges that the slice needs
 (see *Slice clock enable*), the router's valid flags and credit counters and
