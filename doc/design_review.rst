@@ -5,11 +5,24 @@ Carnotite-QSA design review
 The plan was reviewed independently before design work, by working concrete
 cases through it and recomputing its budgets. Findings R1 to R13 come from
 that review. The architecture then changed in five places, and the changed
-plan got the same review, which gave R14 to R18. Each row gives the failing
-case, its severity, the fix now in *Carnotite-QSA block specification* (or
-the reason for none) and the bench run, model or flow run that covers it.
-Bench runs are named by their ``test=`` argument. Nothing in the table has
-been run yet.
+plan got the same review, which gave R14 to R18. After the RTL freeze three
+more changes got the same review: the reorder buffer's registered return
+lanes, the register port's capture of the access on ``reg_clk``, and the
+per-entry clocking with a shorter slice root-gate window. The last one is
+not merged yet. We reviewed its RTL as of commit fd76bc8, which is written on
+commit 768e643, and applied that RTL to commit 831e83a to run it. That review
+gave R19 to R24.
+
+Each row gives the failing case, its severity, the fix (for R1 to R18 the one
+now in *Carnotite-QSA block specification*, for R19 to R24 the one proposed)
+or the reason for none, and the run that passed it, or says that it is open
+and what is missing. Bench runs are named by their
+``test=`` argument. The 12 bench runs pass at commit 831e83a (sign-off's
+bench, coverage and mutants checks, and a separate build of the same bench
+at seed 1), and ``make bench-depth`` passes at commit 3020313, whose RTL and
+bench are the same. Figures marked as from a review build come from that
+separate build, from monitors added to it, or from trial copies of the RTL.
+None of these is in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +42,9 @@ been run yet.
      - The enable is held by the router queues (whose heads drive the slice
        lanes), outstanding entries, ``busy``, forced enables, pending scrubs
        and reset, plus one cycle. ``busy`` covers every slice output register.
-     - ``idle_latency``, ``quarter_load``, and a bench assertion that no
-       slice output changes while its clock is gated
+     - passed: ``idle_latency`` and ``quarter_load``, and in every run the
+       slice control's assertion that no return or credit pulse is held over
+       a closed gate
    * - R2
      - A 4-entry router queue at the slice pins with a 3-cycle credit loop
        carries 1.33 entries a cycle per slice, which limits the top to 2.67.
@@ -38,13 +52,15 @@ been run yet.
      - The router sits beside the release stage (1-cycle loop), and
        point-to-point links feed lane queues of depth ``INGRESS_DEPTH`` (at
        least 4) that cover the 4-cycle link loop.
-     - ``peak`` (two slices at 2 a cycle), ``full_load``
+     - passed: ``peak`` (at least 3.9 entries a cycle into two slices, 4.000
+       at depths 4 and 8 in ``make bench-depth``) and ``full_load``
    * - R3
      - A 2-entry verdict skid buffer with a 3-cycle loop gives 2.67 verdict
        words a cycle.
      - medium
      - A 4-entry verdict FIFO returns credits to the reorder buffer.
-     - ``full_load``, ``backpressure``
+     - passed: ``backpressure`` and ``full_load`` (R19 gives the rate that
+       is left)
    * - R4
      - Entries looked up before a slot-map drain kept the old map. After a
        swap of groups 0 and 8 an entry for slot 0x805 overwrote the state of
@@ -53,7 +69,8 @@ been run yet.
      - The map is looked up at release, and the map changes only through a
        commit that drains the pool, release, router and slices first (see
        R16).
-     - ``csr`` (swap under traffic, checked against the reference model)
+     - passed: ``csr`` (swap of groups 0 and 8 under a held verdict port,
+       every verdict checked against the bench's slot model)
    * - R5
      - A slot last written at T judges an entry at T + 2^31 + 1 late, and
        every later entry too, until the timestamp passes T + 2^32. The 24-bit
@@ -61,12 +78,13 @@ been run yet.
      - high
      - A 2^30 release window, a paced scrub through the compare-and-swap
        stage, and the quote-ID rule (see R17).
-     - ``wrap``, slice-pipeline Murphi model
+     - passed: ``wrap``, and the slice-pipeline Murphi model (no error, as
+       *Carnotite-QSA model checks* records)
    * - R6
      - Same fault as R1, found from the idle-latency case.
      - high
      - Merged with R1.
-     - as R1
+     - passed, as R1
    * - R7
      - A slot-map write stalled behind a held verdict port, ``reg_rst_n``
        pulsed, and the next request took the old access's acknowledge, so
@@ -75,8 +93,9 @@ been run yet.
      - The core captures address and data at acceptance, finishes an access
        whose request fell without acknowledging it, and treats the next
        rising request as new.
-     - ``reg_reset`` (access in the first ``reg_clk`` cycle after reset,
-       verdict port held)
+     - passed: ``reg_reset`` (access in the first ``reg_clk`` cycle after
+       reset, verdict port held). R20 covers a reset in the last cycles of an
+       access.
    * - R8
      - BIST started in mid-traffic failed a good SRAM on a buffered write,
        and BIST stopped early left words at all ones that were then judged
@@ -84,15 +103,15 @@ been run yet.
      - medium
      - ``test_bist_run`` is synchronized, its rise drains the block with
        ready low, and its fall runs the init sweep.
-     - ``bist`` (started in mid-traffic, and stopped early, each followed by
-       checked traffic)
+     - passed: ``bist`` (started in mid-traffic, stopped early and withdrawn
+       during the drain, each followed by checked traffic)
    * - R9
      - A one-cycle core reset reached a sleeping slice in the cycle before
        its forced enable, so the slice missed it.
      - low
      - The synchronized core reset lasts at least 4 cycles, and each slice's
        reset is registered behind its enable force.
-     - ``core_reset`` (one-cycle pulse while slices sleep)
+     - passed: ``core_reset`` (one-cycle pulse while slices sleep)
    * - R10
      - One bump per 5,000 um2 per rail and about 1 W/mm2 of SRAM power in the
        slices left too little of a 1.8% top IR share.
@@ -100,7 +119,9 @@ been run yet.
      - The split is 2.0% top and 0.4% slice (3.0% at 1.25 times full load),
        bumps are fed over their footprint on wide M9 and M8 straps, and a
        top-grid IR run sets the strap widths before the floorplan is frozen.
-     - top-grid IR run, then the IR check at both levels
+     - passed: the top-grid IR run on the floorplanned top (1.76%), then the
+       IR check of the top-9 sign-off (1.19%) and of slice-7 (0.18%). All
+       three are estimates on the SRAM's typical-only model.
    * - R11
      - A router queue written from any of four release lanes costs about
        12,800 cells, and the reorder buffer about 10,500, twice their budget.
@@ -110,13 +131,18 @@ been run yet.
        to the slice, so it needs neither age state nor link registers. With
        the places of R18 it is estimated at about 15,500 cells, and the top
        at about 39,500.
-     - cell count by unit at first synthesis
+     - passed: the cell count by unit at the first synthesis (top-5 and
+       slice-6) and the size check (commit 768e643). The top's own logic came
+       to 51,651 cells, well above this row's estimate, so the plan was
+       corrected to 52,000 cells.
    * - R12
      - Same fault as R2, found from the budgets.
      - medium
      - Merged with R2. The FIFO-occupancy to release path is on the list of
        longest paths.
-     - as R2, and setup timing
+     - open for setup: the routed top-9 misses setup by 66.2 ps, and no
+       placed run of the frozen RTL with R19's registers exists yet. The rate
+       passed, as R2.
    * - R13
      - At one entry per 8 cycles a slice's root gate is open about half to
        two thirds of the time, so slices do not sleep at quarter load.
@@ -124,8 +150,9 @@ been run yet.
      - The quarter-load budget assumes the root gate open about 60% of the
        time and limits each slice's ungated tree to 2.5% of full-load
        standard-cell power.
-     - power estimate at first placement on ``full_load``,
-       ``quarter_load`` and ``idle``, then the final power ratios
+     - open: quarter-load power is 44.3% of full load on the routed top-9
+       (``make power-final``) and is listed as a miss. The change of R22 to
+       R24 is not merged or placed.
    * - R14
      - After a long idle period or a core reset the newest timestamp stands
        still, so live entries are judged late once real time has moved on by
@@ -136,7 +163,9 @@ been run yet.
        1,024 cycles. The scrub therefore keeps clearing stale state during
        idle. ``TS_RATE`` = 0 brings the fault back, and the specification
        says so.
-     - ``idle``, ``core_reset``, ``wrap``
+     - passed: ``wrap`` (timer over a long idle at a large ``TS_RATE``, and
+       the idle clear), ``core_reset`` and ``idle``. The lag at the reset
+       ``TS_RATE`` is open (see Open points).
    * - R15
      - The merge sorted only the heads present in one cycle, so entries that
        arrived a cycle apart left out of timestamp order.
@@ -144,8 +173,8 @@ been run yet.
      - A 16-slot merge pool with an order matrix ranks every waiting entry.
        A released entry is never newer than an entry that was taken at least
        two cycles before and still waits.
-     - ``full_load`` (release order checked), ``same_slot``, and the
-       reference model's merge-order self-test
+     - passed: ``full_load`` (the merge rule is checked on every verdict),
+       ``same_slot``, and the reference model's self-test (28 checks)
    * - R16
      - A slot-map change made a group compare against another group's state,
        and single-entry writes left the map briefly not a permutation.
@@ -153,7 +182,7 @@ been run yet.
      - Writes go to a shadow map. A commit drains the block, switches the
        whole map at once and clears the rows of every moved group, so a moved
        group starts as never written.
-     - ``csr``, message-flow Murphi model
+     - passed: ``csr``, and the message-flow Murphi model (no error)
    * - R17
      - The scrub cleared words whose timestamp trailed ``epoch`` by 4 epochs,
        which is still inside the window, so duplicates were accepted.
@@ -161,8 +190,8 @@ been run yet.
      - A word is cleared when d = (epoch - word.ts[31:28]) mod 16 is in 5..14.
        d = 5 proves an age above 2^30, and excluding 15 protects a word that
        is newer than a lagging ``epoch``.
-     - ``wrap``, and the reference model's scrub-distance self-test (the
-       slice-pipeline Murphi model covers forwarding into a scrub)
+     - passed: ``wrap``, the reference model's self-test (distances 4, 5, 14
+       and 15) and the slice-pipeline Murphi model
    * - R18
      - With one-entry router slots and random slots, a batch covers 3.64 of
        16 slice lanes on average, about 4.5% of batches need a second cycle,
@@ -172,7 +201,121 @@ been run yet.
        of one cycle in lane order, whose head drives the lane. Two places
        would still stall in about 2.4% of batches (about 3.95 entries a
        cycle). With three the estimate is about 3.99 entries a cycle.
-     - ``full_load`` with uniformly random slots, ``peak``
+     - passed: ``full_load`` (3.978 entries a cycle at seed 1, and router
+       room cuts the release prefix in at most 4 of 2,000 cycles at seeds 1,
+       2, 14 and 27 in a review build) and ``peak``. The rate that other seeds leave below the goal is
+       R19.
+   * - R19
+     - The return lane registers make the uncontended ticket lifetime 9
+       cycles. At full load every ticket is then in use (the fewest free is
+       0), the mean reuse distance sits at 48/4 = 12 cycles (at most 16 at
+       the seeds probed), and the rate depends on how often a verdict word
+       leaves with fewer than four lanes. ``full_load`` gives 3.945 entries a cycle at seed 14 and
+       3.958 at seed 27, against the specification's 3.96. Over seeds 1 to 30
+       the lowest is 3.945 and the mean 3.976, the same two seeds miss at
+       depths 4 and 8, and the lowest 200-cycle window is 3.785. Without the
+       registers (a trial copy) the same seeds give 3.977 lowest and 3.990 on
+       average. Sign-off's bench runs seed 1 (3.978) and ``make bench-depth``
+       seeds 1 to 3, so neither sees the miss.
+     - medium
+     - None is shown inside the specification yet. More tickets would give
+       the margin back, but the requirements fix the buffer at 48 tickets,
+       so that needs the specification changed. Leaving the near slices'
+       returns (2, 4 and 5) unregistered gives 3.962 lowest over the same
+       seeds in a trial copy, too little and not timed. Holding back partial
+       verdict words in the reorder buffer lowers the mean (3.971), because
+       the tickets stay owned longer. The goal should be judged over
+       several seeds or a longer window, so that a run shows the worst case.
+     - open: no run judges more than three seeds. The figures come from
+       ``full_load`` at seeds 1 to 30 on commit 831e83a and from review
+       builds.
+   * - R20
+     - The synchronized reg reset clears the port's flops only at the fourth
+       ``reg_clk`` edge after ``reg_rst_n`` falls, so an access that the core
+       finishes before then is still acknowledged. A ``TS_RATE`` write raised
+       one to three ``reg_clk`` cycles before ``reg_rst_n`` falls gets
+       ``csr_ack`` at the third, second or first edge after the fall, held
+       until the fourth, also when the host drops ``csr_req`` with the reset,
+       and the write takes effect. The interface says that ``csr_ack`` never
+       rises during a reg reset and that such an access finishes without an
+       acknowledge. The reset synchronizer's latency is older than the port's
+       capture change.
+     - low
+     - No RTL change, since the port's flops have only a synchronous reset.
+       *Carnotite-QSA interface*, section *Resets*, should give the reg side
+       the same latency as the core side: ``csr_ack`` can still rise up to the
+       third ``reg_clk`` edge after ``reg_rst_n`` falls, and it is low from
+       the fourth. The bench's check on ``csr_ack`` during a reg reset must
+       then allow those edges.
+     - open: ``reg_reset`` resets the port only during an access that cannot
+       finish. A review build swept the reset over the first 13 ``reg_clk``
+       cycles of a write, with the request held and with it dropped.
+   * - R21
+     - A ``TS_RATE`` write meets a one-cycle ``core_rst_n`` pulse d core
+       cycles after its request. For d up to 22 the write waits out the
+       reset and is carried out. For d from 23 to 33 the core has written
+       ``TS_RATE`` and raised its response before the reset acts, the port
+       acknowledges the write about 34 cycles after the request, and
+       ``TS_RATE`` reads back 1200. The host sees an acknowledge after the
+       reset fell, for a write that the reset has cleared. The interface
+       gives the outcome only for a request raised during a core reset.
+     - low
+     - No RTL change. The interface should state that an access the core has
+       taken when ``core_rst_n`` falls is either acknowledged with its effect
+       cleared by the reset, or carried out again after the reset, and that
+       the host rewrites its registers after any core reset.
+     - open: ``core_reset`` raises its register accesses only during or
+       after a reset. A review build swept d from 0 to 59.
+   * - R22
+     - With the per-entry clocking, ``busy`` is ignored in the cycle after a
+       slice's outstanding count reaches zero. If ``scrub_req`` reaches a
+       sleeping slice in cycle 6 or 7 of an isolated entry (edges as in the
+       latency table), its banks are still scrubbing when the count empties
+       at edge 8, so the root gate skips edge 10 and opens again for edge 11,
+       and the slice holds its scrub for that cycle. The outcome is right:
+       in a review build that times entries against the scrub tick, the hold
+       happens twice, every bank reads every scrub it takes, no entry or
+       scrub reaches a slice on a closed edge, and every verdict matches the
+       bench's model. No bench run reaches the hold.
+     - low
+     - No RTL change. A bench case should place an isolated entry's return
+       on the scrub tick for a sleeping slice. Two scrub periods (about 2,100
+       cycles) are enough.
+     - open: the hold occurs in none of the 12 runs on the changed RTL
+       (review build, seed 1), which all pass. An entry that reaches the
+       router in the cycle a count empties occurs hundreds of times in
+       ``quarter_load``, ``csr`` and ``wrap``, and passes.
+   * - R23
+     - The per-entry clocking puts slice outputs in front of new clock-gate
+       enables. Each router queue's gate loads on its lane's credit, and the
+       outstanding count's gate and the flop that marks an emptied count take
+       the slice's return valid. On top-9 the return from slice 7 crossed
+       393 ps of wire, and a gate enable must settle earlier than a flop's
+       data. These paths are not timed, since the change has no placed run.
+     - low
+     - Time the change at its first placement. If the return path misses,
+       the outstanding count can take the reorder buffer's registered return
+       valid, which keeps the gate open one cycle longer. The credit must stay
+       unregistered, because its loop has no cycle to spare at depth 4, so a
+       miss there means giving up that queue's gate.
+     - open: no placed run of the change
+   * - R24
+     - The per-entry clocking is written on commit 768e643, before the return
+       lane registers and the port's capture. Its specification text rewrites
+       the latency paragraph as it stood there (9 planned and 10 measured
+       cycles, where the main line now has 10 and 11), so it does not merge
+       without a conflict, and its run record quotes 3.989 entries a cycle
+       and 10 cycles of latency, both measured without the return lane
+       registers. Applied to commit 831e83a, its RTL merges without a
+       conflict, the 12 runs pass at seed 1, ``idle_latency`` measures 11 and
+       ``full_load`` 3.978, and seeds 1 to 30 give the same lowest rate as
+       without it (3.945), so it does not change R19.
+     - low
+     - Rebase the change on the main line, keep the current latency and
+       lifetime sections, and repeat its bench and power figures on the
+       merged RTL.
+     - open: the merged change has no run of its own yet. The figures come
+       from a review build.
 
 Open points
 ===========
@@ -192,6 +335,3 @@ written. They are not yet covered by any run.
   still hold a commit, and with it the register port.
 * The quote-ID rule has to hold over 1.5 windows rather than one, because a
   stored word can be compared until it is scrubbed.
-* The top's cell estimate (about 39,500) is well above the specification's
-  estimate of 16,000. The first synthesis decides whether the slice or the
-  outline must change.
