@@ -86,10 +86,8 @@ export TNS_END_PERCENT = 100
 export PRE_FINAL_REPORT_TCL = $(QSA_TOP_DIR)/final_rc.tcl
 
 # Detailed routing
-# The first full pass of the top stops the router after iteration 4 (its fifth pass) and carries the
-# remaining violations on to GDS and sign-off, so that every check of the routed top is measured; a DRC
-# report after every pass places the violations. Run top-9 ended there with 954 violations, falling by
-# two thirds a pass; DETAILED_ROUTE_END_ITERATION=64 on the command line gives the flow's own limit.
-export DETAILED_ROUTE_END_ITERATION ?= 4
+# No pass cap: run top-9 was stopped after its fifth pass with 954 violations while still converging. A DRC
+# report after every pass places the violations while the router works.
+export DETAILED_ROUTE_END_ITERATION ?= 64
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
