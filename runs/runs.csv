@@ -61,3 +61,4 @@ top-9,qsa_top,reports,-66.2,-1207.0,-14.1,,,,,after 768e643,make timing-reports 
 top-9,qsa_top,views,,,,,,,,after 768e643,make views recipes on top-9 and slice-7: every view reads back (LEF in OpenROAD; GDS in KLayout; Liberty netlist SPEF and SDC of each mode in OpenSTA); SDC of each mode written by write_sdc
 top-9,both,power_breakdown,,,,,,,,f486ee9,make power-breakdown on the power-final dumps: top tree above the gates 2.355 mW at every load; slice trees 4.375 mW full and 3.010 quarter (root gate open 68.5%); quarter/full 44.3% (runs/power_breakdown.rst)
 power-est,qsa_top,1_synth,,,,,,,58523,this change,synthesized top before and after the quarter-load RTL change with the routed slice-7: slices -0.765 mW and top -0.190 mW at quarter load; root gate open 54.0%; estimate 40.8% with the tree scaled by its sinks (runs/power_breakdown.rst)
+rtl-a,qsa_top,bench_seeds,,,,,,,,7814e36,make bench-seeds (full_load at INGRESS_DEPTH 16 under seeds 1-30): 28 passed; seeds 14 and 27 give 3.945 and 3.958 against 3.96 since the return-lane registers (design review R19); listed miss

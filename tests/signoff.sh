@@ -50,6 +50,7 @@ step reset-x make --no-print-directory reset-x
 step scan-shift make --no-print-directory scan-shift
 step scan-capture make --no-print-directory scan-capture
 step bist-final make --no-print-directory bist-final
+step bench-seeds make --no-print-directory bench-seeds
 step flat-timing make --no-print-directory flat-timing
 step power-final make --no-print-directory power-final
 
