@@ -24,8 +24,10 @@ cts-top: place-top
 grt-top: cts-top
 	$(QSA_TOP_MAKE) grt
 
+# The detailed route is most of the run and goes alone, so it takes 12 threads.
+TOP_ROUTE_CORES ?= 12
 route-top: grt-top
-	$(QSA_TOP_MAKE) route
+	$(QSA_TOP_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 final-top: route-top
 	$(QSA_TOP_MAKE) finish
