@@ -63,4 +63,4 @@ top-9,both,power_breakdown,,,,,,,,f486ee9,make power-breakdown on the power-fina
 power-est,qsa_top,1_synth,,,,,,,58523,this change,synthesized top before and after the quarter-load RTL change with the routed slice-7: slices -0.765 mW and top -0.190 mW at quarter load; root gate open 54.0%; estimate 40.8% with the tree scaled by its sinks (runs/power_breakdown.rst)
 rtl-a,qsa_top,bench_seeds,,,,,,,,7814e36,make bench-seeds (full_load at INGRESS_DEPTH 16 under seeds 1-30): 28 passed; seeds 14 and 27 give 3.945 and 3.958 against 3.96 since the return-lane registers (design review R19); listed miss
 top-10,qsa_top,5_1_grt,-1.75,,,0,,,,after 831e83a,return-lane registers and register-port capture on the frozen top flow (placement density 0.55): setup -1.75 ps at global route; the build was lost with its machine before detailed routing
-top-11,qsa_top,5_1_grt,-33.0,-123.0,0,0,,,,831e83a,flow of 831e83a (frozen L outline; density 0.38 with one site of padding; slew and capacitance margins of 20%; leaf split and lone gated flops balanced after the tree): no overflow (M2 30.8% M3 24.6% M4 23.8% M5 6.8% M6 9.4% M7 0.09%); 1.068 m of wire; worst setup at the merge pool's release stage; utilization 66.9%; 93.9% gated; SLVT 2.1%; skew across top flops 169.8 ps (missed); first detailed pass 8671 violations; the build was lost with its machine during its second pass
+top-11,qsa_top,5_1_grt,-33.0,-123.0,0,0,,,,831e83a,flow of 831e83a (frozen L outline; density 0.38 with one site of padding; slew and capacitance margins of 20%; leaf split and lone gated flops balanced after the tree): no overflow (M2 30.8% M3 24.6% M4 23.8% M5 6.8% M6 9.4% M7 0.09%); 1.068 m of wire; worst setup at the merge pool's release stage; utilization 66.9%; 93.9% gated; SLVT 2.1%; skew across top flops 169.8 ps (missed); 8671 violations at 30% of the first detailed pass; the build was lost with its machine during that pass
