@@ -4,9 +4,10 @@ Carnotite-QSA integration notes
 
 Carnotite-QSA is delivered as a hardened top level (``qsa_top``) that
 contains eight copies of one hardened slice (``qsa_slice``). The chip sees
-only ``qsa_top``. These notes cover what the chip team needs to place it,
-connect it, test it and program it. Ports and registers are specified in
-*Carnotite-QSA interface*.
+only ``qsa_top``, an L-shaped block that wraps the packet-decode block on its
+west and south sides. These notes cover what the chip team needs to place it,
+connect it, power it, test it and program it. Ports and registers are
+specified in *Carnotite-QSA interface*.
 
 Hand-off views
 ==============
@@ -35,102 +36,271 @@ is held at 1, and OpenSTA then passes no clock edge through the gate, so the
 registers behind it go untimed unless the gates' ``SE`` pins are set to 0 in
 the timer alone, as ``tests/flat_timing`` does.
 
-The SRAMs are ``fakeram_256x64`` macros of the kit. Their timing view is
-typical only, so every figure that rests on it (SRAM timing, SRAM power) is an
-estimate and is marked as such in the reports. Timing and IR reports come for
-every mode and corner, and power reports for the ``idle``, ``quarter_load``
-and ``full_load`` workloads.
+Outline and pins
+================
+
+The outline is an L in a 602 x 302 um bounding box. The notch (x > 301,
+y > 151) belongs to the packet-decode block, and the die itself is
+rectilinear, so the top has no row, cell or wire there. The top routes
+signals on M2 to M7. M8 and M9 carry power only.
+
+Every pin is a 0.024 um wide, 0.6 um deep shape on its layer's track grid.
+The budgets are the share of the period taken outside the block, counted from
+the mean clock arrival at the block's registers. Each applies to inputs and
+outputs alike. They assume a BUFx4 driving every input and 4 fF on every
+output. In mode ``shift`` every clocked port gets 5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 7 13 22
+
+   * - Pins
+     - Edge and position
+     - Layer
+     - Clock
+     - Budget (func, bist)
+   * - ``ing0_*``, ``ing1_*``
+     - notch west edge, upward from 1.2 um above the inner corner, 0.144 um
+       apart
+     - M4
+     - ``core_clk``
+     - 470 ps
+   * - ``core_clk``, ``core_rst_n``
+     - notch south edge, from 1.2 um east of the inner corner, 2.4 um apart
+     - M5
+     -
+     - reset asynchronous
+   * - ``ing2_*``, ``ing3_*``
+     - notch south edge, eastward from 6 um east of the inner corner,
+       0.192 um apart
+     - M5
+     - ``core_clk``
+     - 470 ps
+   * - ``vrd_*``
+     - west edge, centred on the corridor, 0.144 um apart
+     - M4
+     - ``core_clk``
+     - 610 ps
+   * - ``csr_*``
+     - south edge, in one row with the pins below, centred on the area
+       between slices 4 and 5, 0.192 um apart
+     - M5
+     - ``reg_clk``
+     - 5 ns
+   * - ``reg_clk``, ``reg_rst_n``
+     - south edge
+     - M5
+     -
+     - reset asynchronous
+   * - ``test_scan_in[15:0]``, ``test_scan_out[15:0]``,
+       ``test_bist_done``, ``test_bist_fail``
+     - south edge
+     - M5
+     - ``core_clk``
+     - 588 ps (half the period)
+   * - ``test_scan_in[16]``, ``test_scan_out[16]``
+     - south edge
+     - M5
+     - ``reg_clk``
+     - 588 ps
+   * - ``test_mode``, ``test_scan_en``, ``test_bist_run``
+     - south edge
+     - M5
+     -
+     - static, and ``test_bist_run`` asynchronous
+
+Every clocked output comes straight from a flop. The ingress data go straight
+into the port's input register, while ``ingN_valid`` and ``vrd_ready`` pass
+through the port's accept or pop logic before they reach a flop. The
+asynchronous inputs each enter a two-flop synchronizer, and only their arrival
+within one capture period is constrained.
 
 The slice abstract
 ==================
 
-The slice is a 91 x 108 um rectangle (400 rows), placed in orientations R0
-and MX. All signal pins are on its north edge in its own frame, and its
-supply pins are on M6. It uses M1 to M6, so the top may route over it on M7
-only, and M8 and M9 carry power. A copy of the slice must not be placed with
-a flip that moves its pins off the corridor side, and the row count must stay
-even so that mirrored copies keep their rails. The slice is instantiated with
-no parameter override. Its lane queue depth comes from the package
-(``INGRESS_DEPTH`` = 16).
+The slice is a 91.206 x 109.620 um rectangle, 406 row heights of 0.27 um with
+398 rows in its core. Its 242 signal pins (slice-7's LEF) are on M5 along its
+south edge in its own frame, and its supply pins are on M6. Inside the top it
+is placed in R0 (slices 0 to 2, pins facing down) and MX (slices 3 to 7, pins
+facing up), so that every pin edge faces the corridor. The row count is even
+so that the mirrored copies keep their rails, and each copy stands at a
+multiple of 0.432 um in x, where the slice's M5 pins meet the top's M5 tracks.
 
-Outline and pins
+The abstract is written with every layer that the slice uses covered by one
+obstruction over its whole outline. That covers M1 to M6 and the cuts between
+them, and the routed slice's abstract also carries its SLVT implant layer.
+The top therefore crosses a slice only on M7 and above. It connects each
+slice's supply through V6 cuts from its M7 straps onto the M6 supply pins. The
+slice is instantiated with no parameter override, and its lane queue depth
+comes from the package (``INGRESS_DEPTH`` = 16).
+
+Clocks
+======
+
+===========  =====================================  ============================
+Clock        Functional and BIST                    Scan shift
+===========  =====================================  ============================
+core_clk     850 MHz (1.176 ns), all but the        10 ns
+             register port
+reg_clk      100 MHz (10 ns), register port and     10 ns
+             scan chain 16
+===========  =====================================  ============================
+
+The two clocks are asynchronous in every mode, at any phase, and the chip
+needs no relation between them. The only crossings are the register handshake,
+whose access and read data are held steady behind two-flop synchronizers, and
+``test_bist_run``. Both are bounded to one ``core_clk`` period with no hold
+check (``test_bist_run`` is held high in mode ``bist``). No chain mixes the
+clocks, so scan shift needs no phase relation either. There are no divided or
+generated clocks. The timing uses 35 ps of setup and 8 ps of hold uncertainty,
+with setup judged at SS and hold at SS and FF. On the routed top of run top-9
+the insertion delay from the ``core_clk`` pin to the latest top register was
+521.9 ps at SS.
+
+Resets
+======
+
+Both resets are active low, asynchronous, of any length and in any order.
+Each is synchronized in its own domain and takes effect from the fourth edge
+of its clock after the fall. The synchronized core reset lasts at least four
+cycles, and each slice's reset is released only while its clock is forced on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - What it does alone
+   * - ``core_rst_n``
+     - Clears every core register, including both slot maps, ``SLICE_EN``,
+       ``TS_RATE``, ``NEWEST_TS`` and the counters. Drops the entries in
+       flight and the verdicts not yet delivered, without verdicts. Runs the
+       256-cycle init sweep of every bank with every ``ingN_ready`` low, then
+       opens the ports. A register request raised meanwhile waits without an
+       acknowledge and is carried out once the reset has ended.
+   * - ``reg_rst_n``
+     - Clears the ``reg_clk`` side of the handshake (``csr_ack`` low,
+       ``csr_rdata`` zero). Traffic and register contents are unaffected. An
+       access that the core has already taken is finished without an
+       acknowledge, and the next rising ``csr_req`` is a new access.
+
+Two cases at the edges of an access behave otherwise (*Carnotite-QSA design
+review*, R20 and R21, both open). An access that the core finishes in the
+first three ``reg_clk`` cycles after ``reg_rst_n`` falls can still be
+acknowledged, and it takes effect. A write that the core has already carried
+out when ``core_rst_n`` falls can be acknowledged after the reset has cleared
+it. Software should therefore program the registers again after any core
+reset.
+
+Supply and bumps
 ================
 
-The top's outline is an L in a 602 x 302 um bounding box. The notch
-(x > 301, y > 151) belongs to the packet-decode block.
+The block has one VDD/VSS pair. It expects 54 bumps with 16 um pads on a
+50 um grid over the L, centred at odd multiples of 25 um, VDD and VSS
+alternating in both directions (27 each), none whose pad reaches over the
+notch or past the edge. Each bump feeds the M9 straps of its own net under
+its pad, and sign-off feeds the grid at those 432 points (216 per rail). The
+top's straps are on M9 and M8 (2 um wide, in pairs every 6 um) and on M7
+(every 5.4 um), and each slice joins at its M6 supply pins. A change to the
+bumps over the block needs a new IR run.
 
-======================================  ==========================================
-Pins                                    Edge
-======================================  ==========================================
-``ing0_*``, ``ing1_*``                  notch west edge, near the inner corner
-``ing2_*``, ``ing3_*``                  notch south edge, near the inner corner
-``core_clk``                            notch south edge, beside the inner corner
-``vrd_*``                               west edge
-``csr_*``, ``reg_clk``, ``reg_rst_n``   south edge
-``test_*``, ``core_rst_n``              south edge
-======================================  ==========================================
+The static IR limit of 3% at 1.25 times full-load power is split into 2.0% for
+the top grid and 0.4% inside the slice at full load. The figures below rest
+on the SRAM power of the specification (3.0 mW per enabled macro and 0.2 mW
+per disabled one), so they are estimates.
 
-Timing budgets at the top's ports are the specification's: 470 ps of the
-``core_clk`` period outside on the ingress ports, 610 ps on the verdict port,
-and 5 ns of the ``reg_clk`` period on the register port. Each budget applies
-to both directions of its port. Every ``core_clk`` output leaves a flop, and
-every input goes first to a flop (after a synchronizer where it is
-asynchronous).
-
-Clocks and resets at the boundary
-=================================
-
-=============  ===============================================================
-Signal         What the chip must provide
-=============  ===============================================================
-core_clk       850 MHz, or 10 ns in scan shift
-reg_clk        100 MHz, any phase to core_clk, or 10 ns in scan shift
-core_rst_n     asynchronous, active low, any pulse length
-reg_rst_n      asynchronous, active low, any pulse length
-test_bist_run  asynchronous level
-test_mode      static: 0 in functional and BIST modes, 1 in scan test
-=============  ===============================================================
-
-There are no divided or generated clocks at the boundary. Both resets may be
-asserted at any time and in any order. The synchronized core reset is
-stretched to at least four cycles inside the block. A core reset drops the
-traffic in flight and runs a 256-cycle init sweep, after which ready rises on
-every ingress port. A reg reset affects only the register handshake.
+======  =========  ===========  ===========  ===================================
+Rail    Top-9      Slice-7      Both         Both at 1.25 times full load
+======  =========  ===========  ===========  ===================================
+VDD     1.190%     0.180%       1.370%       1.713%, limit 3%
+VSS     1.080%     0.180%       1.261%       1.576%, limit 3%
+======  =========  ===========  ===========  ===================================
 
 Power
 =====
 
-The block has one VDD/VSS pair. It expects bumps on a 50 um grid over the L,
-VDD and VSS alternating, none over the notch, feeding its M9 straps. The top
-grid uses M7 to M9, and each slice connects on M6. The IR budget is 2.0% for
-the top grid and 0.4% inside the slice at full load, which makes 3.0% at 1.25
-times full-load power. That budget assumes the bump pattern above. Any change
-to the bumps over the block needs a new IR run.
+Standard-cell power of the routed top of run top-9 with eight slices of run
+slice-7 (``make power-final``, typical corner):
 
-Scan
-====
+================  ================================  =========  =============  ===========
+Workload          Traffic                           Power      Share of full  Limit
+================  ================================  =========  =============  ===========
+``full_load``     four entries a cycle, every bank  34.09 mW   reference
+``quarter_load``  one entry a cycle                 15.10 mW   44.3%          40%, missed
+``idle``          no entries, scrub visits only     3.56 mW    10.4%          15%
+================  ================================  =========  =============  ===========
 
-Scan test uses ``test_mode`` = 1 and ``test_scan_en`` = 1 for shift, with both
-clocks at 10 ns.
+Since top-9 the RTL opens each slice's root clock gate only for the edges that
+an entry needs and clocks more of the top in small gated groups. For that
+change, estimated on the RTL before the return lane registers (run power-est,
+a synthesized top without wires or clock tree, with the routed slices),
+quarter load comes to 40.8% and idle to 8.1%. The RTL on the main line has no
+power figure of its own yet. The power reports also give SRAM power, from the
+memory's typical-only Liberty view, as an estimate (54.3 mW at quarter load
+for top-9's RTL with the slice-7 netlists).
 
-===========  =========================================  =====================
-Chains       Contents                                   Length (estimate)
-===========  =========================================  =====================
-0 to 15      a top segment, then one slice chain        about 2,300 flops
-16           the ``reg_clk`` flops                      about 100 flops
-===========  =========================================  =====================
+Test port
+=========
 
-Chain ``i`` below 16 runs through slice ``i/2``. No chain mixes clocks, so
-chain 16 is shifted on ``reg_clk`` and the others on ``core_clk``. With
-``test_mode`` high the slices' root clock gates are held open.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 44
+
+   * - Mode
+     - ``test_mode``
+     - ``test_scan_en``
+     - ``test_bist_run``
+     - What happens
+   * - Functional
+     - 0
+     - 0
+     - 0
+     - normal traffic on both clocks
+   * - Scan shift
+     - 1
+     - 1
+     - 0
+     - root gates held open by ``test_mode``, every local gate by
+       ``test_scan_en``, both clocks at 10 ns
+   * - Scan capture
+     - 1
+     - 0
+     - 0
+     - root gates open, local gates follow their own enables
+   * - Memory BIST
+     - 0
+     - 0
+     - 1
+     - March C- on all 32 SRAMs at 850 MHz
+
+``test_mode`` and ``test_scan_en`` are static in each mode and are timed
+under case analysis.
+
+Scan chains
+-----------
+
+=============  =========================================  ==================================
+Chains         Contents                                   Flops (top-9, ``make scan-shift``)
+=============  =========================================  ==================================
+0 to 15        a top segment, then one slice chain        2,486 to 2,489
+16             the ``reg_clk`` flops                      42
+=============  =========================================  ==================================
+
+Chain ``i`` below 16 runs through slice ``i/2`` and is shifted on
+``core_clk``, and chain 16 is shifted on ``reg_clk``. Every chain is
+non-inverting from pin to pin. ``make scan-shift`` shifts patterns through
+every chain of the final netlists, and ``make scan-capture`` checks one
+capture edge flop by flop, which passed on all 17 chains of top-9 and both of
+slice-7. The RTL on the main line adds the reorder buffer's return lane
+registers to chains 0 to 15 and the register port's 43 access registers to
+chain 16, so the chains of the next layout are longer than these.
 
 Memory BIST
-===========
+-----------
 
-BIST runs in functional mode at 850 MHz (``test_mode`` = 0):
-
-#. Raise ``test_bist_run``. Ingress stops and the block drains, which takes
-   as long as the verdict port needs to deliver what is in flight.
+#. Raise ``test_bist_run`` with ``test_mode`` at 0. Ingress stops and the
+   block drains, which takes as long as the verdict port needs to deliver what
+   is in flight.
 #. Wait for ``test_bist_done``. March C- takes about 2,560 core cycles.
 #. Read ``test_bist_fail``. It is 1 if any of the 32 SRAMs failed. Per-slice
    results are not visible at the pins.
@@ -138,9 +308,19 @@ BIST runs in functional mode at 850 MHz (``test_mode`` = 0):
    on the ingress ports after about 256 cycles.
 
 ``STATUS[2]`` and ``STATUS[3]`` show the same results over the register port.
+``make bist-final`` runs this sequence on the final netlists of top-9 and
+slice-7. There ``test_bist_done`` rose 2,573 cycles after ``test_bist_run``
+with ``test_bist_fail`` low, and each planted stuck cell raised the fail of
+its own slice only.
 
 Register programming
 ====================
+
+The register port takes ``csr_we``, ``csr_addr`` and ``csr_wdata`` into
+``reg_clk`` registers at the edge at which it raises its request to the core,
+normally the first edge that sees ``csr_req`` high. They must therefore be
+valid with the request, within the port's 5 ns budget, and later changes are
+ignored until the next access.
 
 After reset
 -----------
@@ -158,8 +338,9 @@ Slot-map commit
    state words.
 #. Read ``SHADOW_MAP`` back if desired.
 #. Write 1 to ``MAP_COMMIT``. The acknowledge comes when the commit has
-   finished. Ingress is held for the drain, the 64-cycle clear and the
-   crossing, about 100 core cycles in all.
+   finished. Ingress is held for the drain, a 32-cycle scan of the map for
+   moved groups and the 64-cycle clear, a little over 100 core cycles under
+   full load, and the acknowledge then crosses to ``reg_clk``.
 #. Read ``ACTIVE_MAP`` to confirm.
 
 Every moved group starts as never written, so its first entry for each slot
@@ -185,3 +366,47 @@ A small lead of ``NEWEST_TS`` over the true time is harmless, because entries
 are judged late only when they trail it by 2^30 units. ``TS_RATE`` = 0 leaves
 the newest timestamp standing still during idle, and then the first entries
 after a long idle period can be judged late.
+
+Estimates
+=========
+
+These figures are estimates, for the reasons given:
+
+* SRAM timing. The memory has a typical view only, so it is derated by 10% at
+  every corner instead of being timed at SS and FF.
+* SRAM power, and the IR drop that rests on it. The IR analysis counts the
+  specification's 3.0 mW per enabled macro (96 mW for all 32 at full load),
+  and the power reports take the memory's typical-only Liberty view.
+* The top's IR drop counts each slice at the power of the slice's own run
+  (23.08 mW, slice-7), and the figure at 1.25 times full load scales the
+  measured drop, which holds because static analysis is linear in the load.
+* The power ratios after the clocking change come from a synthesized top
+  without wires or clock tree (run power-est) until it is laid out.
+
+What stays open
+===============
+
+The block is not signed off. The slice signs off (run slice-7), and the
+top's last routed layout (run top-9) is built from the RTL before the changes
+listed in *Carnotite-QSA block specification*, section *RTL freeze*. What is
+open:
+
+* The top-9 detailed route stopped with 954 violations, so its LVS (89
+  shorts), DRC and routing checks fail.
+* Top-9 misses setup by 66.2 ps at SS on the return from slice 7 into the
+  reorder buffer and hold by 14.1 ps on scan inputs. The reorder buffer now
+  registers its return lanes for the first, which no layout has yet timed.
+* The skew across the top's ``core_clk`` flops is 164.4 ps against 150 ps,
+  ``vrd_valid``'s register is 91 ps early against 58.8 ps, and 47 pins miss
+  their slew or capacitance limits (top-9).
+* Quarter-load power is 44.3% of full load against 40% (top-9).
+* Since the return lane registers, ``full_load`` gives 3.945 entries a cycle
+  at seed 14 and 3.958 at seed 27 against 3.96 (``make bench-seeds``, run
+  rtl-a, R19 of the design review).
+* The reset cases of R20 and R21 above, and the new clock-gate enables that
+  take slice outputs, which no placed run has timed (R23).
+* The top's LEF is written by the same abstract writer as the slice's, which
+  draws each covered layer over the block's bounding box. For the L that box
+  includes the notch, so the LEF as written would cover the decode block's
+  area on every layer that the top uses. No written top LEF has been
+  inspected for this, and the chip needs the notch left free.
