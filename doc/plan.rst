@@ -340,9 +340,11 @@ ticket count rather than router room sets the sustained rate. The
 ``full_load`` run gives 3.970 to 3.989 entries a cycle over seeds 1 to 12
 (mean 3.978), against 3.986 to 4.000 (mean 3.992) before the change. With the
 package's ``INGRESS_DEPTH`` set to 4 and to 8 it gives 3.967 to 3.989 (seeds 1
-to 6). The sign-off goal of
-3.96 still holds, but with about 0.01 of margin. Any further cycle between
-release and retirement would need more tickets.
+to 6). Over seeds 1 to 30 at depth 16 (``make bench-seeds``, run rtl-a) the
+mean is 3.976, and two seeds miss the sign-off goal of 3.96: seed 14 gives
+3.945 and seed 27 gives 3.958. That miss is open (*Carnotite-QSA design
+review*, R19). Any further cycle between release and retirement would need
+more tickets.
 
 Credit loops
 ------------
@@ -473,16 +475,18 @@ Writes to ``SHADOW_MAP[g]`` change only the shadow copy. A write of 1 to
 #. Every ``ingN_ready`` falls.
 #. The pool, release stage, router and every slice drain. The ROB may still
    hold finished verdicts.
-#. The active map takes the whole shadow map in one cycle.
+#. The register block compares the shadow and active entries of the 32
+   groups, one a cycle, and the active map then takes the whole shadow map in
+   one cycle.
 #. Every group whose ``{slice, row}`` changed has its new row cleared in its
    slice. A slice sweeps only the rows named in ``clear_rows``, 64 words per
    row in each bank, 64 cycles for any mask.
 #. Ready rises and the register access is acknowledged.
 
 A moved group therefore starts as never written. The whole commit takes the
-drain (about 12 cycles under full load) plus 64 cycles of clearing plus the
-register crossing. A permutation is the software's job. If two groups are
-committed to one place they share state words.
+drain (about 12 cycles under full load), the 32-cycle scan, 64 cycles of
+clearing and the register crossing. A permutation is the software's job. If
+two groups are committed to one place they share state words.
 
 Clocks, resets and modes
 ========================
@@ -656,15 +660,18 @@ their pin edges.
    =======  =========================  =======  ======  ========================
    Slice    x                          y        Orient  Quarter
    =======  =========================  =======  ======  ========================
-   0, 1, 2  1.080, 103.086, 205.092    191.160  R0      northwest, pins down
-   3, 4     1.080, 103.086             1.080    MX      southwest, pins up
-   5, 6, 7  305.694, 407.700, 509.706  1.080    MX      under the notch, pins up
+   0, 1, 2  1.296, 103.248, 205.200    191.160  R0      northwest, pins down
+   3, 4     1.296, 103.248             1.080    MX      southwest, pins up
+   5, 6, 7  305.424, 407.376, 509.328  1.080    MX      under the notch, pins up
    =======  =========================  =======  ======  ========================
 
 The slice's pins are on the south edge of its own frame, so the northern
-slices stand in R0 and the southern ones are mirrored (MX). Channels between
-neighbouring slices are 10.8 um, inside the specification's 12 um. The
-corridor is 80.46 um tall in the west half and 40.30 um under the notch. The
+slices stand in R0 and the southern ones are mirrored (MX). The floorplan
+script spaces the slices 10.8 um apart and then moves each one onto a
+multiple of 0.432 um in x, where the slice's M5 pins meet the top's M5 tracks
+and the sites line up, so the channels between neighbours are 10.746 um,
+inside the specification's 12 um. The corridor is 80.46 um tall in the west
+half and 40.30 um under the notch. The
 merge pool, release stage, router and ROB sit in the 111 um wide area between
 slices 4 and 5 at the inner corner and in the corridor beside it. The verdict
 FIFO sits at the west end of the corridor.
@@ -676,7 +683,7 @@ FIFO sits at the west end of the corridor.
    ================================  ========================================
    ``ing0_*``, ``ing1_*``            notch west edge, near the inner corner
    ``ing2_*``, ``ing3_*``            notch south edge, near the inner corner
-   ``core_clk``                      notch south edge beside the inner corner
+   ``core_clk``, ``core_rst_n``      notch south edge beside the inner corner
    ``vrd_*``                         west edge, at the corridor
    ``csr_*``, ``reg_*``, ``test_*``  south edge, below the top logic
    ================================  ========================================
@@ -896,7 +903,10 @@ synthesis.
    16 (``reg_clk`` flops)                     42              0.4 us
    =========================================  ==============  =====================
 
-Each slice chain holds 1,949 flops and each top segment 538 or 539. The kit's
+Each slice chain holds 1,949 flops and each top segment 538 or 539. These
+counts predate the reorder buffer's return lane registers (288 flops on
+``core_clk``) and the register port's 43 access registers on ``reg_clk``, so
+the top segments and chain 16 of the present RTL are longer. The kit's
 scan flop has only an inverted output, and the stitch closes every chain with
 an inverter where needed, so every chain is non-inverting from pin to pin.
 ``make scan-shift`` traces each chain in the final netlists from its scan
@@ -1008,7 +1018,8 @@ one gate per bit. The top's interfaces to other units are unchanged.
        ``u_slice_7`` ``ret1_verdict`` into the ROB's outcome registers, with
        393 ps of repeated wire and 539 ps of entry select in one cycle.
      - ``idle_latency`` (11), ``full_load`` at least 3.96 over seeds 1 to 12
-       and at depths 4 and 8, setup of the next routed top
+       and at depths 4 and 8, but 3.945 and 3.958 at seeds 14 and 27 of 1 to
+       30 (run rtl-a, open), setup of the next routed top
    * - The register port registers ``csr_we``, ``csr_addr`` and
        ``csr_wdata`` on ``reg_clk`` with its request, and the core takes the
        access from those registers behind its request synchronizer. The
@@ -1042,7 +1053,7 @@ one gate per bit. The top's interfaces to other units are unchanged.
    =====================================  =============================  ==========================================
    Figure                                 Target                         Result (run)
    =====================================  =============================  ==========================================
-   Sustained throughput (``full_load``)   at least 3.96 entries a cycle  3.970 lowest, 3.978 mean (bench, seeds 1 to 12, return lane register)
+   Sustained throughput (``full_load``)   at least 3.96 entries a cycle  3.945 lowest, 3.976 mean (seeds 1 to 30, rtl-a), missed
    Latency from idle (``idle_latency``)   at most 16 cycles              11 (bench, return lane register)
    Slice setup and hold, routed           no violation                   +15.9 ps SS, +5.3 ps FF (slice-7)
    Top setup and hold, routed             no violation                   -66.2 ps SS, -14.1 ps (top-9), missed
