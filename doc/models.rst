@@ -46,8 +46,8 @@ that is still owned.
    Release lanes                 4            2
    Tickets                       48           3
    Slices                        8            2, one lane each
-   Router FIFOs per slice        4 x 2        2 x 2
-   Lane queue and credits        8            2
+   Router queues per slice       2 x 3        2 x 2, one per release lane
+   Lane queue and credits        16           2
    Verdict FIFO and credits      4 words      2 words of up to 2 lanes
    Slot groups                   32           2, one slot each
    ============================  ===========  ================================
@@ -79,6 +79,13 @@ it matters.
   entries in either order, which covers every order that the merge rule can
   produce. The merge rule itself is checked by the reference model and the
   bench, not here.
+* The model keeps the router as it was when the model was written, one FIFO
+  per release lane in each slice with an oldest-head choice. The router in the
+  RTL has one three-place queue per slice lane, written in release-lane
+  order, which keeps ticket order within the lane by construction. The model
+  was not changed for it, so its room rule (one cycle of look-ahead with the
+  next send counted when it is certain) is checked only by the router's own
+  assertion that every counted send happens and by the bench.
 * Three tickets are the fewest at which a two-lane release reuses tickets
   while the reorder buffer still holds older ones, and at which three entries
   for one slot can sit in two router FIFOs of one slice. With four tickets the
@@ -91,7 +98,16 @@ it matters.
   rule does not already allow. The enable is
   computed from the router FIFOs, the outstanding count, the slice's busy
   terms and its sweep or BIST phase, and a slice moves nothing while its enable
-  is low.
+  is low. The RTL ignores ``busy`` in the cycle after the outstanding count
+  falls to zero. In the model every queued entry and return is counted as
+  outstanding, so its busy terms are already false at a zero count, and the
+  rule needs nothing added.
+* The register port is not in the model. A slot-map commit or a slice-enable
+  write starts as one rule. The port's capture of the access on ``reg_clk``
+  and the core's copy behind its request synchronizer decide when a write
+  takes effect, not what it does. The model already lets those rules fire at
+  any point of the traffic (a commit from run mode), so it needs nothing for
+  them.
 * Entries that expire at release take the same path as entries for a disabled
   slice (complete at release, no slice visit), so only the slice-disabled
   path is in the model, through ``SLICE_EN`` of slice 1.
@@ -295,6 +311,11 @@ serial timestamp, then lower port, then earlier acceptance. This is the
 release order of a block that never waits for tickets or router space. The
 bench must take the release order from the verdict stream (the verdict port
 keeps ticket order) when the block stalls.
+
+The model has no cycle timing beyond this merge order, so the reorder
+buffer's return lane registers, which add one cycle after release, and the
+register port's capture, which only moves the cycle in which a register write
+applies, change nothing in it.
 
 The model treats a scrub as taking place at its tick. In the block the scrub
 read comes a few cycles later and its order against an entry on the same word
