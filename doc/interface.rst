@@ -73,8 +73,10 @@ The register port uses a four-phase handshake on ``reg_clk``:
 #. The host drops ``csr_req``.
 #. The block drops ``csr_ack``. Only then may a new request rise.
 
-The core captures address and data when it accepts the request. Reads of
-unmapped addresses return 0. Writes to unmapped addresses and to read-only
+The port registers ``csr_we``, ``csr_addr`` and ``csr_wdata`` at the
+``reg_clk`` edge at which it passes the request to the core, and the access
+uses those values. Changes on the pins after that edge have no effect. Reads
+of unmapped addresses return 0. Writes to unmapped addresses and to read-only
 registers are acknowledged and ignored. A ``MAP_COMMIT`` write is acknowledged
 only when the commit has finished.
 
