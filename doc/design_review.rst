@@ -218,17 +218,26 @@ None of these is in the repository.
        average. Sign-off's bench runs seed 1 (3.978) and ``make bench-depth``
        seeds 1 to 3, so neither sees the miss.
      - medium
-     - None is shown inside the specification yet. More tickets would give
-       the margin back, but the requirements fix the buffer at 48 tickets,
-       so that needs the specification changed. Leaving the near slices'
-       returns (2, 4 and 5) unregistered gives 3.962 lowest over the same
-       seeds in a trial copy, too little and not timed. Holding back partial
-       verdict words in the reorder buffer lowers the mean (3.971), because
-       the tickets stay owned longer. The goal should be judged over
-       several seeds or a longer window, so that a run shows the worst case.
-     - open: no run judges more than three seeds. The figures come from
-       ``full_load`` at seeds 1 to 30 on commit 831e83a and from review
-       builds.
+     - The release stage counts the tickets that the reorder buffer retires
+       in a cycle as free in that same cycle, which brings the uncontended
+       lifetime back to 8 cycles with every return lane still registered.
+       The retiring entry is read at the edge where the new release is
+       registered, and the release writes it one edge later. Two other
+       trials fell short in trial copies. Leaving the near slices' returns
+       (2, 4 and 5) unregistered gave 3.962 lowest, too little and not
+       timed. Holding back partial verdict words in the reorder buffer
+       lowered the mean (3.971), because the tickets stay owned longer.
+       The new path from the buffer's head flags through the retire count
+       into the release decision and the merge pool must be timed at the
+       next placement.
+     - passed: ``make bench-seeds`` (3.977 lowest at seed 19, 3.990 mean,
+       seeds 14 and 27 at 3.985 and 3.981), ``make bench-depth`` (3.989 to
+       3.994 at depths 4 and 8, ``idle_latency`` 11) and the sign-off bench
+       (3.989 at seed 1). Sign-off's bench alone would not notice the
+       change undone (3.978 at seed 1 passes), but ``make bench-seeds``
+       would (seeds 14 and 27). Open for setup: no placed run of the change. The
+       earlier figures come from ``full_load`` at seeds 1 to 30 on commit
+       831e83a and from review builds.
    * - R20
      - The synchronized reg reset clears the port's flops only at the fourth
        ``reg_clk`` edge after ``reg_rst_n`` falls, so an access that the core

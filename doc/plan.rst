@@ -312,10 +312,14 @@ back for use at edge k + 3, and two more stages would let a lane at
 ``INGRESS_DEPTH`` 4 send only 4 entries in 5 cycles.
 
 A ticket is taken at edge 2 and retired at edge 10. The retire count goes to
-the release stage without a register, so the ticket can be given out again 9
-cycles after it was taken. At four entries a cycle, 48 tickets allow a mean
-lifetime of 48/4 = 12 cycles, which leaves 3 cycles for queueing (bank
-conflicts, router waits, in-order retirement and verdict back-pressure).
+the release stage without a register, and the release stage counts the
+tickets that retire in a cycle as free in that same cycle, so a ticket can be
+given out again at edge 10, 8 cycles after it was taken. The reuse is safe
+because the retiring entry is read into the verdict word at edge 10, while
+the release registers written at that edge reach the entry only at edge 11.
+At four entries a cycle, 48 tickets allow a mean lifetime of 48/4 = 12
+cycles, which leaves 4 cycles for queueing (bank conflicts, router waits,
+in-order retirement and verdict back-pressure).
 
 .. table:: Ticket lifetime (planned, cycles)
 
@@ -330,19 +334,25 @@ conflicts, router waits, in-order retirement and verdict back-pressure).
    Return to return lane register  1
    Return lane register to ROB     1
    ROB to retirement               1            older tickets, verdict credits
-   Retirement seen by release      1
-   Total                           9            at most 12 on average
+   Retirement seen by release      0
+   Total                           8            at most 12 on average
    ==============================  ===========  ================================
 
 The return lane register took one of the four cycles that were left for
-queueing, and at full load the mean lifetime now sits close to 12, so the
-ticket count rather than router room sets the sustained rate. The
-``full_load`` run gives 3.970 to 3.989 entries a cycle over seeds 1 to 12
-(mean 3.978), against 3.986 to 4.000 (mean 3.992) before the change. With the
-package's ``INGRESS_DEPTH`` set to 4 and to 8 it gives 3.967 to 3.989 (seeds 1
-to 6). The sign-off goal of
-3.96 still holds, but with about 0.01 of margin. Any further cycle between
-release and retirement would need more tickets.
+queueing. With the retire count first seen by the release stage one cycle
+later, ``full_load`` over seeds 1 to 30 gave 3.945 lowest and 3.976 on
+average, and seeds 14 and 27 missed the goal of 3.96. Counting retiring
+tickets as free in their own cycle gives that cycle back without a register
+on a lane link or a credit. Over the same seeds ``full_load`` now gives 3.977
+lowest (seed 19) and 3.990 on average (``make bench-seeds``), the same as
+without the return lane registers, and 3.989 to 3.994 at ``INGRESS_DEPTH`` 4
+and 8 (``make bench-depth``, seeds 1 to 3).
+
+The price is a longer path. The ROB's head done flags, pointers and credit
+count now reach the release decision through the retire count, and from there
+the merge pool's slot valid flags and the release registers, in one cycle.
+This path has not been placed yet. Any further cycle between release and
+retirement would need more tickets.
 
 Credit loops
 ------------
@@ -1009,6 +1019,14 @@ one gate per bit. The top's interfaces to other units are unchanged.
        393 ps of repeated wire and 539 ps of entry select in one cycle.
      - ``idle_latency`` (11), ``full_load`` at least 3.96 over seeds 1 to 12
        and at depths 4 and 8, setup of the next routed top
+   * - The release stage counts the tickets that the ROB retires in a cycle
+       as free in that cycle. The uncontended ticket lifetime goes from 9
+       to 8 cycles, and latency stays at 11.
+     - With the return lane registers, ``full_load`` over seeds 1 to 30 gave
+       3.945 lowest and 3.976 mean, and seeds 14 and 27 missed 3.96
+       (design review R19).
+     - ``make bench-seeds`` (3.977 lowest, 3.990 mean), ``make bench-depth``,
+       the sign-off bench, setup of the next placed top
    * - The register port registers ``csr_we``, ``csr_addr`` and
        ``csr_wdata`` on ``reg_clk`` with its request, and the core takes the
        access from those registers behind its request synchronizer. The
@@ -1042,7 +1060,7 @@ one gate per bit. The top's interfaces to other units are unchanged.
    =====================================  =============================  ==========================================
    Figure                                 Target                         Result (run)
    =====================================  =============================  ==========================================
-   Sustained throughput (``full_load``)   at least 3.96 entries a cycle  3.970 lowest, 3.978 mean (bench, seeds 1 to 12, return lane register)
+   Sustained throughput (``full_load``)   at least 3.96 entries a cycle  3.977 lowest, 3.990 mean (``make bench-seeds``, seeds 1 to 30, retire count seen in its own cycle)
    Latency from idle (``idle_latency``)   at most 16 cycles              11 (bench, return lane register)
    Slice setup and hold, routed           no violation                   +15.9 ps SS, +5.3 ps FF (slice-7)
    Top setup and hold, routed             no violation                   -66.2 ps SS, -14.1 ps (top-9), missed

@@ -6,8 +6,8 @@
 bench-depth:
 	bash tb/bench_depth.sh
 
-# full_load at the package's INGRESS_DEPTH under 30 seeds. Sign-off's bench runs one seed, and since the
-# reorder buffer registers its return lanes the rate falls below the goal on some seeds (design review R19).
+# full_load at the package's INGRESS_DEPTH under 30 seeds. Sign-off's bench runs one seed, and with the
+# return lane registers some seeds come close to the goal (design review R19).
 .PHONY: bench-seeds
 bench-seeds:
 	BENCH_DEPTHS=16 BENCH_SEEDS="$$(seq -s ' ' 1 30)" BENCH_RUNS=full_load BENCH_DEPTH_BUILD=build/bench_seeds \

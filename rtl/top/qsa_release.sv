@@ -73,10 +73,12 @@ module qsa_release
   logic [63:0] route_count_next;
 
   // sorted prefix
-  // The pool's clear flags already cover lanes 0 to r, and r+1 free tickets cover them too.
+  // The pool's clear flags already cover lanes 0 to r, and r+1 free tickets cover them too. Tickets
+  // that the reorder buffer retires in this cycle count as free already, because their entries are
+  // read at this edge and the release registers write them only at the next.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      release_lane[r] = lane_clear[r] && (free_tickets > FREE_WIDTH'(r));
+      release_lane[r] = lane_clear[r] && (free_tickets + FREE_WIDTH'(retire_count) > FREE_WIDTH'(r));
     end
   end
 
