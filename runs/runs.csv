@@ -65,3 +65,4 @@ rtl-a,qsa_top,bench_seeds,,,,,,,,7814e36,make bench-seeds (full_load at INGRESS_
 top-10,qsa_top,5_1_grt,-1.75,,,0,,,,after 831e83a,return-lane registers and register-port capture on the frozen top flow (placement density 0.55): setup -1.75 ps at global route; the build was lost with its machine before detailed routing
 top-11,qsa_top,5_1_grt,-33.0,-123.0,0,0,,,,831e83a,flow of 831e83a (frozen L outline; density 0.38 with one site of padding; slew and capacitance margins of 20%; leaf split and lone gated flops balanced after the tree): no overflow (M2 30.8% M3 24.6% M4 23.8% M5 6.8% M6 9.4% M7 0.09%); 1.068 m of wire; worst setup at the merge pool's release stage; utilization 66.9%; 93.9% gated; SLVT 2.1%; skew across top flops 169.8 ps (missed); 8671 violations at 30% of the first detailed pass; the build was lost with its machine during that pass
 rtl-b,qsa_top,bench_seeds,,,,,,,,f846f8d,make bench-seeds with retiring tickets free in their own cycle: 30 passed; 3.977 lowest (seed 19) and 3.990 mean; seeds 14 and 27 give 3.985 and 3.981; make bench-depth 18 passed (3.989 to 3.994 at depths 4 and 8; idle_latency 11)
+slice-8,qsa_slice,signoff,15.9,,5.3,,0,2826,17933,914adab,slice rebuilt on the final RTL with the frozen outline (signoff 1.6d): SIGNOFF PASS (29 passed); the layout's figures equal slice-7's; idle latency 11 and standard-cell power 22.80 mW in the bench window

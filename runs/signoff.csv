@@ -1,6 +1,6 @@
 name,figure,value
 qsa_slice,bench_entries_per_cycle,3.989
-qsa_slice,bench_idle_latency_cycles,10
+qsa_slice,bench_idle_latency_cycles,11
 qsa_slice,bench_power_window_end_ns,3091
 qsa_slice,bench_power_window_start_ns,739
 qsa_slice,cell_area_um2,2825.98
@@ -10,7 +10,7 @@ qsa_slice,excepted_endpoints,0
 qsa_slice,exceptions,4
 qsa_slice,hold_slack_ns,0.005327
 qsa_slice,period_ns,1.176
-qsa_slice,power_mw,23.0769
+qsa_slice,power_mw,22.7984
 qsa_slice,setup_slack_ns,0.015935
 qsa_slice,synth_cells,16732
 qsa_slice,timed_endpoints,24795
