@@ -206,7 +206,7 @@ dict for {key iterms} $groups {
         }
       }
       lappend leaves {*}$gated_leaves
-      lappend ::clock_gates [list [$gated getName] $gated_leaves]
+      lappend ::clock_gates [list [$gated getName] $gated_leaves [$tap_net getName]]
     }
   }
   lappend top_taps [list [[$tap_net getFirstOutput] getInst] $leaves [$tap_net getName]]
@@ -313,22 +313,25 @@ proc balance_clock_taps {} {
 # gets no buffer and one with a few flops a single level, so those flops are clocked one or two buffers
 # ahead of the flops of large gates (125 lone flops about 75 ps early in run top-9, vrd_valid among them,
 # which set the top's skew and the verdict port's skew). POST_CTS_TCL calls this before the tap balance.
-# Buffers go between each early gate and its loads until its flops reach the mean arrival of all top
-# flops at SS, to within half a buffer.
+# Buffers go between each early gate and its loads until its flops reach the latest gate of the same tap
+# at SS, to within half a buffer. The tap balance then moves each tap as a whole, so any spread left
+# inside a tap stays in the top's skew. Aiming at the mean of all top flops instead left the flops of
+# large gates, whose trees carry an extra split level, up to 80 ps after that mean on the final RTL.
 proc balance_gated_groups {} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
   set groups $::clock_gates
-  set all_pins {}
-  foreach tap $::clock_taps {
-    lassign $tap name pins offset
-    if {$offset == 0.0} {
-      lappend all_pins {*}$pins
+  set targets [dict create]
+  foreach gate $groups {
+    lassign $gate name pins tap
+    set arrival [mean_arrival $pins]
+    if {![dict exists $targets $tap] || $arrival > [dict get $targets $tap]} {
+      dict set targets $tap $arrival
     }
   }
-  set target [mean_arrival $all_pins]
+  set target [tcl::mathfunc::max {*}[dict values $targets]]
 
   set pad_delay 25.0
   set last [dict create]
@@ -338,7 +341,8 @@ proc balance_gated_groups {} {
     set added 0
     set worst 0.0
     foreach gate $groups {
-      lassign $gate name pins
+      lassign $gate name pins tap
+      set target [dict get $targets $tap]
       set arrival [mean_arrival $pins]
       set worst [expr {max($worst, $target - $arrival)}]
       if {[dict exists $last $name]} {
@@ -374,7 +378,7 @@ proc balance_gated_groups {} {
       }
       dict set last $name [list $arrival $pads]
       if {$pads} {
-        set gate [list $name $pins]
+        set gate [list $name $pins $tap]
       }
       lappend next $gate
       incr added $pads
@@ -420,6 +424,18 @@ proc split_clock_loads {loads limit} {
     [split_clock_loads [lrange $sorted $half end] $limit]]
 }
 
+# The tree builder hangs buffers with an open output on some leaf nets to even out their load, and these
+# count as leaf loads. A 141 um leaf net of seven clear_rows flops also drove one, so it was left whole,
+# with 100 ps of clock slew at TT.
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc split_long_clock_nets {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -438,8 +454,9 @@ proc split_long_clock_nets {limit} {
     }
     set leaf 1
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]
-          && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$load getMaster] isSequential]
+          && ![string match ICG* [[$load getMaster] getName]] && ![dummy_load $load]} {
         set leaf 0
       }
     }
