@@ -256,22 +256,23 @@ A register request during either reset
 
 A request raised during a core reset waits without an acknowledge until the
 core reset has ended, and is then carried out. Requests during the init sweep
-that follows are served normally. A request raised during a reg reset is not
-acknowledged while ``reg_rst_n`` is low. A request that is high when the reg
-reset ends is taken as a new access.
+that follows are served normally. A reg reset acknowledges nothing from its
+fourth ``reg_clk`` edge until it ends, as *Resets* below describes. A request
+that is high when the reg reset ends is taken as a new access.
 
 Resets
 ======
 
 No port accepts a transfer while the logic behind it is in reset.
 ``ingN_ready`` is low during a core reset and the init sweep after it,
-``vrd_valid`` is low during a core reset, and ``csr_ack`` never rises during a
-reg reset.
+``vrd_valid`` is low during a core reset, and ``csr_ack`` is low during a reg
+reset. Each of them follows its reset from the fourth edge of its own clock
+after the reset pin falls.
 
-Both reset inputs are asynchronous and are synchronized before use, so the
-core sees ``core_rst_n`` fall two to three ``core_clk`` edges late. From the
-fourth ``core_clk`` edge after ``core_rst_n`` falls, every ``ingN_ready`` and
-``vrd_valid`` is low. An entry transferred in those cycles is dropped with the
+Both reset inputs are asynchronous and are synchronized before use, so each
+domain sees its reset pin fall two to three edges of its own clock late. From
+the fourth ``core_clk`` edge after ``core_rst_n`` falls, every ``ingN_ready``
+and ``vrd_valid`` is low. An entry transferred in those cycles is dropped with the
 rest of the traffic in flight. The synchronized core reset lasts at least four
 cycles, however short the pulse at the pin.
 
@@ -286,15 +287,31 @@ A core reset alone:
 * leaves a register access waiting, as above.
 
 A reg reset alone clears the ``reg_clk`` side of the handshake (``csr_ack``
-low, ``csr_rdata`` zero). Traffic and register contents are unaffected. If the
-core had already accepted an access, it finishes that access without an
-acknowledge, and the next rising ``csr_req`` is a new access.
+low, ``csr_rdata`` zero). Traffic and register contents are unaffected. The
+port passes a request to the core at the first ``reg_clk`` edge at which
+``csr_req`` is high and the previous access is complete, and the core carries
+out every access passed to it once it is free, whether or not the access is
+acknowledged. The next rising ``csr_req`` after the reset is a new access.
+
+The port runs the handshake as usual up to the third ``reg_clk`` edge after
+``reg_rst_n`` falls. An access that the core finishes by then is acknowledged
+at one of those edges, with ``csr_rdata`` valid for a read, even if the host
+dropped ``csr_req`` with the reset. From the fourth edge until the reg reset
+ends, ``csr_ack`` is low and ``csr_rdata`` is zero. An access that the core
+finishes later gets no acknowledge.
 
 *Example.* A host writes ``MAP_COMMIT`` while the verdict port is held, and
 the drain waits for tickets. ``reg_rst_n`` pulses. When the verdict port
 moves again the commit completes in the core, and it is never acknowledged. A
 read of ``ID`` raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is a
 new access and returns 0x05A00001.
+
+*Example.* A host raises a ``SHADOW_MAP`` write and ``reg_rst_n`` falls two
+``reg_clk`` cycles later. The core can finish the write before the port sees
+the reset, so ``csr_ack`` may rise at one of the first three edges after the
+fall and is low from the fourth. If the reset falls in the same cycle as the
+request rises and the host drops the request with it, no edge sees the request
+and nothing is written. In every other case the write takes effect.
 
 *Example.* ``core_rst_n`` pulses low for one ``core_clk`` cycle while all
 slices sleep. The synchronized reset lasts four cycles and every slice is

@@ -982,13 +982,30 @@ module qsa_tb;
 
   // register port checks
   bit register_port_live = 1'b0;
+  int reg_reset_edges = 0;
+  int reset_acks = 0;
 
+  always @(posedge reg_clk) begin
+    reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
+  end
+
+  // The port sees a reg reset three reg_clk edges late, so csr_ack may still rise at those edges, also for a
+  // request that the host dropped with the reset. From the fourth edge the port is cleared.
   always @(posedge csr_ack) begin
     if (register_port_live && !reg_rst_n) begin
-      fail("csr_ack rose while reg_rst_n is low");
+      if (reg_reset_edges > 3) begin
+        fail($sformatf("csr_ack rose at reg_clk edge %0d after reg_rst_n fell", reg_reset_edges));
+      end
+      reset_acks++;
     end
-    if (register_port_live && !csr_req) begin
+    if (register_port_live && reg_rst_n && !csr_req) begin
       fail("csr_ack rose without a request");
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (register_port_live && !reg_rst_n && reg_reset_edges >= 4 && (csr_ack !== 1'b0 || csr_rdata !== 32'd0)) begin
+      fail($sformatf("reg_clk edge %0d of a reg reset leaves csr_ack %b csr_rdata %08h", reg_reset_edges, csr_ack, csr_rdata));
     end
   end
 
@@ -1906,6 +1923,10 @@ module qsa_tb;
     model_event_t commit;
     longint request_cycle;
     longint ack_cycle;
+    int lead;
+    bit held;
+    bit [4:0] place;
+    bit [4:0] previous;
     cycle_limit = 15000;
     start_block();
     write_ts_rate(32'd1300);
@@ -1983,6 +2004,41 @@ module qsa_tb;
     csr_complete(REG_TS_RATE, data, ack_cycle);
     rate_change_done();
     csr_expect(REG_TS_RATE, 32'd1400, "TS_RATE written by a request held across a reg reset");
+
+    // A reg reset falls 0 to 12 reg_clk cycles into a SHADOW_MAP write, with the request held through the
+    // reset or dropped at the fall. The port passes the write to the core at its first edge, so it takes
+    // effect either way, unless the request was dropped before any edge saw it.
+    reset_acks = 0;
+    place = shadow_map[31];
+    for (int step = 0; step < 26; step++) begin
+      lead = step / 2;
+      held = (step % 2 == 0);
+      previous = place;
+      place = 5'(7 * step + 3);
+      csr_raise(1'b1, REG_SHADOW_MAP + 10'd31, {27'd0, place}, request_cycle);
+      repeat (lead) @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      if (!held) begin
+        csr_req = 1'b0;
+      end
+      repeat (5) @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      if (held) begin
+        csr_complete(REG_SHADOW_MAP + 10'd31, data, ack_cycle);
+      end else begin
+        repeat (6) @(negedge reg_clk);
+        if (csr_ack !== 1'b0) begin
+          fail("csr_ack high after a reg reset that cut a write short");
+        end
+      end
+      if (!held && lead == 0) begin
+        place = previous;
+      end
+      csr_expect(REG_SHADOW_MAP + 10'd31, {27'd0, place},
+                 $sformatf("SHADOW_MAP[31] after a reg reset %0d cycles into a write, request %s", lead, held ? "held" : "dropped"));
+    end
+    $display("reg reset sweep: %0d of 26 writes acknowledged during the reset", reset_acks);
+    write_shadow(31, 5'b11111);
     wait_cycles(200);
     drain();
     check_top_counters();
