@@ -260,6 +260,18 @@ that follows are served normally. A reg reset acknowledges nothing from its
 fourth ``reg_clk`` edge until it ends, as *Resets* below describes. A request
 that is high when the reg reset ends is taken as a new access.
 
+An access that the core has already taken when ``core_rst_n`` falls has one of
+two outcomes, and which one is free. Either it is acknowledged with its effect
+cleared, because the reset returns every register to its reset value, or the
+core takes it again once the reset has ended and carries it out. An access
+acknowledged before the reset acts is cleared with the rest. The host must
+therefore rewrite its registers after any core reset.
+
+*Example.* A host writes 2000 to ``TS_RATE``, and ``core_rst_n`` pulses low
+for one cycle d core cycles after ``csr_req`` rises. For d up to 22 the write
+waits out the reset and ``TS_RATE`` then reads 2000. From d = 23 on, the write
+is acknowledged and ``TS_RATE`` reads 1200, the reset value.
+
 Resets
 ======
 

@@ -956,7 +956,7 @@ module qsa_tb;
       ready_any |= ing_ready[p];
     end
     if (ready_any && core_reset_acting() && ready_reported != core_reset_fall) begin
-      fail("ingress ready high while core reset or the init sweep is acting");
+      fail($sformatf("ingress ready high while core reset or the init sweep is acting (fall %0d rise %0d)", core_reset_fall, core_reset_rise));
       ready_reported = core_reset_fall;
     end
     if (ready_any && bist_acting() && ready_reported != bist_rise) begin
@@ -984,6 +984,7 @@ module qsa_tb;
   bit register_port_live = 1'b0;
   int reg_reset_edges = 0;
   int reset_acks = 0;
+  longint ack_rise_cycle = 0;
 
   always @(posedge reg_clk) begin
     reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
@@ -992,6 +993,7 @@ module qsa_tb;
   // The port sees a reg reset three reg_clk edges late, so csr_ack may still rise at those edges, also for a
   // request that the host dropped with the reset. From the fourth edge the port is cleared.
   always @(posedge csr_ack) begin
+    ack_rise_cycle = cycle;
     if (register_port_live && !reg_rst_n) begin
       if (reg_reset_edges > 3) begin
         fail($sformatf("csr_ack rose at reg_clk edge %0d after reg_rst_n fell", reg_reset_edges));
@@ -1832,9 +1834,13 @@ module qsa_tb;
     bit [12:0] slots [8];
     bit [31:0] data;
     bit [31:0] unused;
+    bit [31:0] value;
     longint request_cycle;
     longint ack_cycle;
-    cycle_limit = 12000;
+    string kept;
+    string cleared;
+    string acknowledged_first;
+    cycle_limit = 32000;
     start_block();
 
     // a word in every slice, then a one-cycle reset while they sleep
@@ -1912,6 +1918,56 @@ module qsa_tb;
     wait_ready_after_reset();
     csr_expect(REG_TS_RATE, 32'd3333, "TS_RATE written during core reset");
     csr_expect(REG_SLICE_EN, 32'hFF, "SLICE_EN after core reset");
+    wait_cycles(300);
+    drain();
+    check_top_counters();
+    check_slice_counters();
+
+    // A one-cycle core reset falls d core cycles after a TS_RATE write is raised. The write is either carried
+    // out after the reset or acknowledged with the reset value left in place. A write acknowledged before
+    // the reset falls is cleared by it.
+    kept = "";
+    cleared = "";
+    acknowledged_first = "";
+    for (int d = 0; d < 60; d++) begin
+      value = 32'd2000 + 32'(d);
+      csr_raise(1'b1, REG_TS_RATE, value, request_cycle);
+      @(negedge core_clk);
+      while (cycle < request_cycle + d) begin
+        @(negedge core_clk);
+      end
+      core_rst_n = 1'b0;
+      core_reset_fall = cycle;
+      pending_to_orphans();
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      core_reset_rise = cycle;
+      core_release = cycle;
+      model_reset();
+      csr_complete(REG_TS_RATE, data, ack_cycle);
+      ack_cycle = ack_rise_cycle;
+      csr_read(REG_TS_RATE, data);
+      if (data == value && ack_cycle < core_reset_fall) begin
+        fail($sformatf("TS_RATE write acknowledged before a core reset %0d cycles after its request still reads %0d", d, data));
+      end
+      if (data == value) begin
+        rate_change_begin(real'(value));
+        rate_change_done();
+        kept = {kept, $sformatf(" %0d", d)};
+      end else if (data != 32'd1200) begin
+        fail($sformatf("TS_RATE reads %0d after a core reset %0d cycles into a write of %0d", data, d, value));
+      end else if (ack_cycle < core_reset_fall) begin
+        acknowledged_first = {acknowledged_first, $sformatf(" %0d", d)};
+      end else begin
+        cleared = {cleared, $sformatf(" %0d", d)};
+      end
+      wait_ready_after_reset();
+    end
+    $display("core reset sweep: write carried out after the reset for d =%s", kept);
+    $display("core reset sweep: write acknowledged after the reset and cleared for d =%s", cleared);
+    $display("core reset sweep: write acknowledged before the reset for d =%s", acknowledged_first);
+    write_ts_rate(32'd1200);
+    traffic(500);
     wait_cycles(300);
     drain();
     check_top_counters();
