@@ -227,6 +227,14 @@ module qsa_tb;
   longint max_accepted_released = 0;
   longint last_release_low = 0;
   int latency_max = 0;
+  int slot_latency [bit [12:0]];
+  longint slot_accepted [bit [12:0]];
+
+  // scrub tick probes
+  longint probe_ts = -1;
+  longint probe_first_late = -1;
+  longint probe_last_kept = -1;
+  int probe_slot = 0;
 
   // resets and blocked windows
   longint core_reset_fall = -1000000;
@@ -694,6 +702,17 @@ module qsa_tb;
 
     if (appear - entry.accepted > latency_max) begin
       latency_max = appear - entry.accepted;
+    end
+    slot_latency[slot] = int'(appear - entry.accepted);
+    slot_accepted[slot] = entry.accepted;
+    // A probe judged late at release carries version 0, and one that reached a slice never does.
+    if (entry.ts == probe_ts) begin
+      if (code == 2 && version == 0 && (probe_first_late < 0 || entry.accepted < probe_first_late)) begin
+        probe_first_late = entry.accepted;
+      end
+      if (version != 0 && entry.accepted > probe_last_kept) begin
+        probe_last_kept = entry.accepted;
+      end
     end
 
     if (entry.accepted > max_accepted_released) begin
@@ -1417,13 +1436,49 @@ module qsa_tb;
     check_top_counters();
   endtask
 
+  // Scrub tick, seen at the ports. newest_ts grows by TS_RATE on the tick, so a probe that trails newest_ts
+  // by the window less half a step is judged late from the tick on. Port 0 sends one probe a cycle from
+  // first_edge until the first late verdict. That probe is released at edge 2 and is the first to see the
+  // stepped newest_ts, so the slices take the same tick at its edge 1. The tick is -1 if no probe flips.
+  task automatic find_scrub_tick(longint first_edge, int count, output longint tick);
+    longint ts;
+    int sent;
+    ts = now_ts() + 20000;
+    send(0, 13'h0FF, ts, qid_counter, 1);
+    drain();
+    probe_ts = ts - UNITS_2_30 + 600;
+    probe_first_late = -1;
+    probe_last_kept = -1;
+    sent = 0;
+    while (probe_first_late < 0 && (sent < count || !nothing_outstanding())) begin
+      if (directed[0].size() < 2 && sent < count) begin
+        send(0, {5'(16 + (probe_slot / 256) % 8), 8'(probe_slot)}, probe_ts, qid_counter + 32'(1 + sent), -1, -1,
+             first_edge + sent - 1);
+        sent++;
+        probe_slot++;
+      end
+      @(negedge core_clk);
+    end
+    drain();
+    qid_counter += 32'(count + 1);
+    tick = -1;
+    if (probe_first_late >= 0 && probe_first_late == probe_last_kept + 1) begin
+      tick = probe_first_late + 1;
+    end
+  endtask
+
   task automatic run_idle_latency();
     int waited;
     bit [12:0] slot;
     bit [31:0] data;
     longint base;
     longint ts;
-    cycle_limit = 12000;
+    longint tick;
+    longint next_tick;
+    int landed;
+    int isolated_latency;
+    bit [5:0] word;
+    cycle_limit = 20000;
     start_block();
     wait_cycles(200);
 
@@ -1475,6 +1530,70 @@ module qsa_tb;
       wait_cycles(40 + $urandom_range(0, 20));
     end
     $display("FIGURE idle_latency_cycles %0d", latency_max);
+    isolated_latency = latency_max;
+
+    // scrub tick
+    find_scrub_tick(cycle + 2, 1100, tick);
+    if (tick < 0) begin
+      fail($sformatf("bench error: the scrub tick was not found (first late probe %0d, last kept %0d)", probe_first_late, probe_last_kept));
+      finish_run();
+    end
+    $display("idle_latency: scrub tick at cycle %0d, %0d cycles after reset ended", tick, tick - core_release);
+
+    // A tick at least 400 cycles ahead, and the word that every bank's scrub pointer reaches on it, counting
+    // ticks from the end of reset. That word is written in every bank now and left 5.5 epochs behind by
+    // stepping newest_ts forward, so each bank's scrub must clear it at that tick.
+    tick += 1024 * ((cycle + 400 - tick) / 1024 + 1);
+    word = 6'((tick - core_release) / 1024 - 1);
+    ts = now_ts();
+    for (int k = 0; k < 32; k++) begin
+      send(k % 4, {2'd0, 3'(k / 4), word, 2'(k % 4)}, ts + k, qid_counter + 32'(k), 1);
+    end
+    drain();
+    for (int step = 0; step < 4; step++) begin
+      ts = longint'(released_ts_max) + UNITS_2_28 * 11 / 8;
+      send(step % 4, {5'd24, 8'(step)}, ts, qid_counter + 32'(200 + step), 1);
+      drain();
+    end
+    ts_origin = longint'(released_ts_max) + 100 - cycle;
+
+    // One isolated entry to each sleeping slice, one cycle apart, so that the tick lands at edges 2 to 9 of
+    // them. At edge 7 or 8 the slice's banks are still scrubbing when its count empties, so its root gate
+    // skips one edge and the slice holds the scrub for that cycle.
+    ts = now_ts();
+    for (int s = 7; s >= 0; s--) begin
+      send(s % 4, {5'(s + 8), 8'(8'hA0 + s)}, ts + 7 - s, qid_counter + 32'(64 + s), -1, -1, tick - (2 + s) - 1);
+    end
+    drain();
+    landed = 0;
+    for (int s = 0; s < 8; s++) begin
+      slot = {5'(s + 8), 8'(8'hA0 + s)};
+      if (slot_latency[slot] != isolated_latency) begin
+        fail($sformatf("entry to slice %0d beside the scrub tick took %0d cycles, not the isolated %0d", s, slot_latency[slot], isolated_latency));
+      end else if (tick - slot_accepted[slot] == 7 || tick - slot_accepted[slot] == 8) begin
+        landed++;
+      end
+    end
+    $display("idle_latency: the scrub tick reached %0d slices at edge 7 or 8 of an isolated entry", landed);
+    if (landed == 0) begin
+      fail("no isolated entry met the scrub tick at edge 7 or 8");
+    end
+
+    // the word of every bank, cleared by its scrub whether the slice held it or not
+    ts = now_ts();
+    for (int k = 0; k < 32; k++) begin
+      send(k % 4, {2'd0, 3'(k / 4), word, 2'(k % 4)}, ts + k, qid_counter + 32'(k), 1, 1);
+    end
+    drain();
+    qid_counter += 32'd100;
+
+    // The tick one period on must come where the first one predicts, which shows that the tick above fell
+    // where the entries were placed.
+    find_scrub_tick(tick + 1024 - 8, 12, next_tick);
+    if (next_tick != tick + 1024) begin
+      fail($sformatf("scrub tick at cycle %0d, expected %0d from the tick at %0d", next_tick, tick + 1024, tick));
+    end
+
     check_top_counters();
   endtask
 
