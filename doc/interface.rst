@@ -121,6 +121,12 @@ STATUS   Meaning
 [31:16]  zero
 =======  ==============================================================================
 
+A ``STATUS`` read returns every field as of one cycle during the access. The
+slice clock enables show which root gates pass the next edge. An isolated
+entry keeps its slice's enable high for edges 4 to 9 and no others, and a
+scrub tick wakes every slice for a few cycles (*Carnotite-QSA block
+specification*, section *Slice clock enable*).
+
 Where requests meet
 ===================
 

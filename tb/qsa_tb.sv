@@ -1475,10 +1475,16 @@ module qsa_tb;
     longint ts;
     longint tick;
     longint next_tick;
+    longint request_cycle;
+    longint ack_cycle;
     int landed;
+    int single;
+    int reads;
+    int chain_slice;
+    bit near_tick;
     int isolated_latency;
     bit [5:0] word;
-    cycle_limit = 20000;
+    cycle_limit = 30000;
     start_block();
     wait_cycles(200);
 
@@ -1594,6 +1600,47 @@ module qsa_tb;
       fail($sformatf("scrub tick at cycle %0d, expected %0d from the tick at %0d", next_tick, tick + 1024, tick));
     end
 
+    // Slice enables. An isolated entry opens its slice's root gate for edges 4 to 9 only, so entries taken six
+    // cycles apart by the eight slices in turn hand the enable on from slice to slice, and a STATUS read sees
+    // at most one slice awake. Each pass starts the chain at another slice and moves it against the read one
+    // cycle at a time, so that every slice is read in the cycle after its window. A read near a scrub tick,
+    // which wakes every slice, is left out.
+    single = 0;
+    reads = 0;
+    for (int rotation = 0; rotation < 8; rotation++) begin
+      for (int shift = 0; shift < 12; shift++) begin
+        @(negedge reg_clk);
+        base = cycle + 1 + shift;
+        ts = now_ts();
+        for (int position = 0; position < 8; position++) begin
+          chain_slice = (rotation + position) % 8;
+          send(position % 4, {2'd3, 3'(chain_slice), 8'(12 * rotation + shift)}, ts + position, qid_counter + 32'(position), -1, -1,
+               base + 6 * position - 1);
+        end
+        qid_counter += 32'd8;
+        csr_access(1'b0, REG_STATUS, 32'd0, data, request_cycle, ack_cycle);
+        near_tick = 1'b0;
+        for (longint other = tick; other < ack_cycle + 1024; other += 1024) begin
+          if (other + 16 >= request_cycle && other - 4 <= ack_cycle) begin
+            near_tick = 1'b1;
+          end
+        end
+        if (!near_tick) begin
+          reads++;
+          if ($countones(data[15:8]) > 1) begin
+            fail($sformatf("STATUS reads slice enables %08b during a chain of isolated entries six cycles apart", data[15:8]));
+          end
+          if ($countones(data[15:8]) == 1) begin
+            single++;
+          end
+        end
+        drain();
+      end
+    end
+    $display("idle_latency: %0d of %0d STATUS reads during a chain saw one slice awake", single, reads);
+    if (reads < 48) begin
+      fail($sformatf("bench error: only %0d STATUS reads of the chain were clear of a scrub tick", reads));
+    end
     check_top_counters();
   endtask
 
