@@ -8,10 +8,12 @@ that review. The architecture then changed in five places, and the changed
 plan got the same review, which gave R14 to R18. After the RTL freeze three
 more changes got the same review: the reorder buffer's registered return
 lanes, the register port's capture of the access on ``reg_clk``, and the
-per-entry clocking with a shorter slice root-gate window. The last one is
-not merged yet. We reviewed its RTL as of commit fd76bc8, which is written on
-commit 768e643, and applied that RTL to commit 831e83a to run it. That review
-gave R19 to R24.
+per-entry clocking with a shorter slice root-gate window. The last one was
+not merged at the time. We reviewed its RTL as of commit fd76bc8, which is
+written on commit 768e643, and applied that RTL to commit 831e83a to run it.
+That review gave R19 to R24. The change has since been merged (commit
+136f107), and the runs named for R20 to R22 are those of the bench that added
+their cases, on the RTL of commit d0acfe0.
 
 Each row gives the failing case, its severity, the fix (for R1 to R18 the one
 now in *Carnotite-QSA block specification*, for R19 to R24 the one proposed)
@@ -251,14 +253,17 @@ None of these is in the repository.
        capture change.
      - low
      - No RTL change, since the port's flops have only a synchronous reset.
-       *Carnotite-QSA interface*, section *Resets*, should give the reg side
+       *Carnotite-QSA interface*, section *Resets*, now gives the reg side
        the same latency as the core side: ``csr_ack`` can still rise up to the
-       third ``reg_clk`` edge after ``reg_rst_n`` falls, and it is low from
-       the fourth. The bench's check on ``csr_ack`` during a reg reset must
-       then allow those edges.
-     - open: ``reg_reset`` resets the port only during an access that cannot
-       finish. A review build swept the reset over the first 13 ``reg_clk``
-       cycles of a write, with the request held and with it dropped.
+       third ``reg_clk`` edge after ``reg_rst_n`` falls, also for a request
+       dropped with the reset, and it is low from the fourth. The bench's
+       check on ``csr_ack`` during a reg reset allows exactly those edges.
+     - passed: ``reg_reset``, which sweeps a reg reset over the first 13
+       ``reg_clk`` cycles of a ``SHADOW_MAP`` write with the request held and
+       with it dropped, reads the write back each time and checks ``csr_ack``
+       and ``csr_rdata`` at every edge of every reg reset. 6 of its 26 writes
+       are acknowledged during the reset (seed 1). A copy of the RTL with the
+       port's reset one ``reg_clk`` edge later fails it.
    * - R21
      - A ``TS_RATE`` write meets a one-cycle ``core_rst_n`` pulse d core
        cycles after its request. For d up to 22 the write waits out the
@@ -269,12 +274,19 @@ None of these is in the repository.
        reset fell, for a write that the reset has cleared. The interface
        gives the outcome only for a request raised during a core reset.
      - low
-     - No RTL change. The interface should state that an access the core has
-       taken when ``core_rst_n`` falls is either acknowledged with its effect
-       cleared by the reset, or carried out again after the reset, and that
-       the host rewrites its registers after any core reset.
-     - open: ``core_reset`` raises its register accesses only during or
-       after a reset. A review build swept d from 0 to 59.
+     - No RTL change. *Carnotite-QSA interface*, section *A register request
+       during either reset*, now states that an access the core has taken
+       when ``core_rst_n`` falls is either acknowledged with its effect
+       cleared by the reset, or taken again and carried out after the reset,
+       and that the host rewrites its registers after any core reset.
+     - passed: ``core_reset``, which sweeps a one-cycle ``core_rst_n`` pulse
+       from 0 to 59 core cycles after a ``TS_RATE`` write is raised. The
+       write is carried out after the reset for d up to 22, acknowledged
+       after the reset with ``TS_RATE`` at 1200 for d from 23 to 30, and
+       acknowledged before the reset and then cleared from d = 31 (seed 1).
+       The run fails if an acknowledged write survives the reset or
+       ``TS_RATE`` reads any other value, and RTL copies with either fault
+       fail it.
    * - R22
      - With the per-entry clocking, ``busy`` is ignored in the cycle after a
        slice's outstanding count reaches zero. If ``scrub_req`` reaches a
@@ -290,10 +302,19 @@ None of these is in the repository.
      - No RTL change. A bench case should place an isolated entry's return
        on the scrub tick for a sleeping slice. Two scrub periods (about 2,100
        cycles) are enough.
-     - open: the hold occurs in none of the 12 runs on the changed RTL
-       (review build, seed 1), which all pass. An entry that reaches the
-       router in the cycle a count empties occurs hundreds of times in
-       ``quarter_load``, ``csr`` and ``wrap``, and passes.
+     - passed: ``idle_latency``, which finds the scrub tick from the ports
+       (``newest_ts`` steps on it) and sends one isolated entry to each
+       sleeping slice so that the next tick lands at edges 2 to 9 of them.
+       Two slices take it at edge 7 or 8 (cycles 6 and 7 above). The run
+       counts them and fails with none, and checks their latency, that every
+       bank's scrub cleared its stale word and that the following tick comes
+       where predicted. A monitor in a review build saw slices 5 and 6 hold
+       with their scrub pending (seed 1). On the merged RTL the same monitor
+       also finds a slice held while busy in ``quarter_load``, ``csr``,
+       ``reg_reset``, ``wrap`` and ``backpressure`` with a scrub pending, and
+       in ``full_load``, ``peak`` and ``core_reset`` without one (seed 1), so
+       the statement that no run reaches the hold held only for the review
+       build on the unmerged change.
    * - R23
      - The per-entry clocking puts slice outputs in front of new clock-gate
        enables. Each router queue's gate loads on its lane's credit, and the
