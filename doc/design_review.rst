@@ -13,7 +13,7 @@ not merged at the time. We reviewed its RTL as of commit fd76bc8, which is
 written on commit 768e643, and applied that RTL to commit 831e83a to run it.
 That review gave R19 to R24. The change has since been merged (commit
 136f107), and the runs named for R20 to R22 are those of the bench that added
-their cases, on the RTL of commit d0acfe0.
+their cases, on the RTL of commit ac86450.
 
 Each row gives the failing case, its severity, the fix (for R1 to R18 the one
 now in *Carnotite-QSA block specification*, for R19 to R24 the one proposed)
@@ -310,11 +310,11 @@ None of these is in the repository.
        bank's scrub cleared its stale word and that the following tick comes
        where predicted. A monitor in a review build saw slices 5 and 6 hold
        with their scrub pending (seed 1). On the merged RTL the same monitor
-       also finds a slice held while busy in ``quarter_load``, ``csr``,
-       ``reg_reset``, ``wrap`` and ``backpressure`` with a scrub pending, and
-       in ``full_load``, ``peak`` and ``core_reset`` without one (seed 1), so
-       the statement that no run reaches the hold held only for the review
-       build on the unmerged change.
+       also finds a slice held while busy with a scrub pending in
+       ``full_load``, ``quarter_load``, ``csr``, ``reg_reset``, ``wrap`` and
+       ``backpressure``, and held without one in ``peak`` and ``core_reset``
+       (seed 1), so the statement that no run reaches the hold held only for
+       the review build on the unmerged change.
    * - R23
      - The per-entry clocking puts slice outputs in front of new clock-gate
        enables. Each router queue's gate loads on its lane's credit, and the
