@@ -227,6 +227,14 @@ module qsa_tb;
   longint max_accepted_released = 0;
   longint last_release_low = 0;
   int latency_max = 0;
+  int slot_latency [bit [12:0]];
+  longint slot_accepted [bit [12:0]];
+
+  // scrub tick probes
+  longint probe_ts = -1;
+  longint probe_first_late = -1;
+  longint probe_last_kept = -1;
+  int probe_slot = 0;
 
   // resets and blocked windows
   longint core_reset_fall = -1000000;
@@ -695,6 +703,17 @@ module qsa_tb;
     if (appear - entry.accepted > latency_max) begin
       latency_max = appear - entry.accepted;
     end
+    slot_latency[slot] = int'(appear - entry.accepted);
+    slot_accepted[slot] = entry.accepted;
+    // A probe judged late at release carries version 0, and one that reached a slice never does.
+    if (entry.ts == probe_ts) begin
+      if (code == 2 && version == 0 && (probe_first_late < 0 || entry.accepted < probe_first_late)) begin
+        probe_first_late = entry.accepted;
+      end
+      if (version != 0 && entry.accepted > probe_last_kept) begin
+        probe_last_kept = entry.accepted;
+      end
+    end
 
     if (entry.accepted > max_accepted_released) begin
       max_accepted_released = entry.accepted;
@@ -956,7 +975,7 @@ module qsa_tb;
       ready_any |= ing_ready[p];
     end
     if (ready_any && core_reset_acting() && ready_reported != core_reset_fall) begin
-      fail("ingress ready high while core reset or the init sweep is acting");
+      fail($sformatf("ingress ready high while core reset or the init sweep is acting (fall %0d rise %0d)", core_reset_fall, core_reset_rise));
       ready_reported = core_reset_fall;
     end
     if (ready_any && bist_acting() && ready_reported != bist_rise) begin
@@ -982,13 +1001,32 @@ module qsa_tb;
 
   // register port checks
   bit register_port_live = 1'b0;
+  int reg_reset_edges = 0;
+  int reset_acks = 0;
+  longint ack_rise_cycle = 0;
 
+  always @(posedge reg_clk) begin
+    reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
+  end
+
+  // The port sees a reg reset three reg_clk edges late, so csr_ack may still rise at those edges, also for a
+  // request that the host dropped with the reset. From the fourth edge the port is cleared.
   always @(posedge csr_ack) begin
+    ack_rise_cycle = cycle;
     if (register_port_live && !reg_rst_n) begin
-      fail("csr_ack rose while reg_rst_n is low");
+      if (reg_reset_edges > 3) begin
+        fail($sformatf("csr_ack rose at reg_clk edge %0d after reg_rst_n fell", reg_reset_edges));
+      end
+      reset_acks++;
     end
-    if (register_port_live && !csr_req) begin
+    if (register_port_live && reg_rst_n && !csr_req) begin
       fail("csr_ack rose without a request");
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (register_port_live && !reg_rst_n && reg_reset_edges >= 4 && (csr_ack !== 1'b0 || csr_rdata !== 32'd0)) begin
+      fail($sformatf("reg_clk edge %0d of a reg reset leaves csr_ack %b csr_rdata %08h", reg_reset_edges, csr_ack, csr_rdata));
     end
   end
 
@@ -1398,13 +1436,55 @@ module qsa_tb;
     check_top_counters();
   endtask
 
+  // Scrub tick, seen at the ports. newest_ts grows by TS_RATE on the tick, so a probe that trails newest_ts
+  // by the window less half a step is judged late from the tick on. Port 0 sends one probe a cycle from
+  // first_edge until the first late verdict. That probe is released at edge 2 and is the first to see the
+  // stepped newest_ts, so the slices take the same tick at its edge 1. The tick is -1 if no probe flips.
+  task automatic find_scrub_tick(longint first_edge, int count, output longint tick);
+    longint ts;
+    int sent;
+    ts = now_ts() + 20000;
+    send(0, 13'h0FF, ts, qid_counter, 1);
+    drain();
+    probe_ts = ts - UNITS_2_30 + 600;
+    probe_first_late = -1;
+    probe_last_kept = -1;
+    sent = 0;
+    while (probe_first_late < 0 && (sent < count || !nothing_outstanding())) begin
+      if (directed[0].size() < 2 && sent < count) begin
+        send(0, {5'(16 + (probe_slot / 256) % 8), 8'(probe_slot)}, probe_ts, qid_counter + 32'(1 + sent), -1, -1,
+             first_edge + sent - 1);
+        sent++;
+        probe_slot++;
+      end
+      @(negedge core_clk);
+    end
+    drain();
+    qid_counter += 32'(count + 1);
+    tick = -1;
+    if (probe_first_late >= 0 && probe_first_late == probe_last_kept + 1) begin
+      tick = probe_first_late + 1;
+    end
+  endtask
+
   task automatic run_idle_latency();
     int waited;
     bit [12:0] slot;
     bit [31:0] data;
     longint base;
     longint ts;
-    cycle_limit = 12000;
+    longint tick;
+    longint next_tick;
+    longint request_cycle;
+    longint ack_cycle;
+    int landed;
+    int single;
+    int reads;
+    int chain_slice;
+    bit near_tick;
+    int isolated_latency;
+    bit [5:0] word;
+    cycle_limit = 30000;
     start_block();
     wait_cycles(200);
 
@@ -1456,6 +1536,111 @@ module qsa_tb;
       wait_cycles(40 + $urandom_range(0, 20));
     end
     $display("FIGURE idle_latency_cycles %0d", latency_max);
+    isolated_latency = latency_max;
+
+    // scrub tick
+    find_scrub_tick(cycle + 2, 1100, tick);
+    if (tick < 0) begin
+      fail($sformatf("bench error: the scrub tick was not found (first late probe %0d, last kept %0d)", probe_first_late, probe_last_kept));
+      finish_run();
+    end
+    $display("idle_latency: scrub tick at cycle %0d, %0d cycles after reset ended", tick, tick - core_release);
+
+    // A tick at least 400 cycles ahead, and the word that every bank's scrub pointer reaches on it, counting
+    // ticks from the end of reset. That word is written in every bank now and left 5.5 epochs behind by
+    // stepping newest_ts forward, so each bank's scrub must clear it at that tick.
+    tick += 1024 * ((cycle + 400 - tick) / 1024 + 1);
+    word = 6'((tick - core_release) / 1024 - 1);
+    ts = now_ts();
+    for (int k = 0; k < 32; k++) begin
+      send(k % 4, {2'd0, 3'(k / 4), word, 2'(k % 4)}, ts + k, qid_counter + 32'(k), 1);
+    end
+    drain();
+    for (int step = 0; step < 4; step++) begin
+      ts = longint'(released_ts_max) + UNITS_2_28 * 11 / 8;
+      send(step % 4, {5'd24, 8'(step)}, ts, qid_counter + 32'(200 + step), 1);
+      drain();
+    end
+    ts_origin = longint'(released_ts_max) + 100 - cycle;
+
+    // One isolated entry to each sleeping slice, one cycle apart, so that the tick lands at edges 2 to 9 of
+    // them. At edge 7 or 8 the slice's banks are still scrubbing when its count empties, so its root gate
+    // skips one edge and the slice holds the scrub for that cycle.
+    ts = now_ts();
+    for (int s = 7; s >= 0; s--) begin
+      send(s % 4, {5'(s + 8), 8'(8'hA0 + s)}, ts + 7 - s, qid_counter + 32'(64 + s), -1, -1, tick - (2 + s) - 1);
+    end
+    drain();
+    landed = 0;
+    for (int s = 0; s < 8; s++) begin
+      slot = {5'(s + 8), 8'(8'hA0 + s)};
+      if (slot_latency[slot] != isolated_latency) begin
+        fail($sformatf("entry to slice %0d beside the scrub tick took %0d cycles, not the isolated %0d", s, slot_latency[slot], isolated_latency));
+      end else if (tick - slot_accepted[slot] == 7 || tick - slot_accepted[slot] == 8) begin
+        landed++;
+      end
+    end
+    $display("idle_latency: the scrub tick reached %0d slices at edge 7 or 8 of an isolated entry", landed);
+    if (landed == 0) begin
+      fail("no isolated entry met the scrub tick at edge 7 or 8");
+    end
+
+    // the word of every bank, cleared by its scrub whether the slice held it or not
+    ts = now_ts();
+    for (int k = 0; k < 32; k++) begin
+      send(k % 4, {2'd0, 3'(k / 4), word, 2'(k % 4)}, ts + k, qid_counter + 32'(k), 1, 1);
+    end
+    drain();
+    qid_counter += 32'd100;
+
+    // The tick one period on must come where the first one predicts, which shows that the tick above fell
+    // where the entries were placed.
+    find_scrub_tick(tick + 1024 - 8, 12, next_tick);
+    if (next_tick != tick + 1024) begin
+      fail($sformatf("scrub tick at cycle %0d, expected %0d from the tick at %0d", next_tick, tick + 1024, tick));
+    end
+
+    // Slice enables. An isolated entry opens its slice's root gate for edges 4 to 9 only, so entries taken six
+    // cycles apart by the eight slices in turn hand the enable on from slice to slice, and a STATUS read sees
+    // at most one slice awake. Each pass starts the chain at another slice and moves it against the read one
+    // cycle at a time, so that every slice is read in the cycle after its window. A read near a scrub tick,
+    // which wakes every slice, is left out.
+    single = 0;
+    reads = 0;
+    for (int rotation = 0; rotation < 8; rotation++) begin
+      for (int shift = 0; shift < 12; shift++) begin
+        @(negedge reg_clk);
+        base = cycle + 1 + shift;
+        ts = now_ts();
+        for (int position = 0; position < 8; position++) begin
+          chain_slice = (rotation + position) % 8;
+          send(position % 4, {2'd3, 3'(chain_slice), 8'(12 * rotation + shift)}, ts + position, qid_counter + 32'(position), -1, -1,
+               base + 6 * position - 1);
+        end
+        qid_counter += 32'd8;
+        csr_access(1'b0, REG_STATUS, 32'd0, data, request_cycle, ack_cycle);
+        near_tick = 1'b0;
+        for (longint other = tick; other < ack_cycle + 1024; other += 1024) begin
+          if (other + 16 >= request_cycle && other - 4 <= ack_cycle) begin
+            near_tick = 1'b1;
+          end
+        end
+        if (!near_tick) begin
+          reads++;
+          if ($countones(data[15:8]) > 1) begin
+            fail($sformatf("STATUS reads slice enables %08b during a chain of isolated entries six cycles apart", data[15:8]));
+          end
+          if ($countones(data[15:8]) == 1) begin
+            single++;
+          end
+        end
+        drain();
+      end
+    end
+    $display("idle_latency: %0d of %0d STATUS reads during a chain saw one slice awake", single, reads);
+    if (reads < 48) begin
+      fail($sformatf("bench error: only %0d STATUS reads of the chain were clear of a scrub tick", reads));
+    end
     check_top_counters();
   endtask
 
@@ -1815,9 +2000,13 @@ module qsa_tb;
     bit [12:0] slots [8];
     bit [31:0] data;
     bit [31:0] unused;
+    bit [31:0] value;
     longint request_cycle;
     longint ack_cycle;
-    cycle_limit = 12000;
+    string kept;
+    string cleared;
+    string acknowledged_first;
+    cycle_limit = 32000;
     start_block();
 
     // a word in every slice, then a one-cycle reset while they sleep
@@ -1899,6 +2088,56 @@ module qsa_tb;
     drain();
     check_top_counters();
     check_slice_counters();
+
+    // A one-cycle core reset falls d core cycles after a TS_RATE write is raised. The write is either carried
+    // out after the reset or acknowledged with the reset value left in place. A write acknowledged before
+    // the reset falls is cleared by it.
+    kept = "";
+    cleared = "";
+    acknowledged_first = "";
+    for (int d = 0; d < 60; d++) begin
+      value = 32'd2000 + 32'(d);
+      csr_raise(1'b1, REG_TS_RATE, value, request_cycle);
+      @(negedge core_clk);
+      while (cycle < request_cycle + d) begin
+        @(negedge core_clk);
+      end
+      core_rst_n = 1'b0;
+      core_reset_fall = cycle;
+      pending_to_orphans();
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      core_reset_rise = cycle;
+      core_release = cycle;
+      model_reset();
+      csr_complete(REG_TS_RATE, data, ack_cycle);
+      ack_cycle = ack_rise_cycle;
+      csr_read(REG_TS_RATE, data);
+      if (data == value && ack_cycle < core_reset_fall) begin
+        fail($sformatf("TS_RATE write acknowledged before a core reset %0d cycles after its request still reads %0d", d, data));
+      end
+      if (data == value) begin
+        rate_change_begin(real'(value));
+        rate_change_done();
+        kept = {kept, $sformatf(" %0d", d)};
+      end else if (data != 32'd1200) begin
+        fail($sformatf("TS_RATE reads %0d after a core reset %0d cycles into a write of %0d", data, d, value));
+      end else if (ack_cycle < core_reset_fall) begin
+        acknowledged_first = {acknowledged_first, $sformatf(" %0d", d)};
+      end else begin
+        cleared = {cleared, $sformatf(" %0d", d)};
+      end
+      wait_ready_after_reset();
+    end
+    $display("core reset sweep: write carried out after the reset for d =%s", kept);
+    $display("core reset sweep: write acknowledged after the reset and cleared for d =%s", cleared);
+    $display("core reset sweep: write acknowledged before the reset for d =%s", acknowledged_first);
+    write_ts_rate(32'd1200);
+    traffic(500);
+    wait_cycles(300);
+    drain();
+    check_top_counters();
+    check_slice_counters();
   endtask
 
   task automatic run_reg_reset();
@@ -1906,6 +2145,10 @@ module qsa_tb;
     model_event_t commit;
     longint request_cycle;
     longint ack_cycle;
+    int lead;
+    bit held;
+    bit [4:0] place;
+    bit [4:0] previous;
     cycle_limit = 15000;
     start_block();
     write_ts_rate(32'd1300);
@@ -1983,6 +2226,41 @@ module qsa_tb;
     csr_complete(REG_TS_RATE, data, ack_cycle);
     rate_change_done();
     csr_expect(REG_TS_RATE, 32'd1400, "TS_RATE written by a request held across a reg reset");
+
+    // A reg reset falls 0 to 12 reg_clk cycles into a SHADOW_MAP write, with the request held through the
+    // reset or dropped at the fall. The port passes the write to the core at its first edge, so it takes
+    // effect either way, unless the request was dropped before any edge saw it.
+    reset_acks = 0;
+    place = shadow_map[31];
+    for (int step = 0; step < 26; step++) begin
+      lead = step / 2;
+      held = (step % 2 == 0);
+      previous = place;
+      place = 5'(7 * step + 3);
+      csr_raise(1'b1, REG_SHADOW_MAP + 10'd31, {27'd0, place}, request_cycle);
+      repeat (lead) @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      if (!held) begin
+        csr_req = 1'b0;
+      end
+      repeat (5) @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      if (held) begin
+        csr_complete(REG_SHADOW_MAP + 10'd31, data, ack_cycle);
+      end else begin
+        repeat (6) @(negedge reg_clk);
+        if (csr_ack !== 1'b0) begin
+          fail("csr_ack high after a reg reset that cut a write short");
+        end
+      end
+      if (!held && lead == 0) begin
+        place = previous;
+      end
+      csr_expect(REG_SHADOW_MAP + 10'd31, {27'd0, place},
+                 $sformatf("SHADOW_MAP[31] after a reg reset %0d cycles into a write, request %s", lead, held ? "held" : "dropped"));
+    end
+    $display("reg reset sweep: %0d of 26 writes acknowledged during the reset", reset_acks);
+    write_shadow(31, 5'b11111);
     wait_cycles(200);
     drain();
     check_top_counters();
