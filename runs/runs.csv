@@ -66,3 +66,4 @@ top-10,qsa_top,5_1_grt,-1.75,,,0,,,,after 831e83a,return-lane registers and regi
 top-11,qsa_top,5_1_grt,-33.0,-123.0,0,0,,,,831e83a,flow of 831e83a (frozen L outline; density 0.38 with one site of padding; slew and capacitance margins of 20%; leaf split and lone gated flops balanced after the tree): no overflow (M2 30.8% M3 24.6% M4 23.8% M5 6.8% M6 9.4% M7 0.09%); 1.068 m of wire; worst setup at the merge pool's release stage; utilization 66.9%; 93.9% gated; SLVT 2.1%; skew across top flops 169.8 ps (missed); 8671 violations at 30% of the first detailed pass; the build was lost with its machine during that pass
 rtl-b,qsa_top,bench_seeds,,,,,,,,f846f8d,make bench-seeds with retiring tickets free in their own cycle: 30 passed; 3.977 lowest (seed 19) and 3.990 mean; seeds 14 and 27 give 3.985 and 3.981; make bench-depth 18 passed (3.989 to 3.994 at depths 4 and 8; idle_latency 11)
 slice-8,qsa_slice,signoff,15.9,,5.3,,0,2826,17933,914adab,slice rebuilt on the final RTL with the frozen outline (signoff 1.6d): SIGNOFF PASS (29 passed); the layout's figures equal slice-7's; idle latency 11 and standard-cell power 22.80 mW in the bench window
+top-12,qsa_top,5_1_grt,0.6,,10.0,0,,9947,69067,c949792,final RTL (release stage counts retiring tickets) on slice-8's routed views with the tree of c6440af (lone gated flops padded to their tap's latest gate; leaf nets with dummy loads split): no overflow (M2 30.2% M3 24.9% M4 24.0% M5 6.6% M6 11.5% M7 0.05%); 1.082 m of wire; setup and hold met in the flow after 305 resizes and 267 hold buffers; design checks at placement parasitics: skew 106.8 ps (was 169.8 in top-11); insertion 635.4 ps; slices -95.3 to -18.3 ps from the top mean; 96.3% gated; SLVT 1.2%; utilization 66.9%
