@@ -18,6 +18,8 @@ VIEWS_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 #   FAIL qsa_slice_slow.lib: 241 LEF pins, 0 missing or turned {}, 1 not in the LEF {busy}, 408 timing arc sets
 # and with the shift SDC copied over the bist one:
 #   FAIL qsa_slice_bist.sdc at slow: clocks {core_clk 10000.000000}, test_scan_en 1, ...
+# and on the top's abstract as the writer leaves it, with each layer covered over the L's bounding box:
+#   FAIL qsa_top.lef: class BLOCK, 602.000 x 302.000 um, 578 signal pins, ..., 20 obstructions, 20 outside the die
 .PHONY: views-check views-check-slice views-check-top
 
 views-check:
@@ -41,6 +43,7 @@ views-check-top:
 	@VIEWS_DESIGN=qsa_top VIEWS_DIR=$(VIEWS_TOP_DIR) VIEWS_SOURCE=6_final \
 	VIEWS_CHECK_OUT=$(VIEWS_CHECK_BUILD)/qsa_top VIEWS_THREADS=$(VIEWS_THREADS) \
 	VIEWS_LEFS="$(call views_kit,qsa_top,TECH_LEF) $(call views_kit,qsa_top,SC_LEF)" \
+	VIEWS_DIE_AREA="$(call views_kit,qsa_top,DIE_AREA)" \
 	VIEWS_LIBS_slow="$(call views_kit,qsa_top,WC_NLDM_LIB_FILES) $(VIEWS_SLICE_DIR)/qsa_slice_slow.lib" \
 	VIEWS_LIBS_typical="$(call views_kit,qsa_top,TC_NLDM_LIB_FILES) $(VIEWS_SLICE_DIR)/qsa_slice_typical.lib" \
 	VIEWS_LIBS_fast="$(call views_kit,qsa_top,BC_NLDM_LIB_FILES) $(VIEWS_SLICE_DIR)/qsa_slice_fast.lib" \

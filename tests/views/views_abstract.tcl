@@ -47,8 +47,39 @@ set size [open $out/$design.size w]
 puts $size "$width $height"
 close $size
 
+# Obstructions
+# Every obstruction must lie inside the die, so that the top's abstract leaves the decode block's notch free.
+source flow/common/outline.tcl
+if {[info exists ::env(VIEWS_DIE_AREA)] && [llength $::env(VIEWS_DIE_AREA)]} {
+  set outline [die_rectangles $::env(VIEWS_DIE_AREA)]
+} else {
+  set outline [list [list 0 0 $width $height]]
+}
+set obstructions 0
+set outside {}
+foreach obstruction [$master getObstructions] {
+  incr obstructions
+  set x1 [expr {double([$obstruction xMin]) / $dbu}]
+  set y1 [expr {double([$obstruction yMin]) / $dbu}]
+  set x2 [expr {double([$obstruction xMax]) / $dbu}]
+  set y2 [expr {double([$obstruction yMax]) / $dbu}]
+  set covered 0.0
+  foreach box $outline {
+    lassign $box bx1 by1 bx2 by2
+    set dx [expr {min($x2, $bx2) - max($x1, $bx1)}]
+    set dy [expr {min($y2, $by2) - max($y1, $by1)}]
+    if {$dx > 0 && $dy > 0} {
+      set covered [expr {$covered + $dx * $dy}]
+    }
+  }
+  if {$covered < ($x2 - $x1) * ($y2 - $y1) - 1e-6} {
+    lappend outside [format "%s %.3f %.3f %.3f %.3f" [[$obstruction getTechLayer] getName] $x1 $y1 $x2 $y2]
+  }
+}
+
 set ok [expr {[$master getType] eq "BLOCK" && $width > 0 && $height > 0 && $signals > 0 && ![llength $bare]
-  && "VDD" in $supplies && "VSS" in $supplies}]
-puts [format "%s %s.lef: class %s, %.3f x %.3f um, %d signal pins, %d without a shape {%s}, supplies {%s}" \
-  [expr {$ok ? "PASS" : "FAIL"}] $design [$master getType] $width $height $signals [llength $bare] [lrange $bare 0 3] $supplies]
+  && "VDD" in $supplies && "VSS" in $supplies && ![llength $outside]}]
+puts [format "%s %s.lef: class %s, %.3f x %.3f um, %d signal pins, %d without a shape {%s}, supplies {%s}, %d obstructions, %d outside the die {%s}" \
+  [expr {$ok ? "PASS" : "FAIL"}] $design [$master getType] $width $height $signals [llength $bare] [lrange $bare 0 3] $supplies \
+  $obstructions [llength $outside] [lrange $outside 0 2]]
 exit [expr {!$ok}]
