@@ -2258,6 +2258,127 @@ module qsa_tb;
     check_newest();
     $display("wrap run: %0d verdicts had two possible outcomes", unsure_outcomes);
     check_top_counters();
+
+    // scrub visits counted from a fresh core reset
+    start_block();
+    scrub_meets_entries();
+    scrub_upper_words();
+    check_top_counters();
+    check_slice_counters();
+  endtask
+
+  // word of one bank in one slice under the reset map
+  function automatic bit [12:0] bank_word_slot(int slice, int bank, int word);
+    return {2'(word / 64), 3'(slice), 6'(word % 64), 2'(bank)};
+  endfunction
+
+  // The scrub pointer starts at word 0 after a core reset and tick k visits word k - 1, so the first eight
+  // ticks visit words 0 to 7. Around each of them two ports stream late entries, each port to one slice,
+  // alternating between the two banks that carry the visited word on its lane. Each bank then reads in
+  // every other cycle, so its scrub read takes a free cycle and the next read is an entry for the same
+  // word, which must be judged against the stored word. The low 16 bits of the stored timestamp are set
+  // and the entries trail it by less than 2^11, so a timestamp bit lost on the way through the scrub
+  // turns them from late into accepted.
+  task automatic scrub_meets_entries();
+    bit [12:0] slots [2][2];
+    int sent [2];
+    int word;
+    longint stored_ts;
+    longint window_start;
+    longint window_end;
+    bit [31:0] newest_before;
+    bit [31:0] newest_after;
+
+    cycle_limit = core_release + 1024 * 9 + 2000;
+    stored_ts = ((now_ts() + 64'h2_0000) & ~64'hFFFF) | 64'hFFFF;
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        word = 2 * (slice / 2) + bank / 2;
+        send(bank, bank_word_slot(slice, bank, word), stored_ts, 32'd7000 + 32'(4 * slice + bank), 1, 1);
+      end
+    end
+    drain();
+
+    for (int tick = 1; tick <= 8; tick++) begin
+      word = tick - 1;
+      for (int k = 0; k < 2; k++) begin
+        for (int j = 0; j < 2; j++) begin
+          slots[k][j] = bank_word_slot(2 * (word / 2) + k, 2 * (word % 2) + j, word);
+        end
+        sent[k] = 0;
+      end
+      window_start = core_release + 1024 * tick - 350;
+      window_end = core_release + 1024 * tick + 350;
+      if (cycle > window_start) begin
+        fail($sformatf("bench error: the stream for scrub tick %0d starts late", tick));
+      end
+      while (cycle < window_start) begin
+        @(negedge core_clk);
+      end
+
+      // The timer adds TS_RATE to newest_ts on the scrub tick and the stream never raises it, so two
+      // reads inside the stream that differ by one TS_RATE show that the tick fell while it ran.
+      fork
+        while (cycle < window_end) begin
+          for (int k = 0; k < 2; k++) begin
+            if (directed[k].size() < 2) begin
+              send(k, slots[k][sent[k] % 2], stored_ts - 2000 + sent[k], 32'd8000 + 32'(sent[k]), 2, 1);
+              sent[k]++;
+            end
+          end
+          @(negedge core_clk);
+        end
+        begin
+          wait_cycles(60);
+          csr_read(REG_NEWEST_TS, newest_before);
+          while (cycle < window_end - 120) begin
+            @(negedge core_clk);
+          end
+          csr_read(REG_NEWEST_TS, newest_after);
+        end
+      join
+      if (newest_after - newest_before != 32'd1200) begin
+        fail($sformatf("bench error: NEWEST_TS moved by %0d across the stream for scrub tick %0d, not by one TS_RATE",
+                       newest_after - newest_before, tick));
+      end
+      drain();
+    end
+  endtask
+
+  // Ticks 128 and 129 after a core reset visit words 127 and 128, on either side of the pointer's top bit.
+  // Both words of every bank are written and made stale long before, so both must read as never written
+  // once those ticks have passed.
+  task automatic scrub_upper_words();
+    longint ts;
+    longint resume;
+    bit [31:0] qid;
+
+    resume = core_release + 1024 * 131;
+    cycle_limit = resume + 4000;
+    ts = longint'(released_ts_max) + 100;
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        qid = 32'd600 + 32'(8 * slice + 2 * bank);
+        send(bank, bank_word_slot(slice, bank, 127), ts, qid, 1, 1);
+        send(bank, bank_word_slot(slice, bank, 128), ts, qid + 1, 1, 1);
+      end
+    end
+    drain();
+    advance_newest(ts + 6 * UNITS_2_28 + UNITS_2_28 / 2);
+    if (cycle > core_release + 1024 * 127) begin
+      fail("bench error: words 127 and 128 were not stale before their scrub visits");
+    end
+    wait_cycles(int'(resume - cycle));
+
+    ts = longint'(released_ts_max) + 100;
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        qid = 32'd600 + 32'(8 * slice + 2 * bank);
+        send(bank, bank_word_slot(slice, bank, 127), ts, qid, 1, 1);
+        send(bank, bank_word_slot(slice, bank, 128), ts, qid + 1, 1, 1);
+      end
+    end
+    drain();
   endtask
 
   // The second part loads one slice at a time: two ports pile lane 0 entries onto one bank, so that lane backs
