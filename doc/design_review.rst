@@ -344,3 +344,31 @@ written. They are not yet covered by any run.
   still hold a commit, and with it the register port.
 * The quote-ID rule has to hold over 1.5 windows rather than one, because a
   stored word can be compared until it is scrubbed.
+
+Mutants that no port shows
+--------------------------
+
+At commit 694aaa3 the top's mutants check catches 28 of 30 mutants over all
+modules and 19 of 20 in control logic. Three survive. Mutant 15 can be seen at
+the ports and still needs its test. For the other two we found no behavior in
+the specification by which a test could tell them from the design, so they
+stay as survivors.
+
+* Mutant 18 inverts ``test_mode`` at the test enable of slice 1's root clock
+  gate, so in functional mode that gate is always open and the slice sees
+  every edge. Every input that the slice acts on arrives while its enable is
+  high, and ``busy`` covers every slice output, so no verdict, credit or
+  counter changes. What changes is the slice's clock power and, after some
+  entries, the cycle at which its enable flop falls. A review build with every
+  root gate open gave the same output as the design in the ``idle_latency``,
+  ``quarter_load``, ``same_slot``, ``csr`` and ``peak`` runs, with the enable
+  falling one or two cycles earlier in up to three places per run.
+  ``STATUS[15:8]`` shows the enable flops, but a register read samples at a
+  cycle of its access that the interface leaves free, so a read cannot catch
+  that difference. Only power would show this mutant.
+* Mutant 103 resets the scrub timer's count to 32 instead of 0, so the first
+  scrub tick after a core reset comes 32 cycles early, and the later ticks keep
+  their 1,024-cycle spacing. The specification gives the spacing of the ticks
+  but not their phase after a reset. A ``NEWEST_TS`` read could show the phase
+  only if the specification fixed it and the read sampled at a known cycle,
+  and the register port leaves that cycle free within the access.
