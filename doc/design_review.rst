@@ -358,17 +358,22 @@ stay as survivors.
   gate, so in functional mode that gate is always open and the slice sees
   every edge. Every input that the slice acts on arrives while its enable is
   high, and ``busy`` covers every slice output, so no verdict, credit or
-  counter changes. What changes is the slice's clock power and, after some
-  entries, the cycle at which its enable flop falls. A review build with every
-  root gate open gave the same output as the design in the ``idle_latency``,
-  ``quarter_load``, ``same_slot``, ``csr`` and ``peak`` runs, with the enable
-  falling one or two cycles earlier in up to three places per run.
-  ``STATUS[15:8]`` shows the enable flops, but a register read samples at a
-  cycle of its access that the interface leaves free, so a read cannot catch
-  that difference. Only power would show this mutant.
+  counter changes. What changes is the slice's clock power and the cycles in
+  which the design's gate holds a slice that still has work (*Carnotite-QSA
+  block specification*, section *Slice clock enable*). With the gate open the
+  slice finishes that work a cycle sooner, so ``busy`` and then the enable
+  flop fall one or two cycles earlier. The specification allows that, since
+  it keeps the enable high only while the slice has work, and fixes the exact
+  window only for an isolated entry, which the mutant leaves as it is. A
+  review build with every root gate open gave the same output as the design
+  in the ``idle_latency``, ``quarter_load``, ``same_slot``, ``csr`` and
+  ``peak`` runs, and the same enable flops in ``idle_latency``, with earlier
+  falls in up to three places in each of the others. Only power would show
+  this mutant.
 * Mutant 103 resets the scrub timer's count to 32 instead of 0, so the first
   scrub tick after a core reset comes 32 cycles early, and the later ticks keep
-  their 1,024-cycle spacing. The specification gives the spacing of the ticks
-  but not their phase after a reset. A ``NEWEST_TS`` read could show the phase
-  only if the specification fixed it and the read sampled at a known cycle,
-  and the register port leaves that cycle free within the access.
+  their 1,024-cycle spacing. The tick could be located at the ports,
+  because an entry that trails ``newest_ts`` by just under the window is
+  judged late from the tick on. The specification gives the spacing of the
+  ticks but not their phase after a reset, so there is no cycle to hold the
+  first tick to.
