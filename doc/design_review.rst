@@ -349,9 +349,9 @@ Mutants that no port shows
 --------------------------
 
 At commit 694aaa3 the top's mutants check catches 28 of 30 mutants over all
-modules and 19 of 20 in control logic. Three survive. Mutant 15 can be seen at
-the ports and still needs its test. For the other two we found no behavior in
-the specification by which a test could tell them from the design, so they
+modules and 19 of 20 in control logic. Three survive. Mutant 15 changes what
+the ports show and is not listed here. For the other two we found no behavior
+in the specification by which a test could tell them from the design, so they
 stay as survivors.
 
 * Mutant 18 inverts ``test_mode`` at the test enable of slice 1's root clock
