@@ -1674,8 +1674,72 @@ module qsa_tb;
       drain();
     end
 
+    lane_turns();
     check_top_counters();
     check_slice_counters();
+  endtask
+
+  // verdict gap in front of one watched entry
+  bit [12:0] turn_slot;
+  bit turn_watch = 1'b0;
+  longint turn_gap = -1;
+  longint turn_last_word = 0;
+
+  always @(negedge core_clk) begin
+    if (vrd_valid && vrd_ready) begin
+      for (int k = 0; k < 4; k++) begin
+        if (turn_watch && vrd_data[32 * k +: 3] != 3'd0 && vrd_data[32 * k + 11 +: 13] == turn_slot) begin
+          turn_gap = (k > 0) ? 0 : cycle - turn_last_word;
+          turn_watch = 1'b0;
+        end
+      end
+      turn_last_word = cycle;
+    end
+  end
+
+  // Lane 0 of slice 0 is kept backed up with duplicates for bank 1 while one duplicate for bank 1 arrives
+  // on lane 1 in the middle of the stream. The lanes take turns on the bank, so the lane 1 entry is judged
+  // within two cycles of reaching its head, long before the lane 0 entries ahead of it in ticket order,
+  // and it must leave the verdict port with the verdict before it or one or two cycles later.
+  task automatic lane_turns();
+    bit [12:0] lane0_slots [16];
+    bit [31:0] qids [17];
+    longint ts;
+    int sent;
+
+    // new words, each with a quote ID just above the one stored
+    for (int j = 0; j < 16; j++) begin
+      lane0_slots[j] = bank_word_slot(0, 1, 192 + 2 * j);
+    end
+    turn_slot = bank_word_slot(0, 1, 193);
+    ts = now_ts() + 100;
+    for (int j = 0; j < 17; j++) begin
+      qids[j] = {8'd0, model_word[location(j < 16 ? lane0_slots[j] : turn_slot)][55:32] + 24'd5};
+      send(j % 4, j < 16 ? lane0_slots[j] : turn_slot, ts, qids[j], 1);
+    end
+    drain();
+
+    ts = now_ts() + 100;
+    sent = 0;
+    while (sent < 120) begin
+      for (int p = 0; p < 2; p++) begin
+        if (directed[p].size() < 2) begin
+          send(p, lane0_slots[sent % 16], ts + sent, qids[sent % 16], 3);
+          sent++;
+        end
+      end
+      if (sent == 40) begin
+        turn_watch = 1'b1;
+        send(2, turn_slot, ts + sent, qids[16], 3);
+      end
+      @(negedge core_clk);
+    end
+    drain();
+    $display("peak: lane 1 entry behind a backed-up lane 0 on one bank left %0d cycles after the verdict before it",
+             turn_gap);
+    if (turn_watch || turn_gap < 0 || turn_gap > 2) begin
+      fail($sformatf("lane 1 entry on a bank that lane 0 keeps busy left %0d cycles after the verdict before it", turn_gap));
+    end
   endtask
 
   task automatic run_csr();
