@@ -1706,6 +1706,7 @@ module qsa_tb;
     bit [31:0] qids [17];
     longint ts;
     int sent;
+    bit turn_sent;
 
     // new words, each with a quote ID just above the one stored
     for (int j = 0; j < 16; j++) begin
@@ -1721,6 +1722,7 @@ module qsa_tb;
 
     ts = now_ts() + 100;
     sent = 0;
+    turn_sent = 1'b0;
     while (sent < 120) begin
       for (int p = 0; p < 2; p++) begin
         if (directed[p].size() < 2) begin
@@ -1728,7 +1730,8 @@ module qsa_tb;
           sent++;
         end
       end
-      if (sent == 40) begin
+      if (sent >= 40 && !turn_sent) begin
+        turn_sent = 1'b1;
         turn_watch = 1'b1;
         send(2, turn_slot, ts + sent, qids[16], 3);
       end
