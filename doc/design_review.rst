@@ -365,3 +365,36 @@ written. They are not yet covered by any run.
   still hold a commit, and with it the register port.
 * The quote-ID rule has to hold over 1.5 windows rather than one, because a
   stored word can be compared until it is scrubbed.
+
+Mutants that no port shows
+--------------------------
+
+At commit 694aaa3 the top's mutants check catches 28 of 30 mutants over all
+modules and 19 of 20 in control logic. Three survive. Mutant 15 changes what
+the ports show and is not listed here. For the other two we found no behavior
+in the specification by which a test could tell them from the design, so they
+stay as survivors.
+
+* Mutant 18 inverts ``test_mode`` at the test enable of slice 1's root clock
+  gate, so in functional mode that gate is always open and the slice sees
+  every edge. Every input that the slice acts on arrives while its enable is
+  high, and ``busy`` covers every slice output, so no verdict, credit or
+  counter changes. What changes is the slice's clock power and the cycles in
+  which the design's gate holds a slice that still has work (*Carnotite-QSA
+  block specification*, section *Slice clock enable*). With the gate open the
+  slice finishes that work a cycle sooner, so ``busy`` and then the enable
+  flop fall one or two cycles earlier. The specification allows that, since
+  it keeps the enable high only while the slice has work, and fixes the exact
+  window only for an isolated entry, which the mutant leaves as it is. A
+  review build with every root gate open gave the same output as the design
+  in the ``idle_latency``, ``quarter_load``, ``same_slot``, ``csr`` and
+  ``peak`` runs, and the same enable flops in ``idle_latency``, with earlier
+  falls in up to three places in each of the others. Only power would show
+  this mutant.
+* Mutant 103 resets the scrub timer's count to 32 instead of 0, so the first
+  scrub tick after a core reset comes 32 cycles early, and the later ticks keep
+  their 1,024-cycle spacing. The tick could be located at the ports,
+  because an entry that trails ``newest_ts`` by just under the window is
+  judged late from the tick on. The specification gives the spacing of the
+  ticks but not their phase after a reset, so there is no cycle to hold the
+  first tick to.
