@@ -370,10 +370,11 @@ Mutants that no port shows
 --------------------------
 
 At commit 694aaa3 the top's mutants check catches 28 of 30 mutants over all
-modules and 19 of 20 in control logic. Three survive. Mutant 15 changes what
-the ports show and is not listed here. For the other two we found no behavior
-in the specification by which a test could tell them from the design, so they
-stay as survivors.
+modules and 19 of 20 in control logic. Three survive there. Mutant 15 changes
+what the ports show, and the bench of commit 83725d3 catches it. With both
+benches merged (commit c949792 and the ``wrap`` checks), 29 of 30 are caught
+and only mutant 18 survives, because we found no behavior in the
+specification by which a test could tell it from the design.
 
 * Mutant 18 inverts ``test_mode`` at the test enable of slice 1's root clock
   gate, so in functional mode that gate is always open and the slice sees
@@ -393,8 +394,7 @@ stay as survivors.
   this mutant.
 * Mutant 103 resets the scrub timer's count to 32 instead of 0, so the first
   scrub tick after a core reset comes 32 cycles early, and the later ticks keep
-  their 1,024-cycle spacing. The tick could be located at the ports,
-  because an entry that trails ``newest_ts`` by just under the window is
-  judged late from the tick on. The specification gives the spacing of the
-  ticks but not their phase after a reset, so there is no cycle to hold the
-  first tick to.
+  their 1,024-cycle spacing. The specification gave the spacing of the ticks
+  but not their phase after a reset. It now gives the phase (*Carnotite-QSA
+  block specification*, section *Scrub rule*), and ``idle_latency``, which
+  finds the tick at the ports, catches the mutant.

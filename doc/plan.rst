@@ -430,7 +430,9 @@ this, which holds while ``TS_RATE`` stays below 2^20.
 Scrub rule
 ----------
 
-Every 1,024 cycles the scrub timer pulses ``scrub_req``. Each bank then reads
+Every 1,024 cycles the scrub timer pulses ``scrub_req``. The timer restarts
+from zero with every core reset, so the ticks keep a fixed phase to the end of
+the reset, the first one 1,025 cycles after the timer leaves reset. Each bank then reads
 its next word (the pointer runs 0 to 255 and wraps) in a cycle without an
 entry read, and clears the word's version when
 
