@@ -134,6 +134,12 @@ slice's supply through V6 cuts from its M7 straps onto the M6 supply pins. The
 slice is instantiated with no parameter override, and its lane queue depth
 comes from the package (``INGRESS_DEPTH`` = 16).
 
+The top's own abstract is written the same way, with one obstruction on each
+layer that it uses. The writer draws that obstruction over the bounding box,
+which for the L would cover the decode block's notch, so the flow cuts each
+one to the die's two rectangles (0 0 602 151 and 0 151 301 302). The views
+check fails any obstruction outside the die.
+
 Clocks
 ======
 
@@ -405,8 +411,3 @@ open:
   rtl-a, R19 of the design review).
 * The reset cases of R20 and R21 above, and the new clock-gate enables that
   take slice outputs, which no placed run has timed (R23).
-* The top's LEF is written by the same abstract writer as the slice's, which
-  draws each covered layer over the block's bounding box. For the L that box
-  includes the notch, so the LEF as written would cover the decode block's
-  area on every layer that the top uses. No written top LEF has been
-  inspected for this, and the chip needs the notch left free.
