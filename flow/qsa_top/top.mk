@@ -36,7 +36,7 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 QSA_TOP_RESULTS = build/qsa_top/results/asap7/qsa_top/base
 
-.PHONY: bumps-top check-floorplan-top image-top congestion-top
+.PHONY: bumps-top check-floorplan-top image-top
 
 # Regenerates the committed bump sources from the floorplan's power grid
 bumps-top: floorplan-top
@@ -46,11 +46,6 @@ bumps-top: floorplan-top
 check-floorplan-top: place-top
 	CHECK_ODB=$(QSA_TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/qsa_top/config.mk \
 	  $(OPENROAD) -no_init -no_splash -threads 4 -exit tests/floorplan_check_top/floorplan_check.tcl
-
-# Global-route usage per layer over the hub and the corridor
-congestion-top: grt-top
-	CONGESTION_ODB=$(QSA_TOP_RESULTS)/5_1_grt.odb \
-	  $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/qsa_top/congestion.tcl
 
 image-top: place-top
 	IMAGE_ODB=$(QSA_TOP_RESULTS)/3_place.odb IMAGE_BOXES=build/qsa_top/3_place_boxes.txt \

@@ -1,0 +1,170 @@
+Closure of the top, class by class (top-9 to top-12)
+====================================================
+
+Run top-9 was the first full pass of the top: routed to GDS with 954
+violations left by the pass cap, setup -66.2 ps, hold -14.1 ps, and sign-off
+open on slack, clocks, electrical, routing, drc, lvs, macros, crossings and
+size. Run top-12 rebuilds the top from synthesis on the final RTL (commit
+a488c40 with the bench of c949792) and the flow of commit c6440af, against
+the routed views of slice-8. Slice-8 is the slice rebuilt on the same RTL;
+its layout came out the same as slice-7's and it signs off (SIGNOFF PASS, 29
+checks). Each section below gives the tool's lines, the cause, the fix and
+the figures before and after.
+
+Runs top-10 and top-11 were judged at global route in the session before and
+their builds were lost with their machine, top-11 during its first detailed
+pass. Their figures stand in ``runs.csv``.
+
+Routing convergence (routing, drc, lvs)
+---------------------------------------
+
+Top-9's detailed route went 54,855, 19,576, 17,497, 2,692 and 954 violations
+and was stopped by the pass cap of five. Its M2 to M4 shorts and end-of-line
+errors lay in the hub, where the placer had packed the top's cells into the
+inner corner at a target density of 0.55, and its M6 errors sat on the
+grid's M5-M6 via pads. Since then the flow redraws those pads along each
+layer (``flow/qsa_top/pdn_pads.tcl``), places the top at a density of 0.38
+with one site of padding on each side of a cell, and routes without a cap on
+12 threads (``TOP_ROUTE_CORES``). Global route of top-12 has no overflow, and
+no layer over the hub is above a third of its tracks::
+
+    M2   1604864   484477   30.19%   0 / 0 / 0
+    M3   2087982   520394   24.92%   0 / 0 / 0
+    M4   1564132   374860   23.97%   0 / 0 / 0
+    M5   1556338   103332    6.64%   0 / 0 / 0
+    M6   1075244   123587   11.49%   0 / 0 / 0
+
+The first detailed pass of top-12 ended with 38,215 violations (top-9:
+54,855) and the second with 9,179 (top-9: 19,576)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0     71      0     51      0      3      0
+    EOL                  0    677      0     97      0     48      0      1      0      1
+    Metal Spacing      156    184      0    224      0     65      0     10      0   3090
+    Recheck             10    279      0    217      0     37      0      0      0      0
+    Short                0    384      9     99      0     24      0      2      0     56
+    eolKeepOut           0   2769      0    397      0    206      0      9      0      3
+
+A third of what was left after the second pass is M6 spacing to the grid,
+3,089 markers 0.054 um wide, every one at an M7 strap (x = 1.053 um modulo
+the 2.7 um strap pitch). The database shows what sits there: between the
+redrawn M5-M6 via (M6 pad 0.070 x 0.032 um) and the M6-M7 via (M6 pad 0.054
+x 0.032 um) pdngen leaves a square M6 patch of 0.054 x 0.054 um::
+
+    VDD via qsa_via5_6_24_32_1_1_58_66 33445 153588 33515 153672
+    VDD wire M6 33453 153603 33507 153657
+    VDD via via6_7_544_54_1_1_66_66 33208 153603 33752 153657
+
+At 0.054 um the patch is wider than the 0.033 um from which the M6 spacing
+table asks 0.072 um, so it closes the horizontal tracks next to it at each
+rail under each strap, as the old pads did. Without the patch the M6 shape is
+the union of the two via pads, 0.070 x 0.032 um, the size that the redrawn
+pad was given for the layer's minimum area. The next build should remove the
+patch in ``pdn_pads.tcl`` and check the grid's vias with the deck.
+
+@ROUTE_RESULT@
+
+Setup out of the slices into the reorder buffer (slack)
+-------------------------------------------------------
+
+Top-9's worst path left slice 7 at 0.662 ns, crossed 393 ps of repeated
+wire to the hub and spent 539 ps in the reorder buffer's entry select::
+
+     0.6624 v u_slice_7/ret1_verdict[2] (qsa_slice)
+     1.0556 v place23500/Y (BUFx2_ASAP7_75t_L)
+     1.5952 ^ u_reorder_buffer.outcome[1][46]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    -0.0662   slack (VIOLATED)
+
+The reorder buffer now registers its 16 return lanes, so the select starts
+from a flop (idle latency 10 to 11 cycles). The added cycle made the
+uncontended ticket lifetime 9 of the 12 cycles that 48 tickets allow at four
+a cycle, and ``full_load`` fell below 3.96 on 2 of 30 seeds (3.945 at seed
+14). The release stage now counts the tickets that retire in a cycle as free
+in that cycle, which gives the cycle back (lifetime 8). The cost is a longer
+path from the buffer's head flags through the retire count into the release
+decision, and it is the one that the tree stage of top-12 started from::
+
+    0  ... WNS -223.968  ... 218 endpoints  epoch[3]$_DFF_P_/D
+    final  WNS   +0.047  ...   0 endpoints
+
+@SLACK@
+
+Clock tree (clocks and the skew target)
+---------------------------------------
+
+Top-9's skew across the top's flops (164.4 ps against 150) came from flops
+alone on a clock gate's output, a leaf level ahead of the rest, and its clock
+slew (77.7 ps at TT against 60) from long leaf nets of one gate. Top-11, with
+long leaf nets split and lone gated flops padded to the mean of all top
+flops, still had 169.8 ps at global route. On the final RTL's placement two
+causes remained. A gate's flops were padded up to the global mean, and the
+tap balance then moved the whole tap, so a padded gate stayed early against
+its own tap (``vrd_valid``, alone on its gate, 26 ps ahead of its tap). And
+the tree builder had hung a dummy load on a 141 um leaf net of four
+``clear_rows`` flops, so the split took it for a branch and left it whole
+(100.4 ps of slew at TT). The tree stage now pads each gate's flops to the
+latest gate of the same tap and counts a cell with an unconnected output as a
+leaf load.
+
+=======================================  ==============  ==============  ==============
+SS, tree stage before repair             main's tree     pad per tap     both fixes
+=======================================  ==============  ==============  ==============
+skew across top flops (at most 150)      116.2 ps        83.3 ps         108.3 ps
+clock slew at TT (at most 60)            100.4 ps        100.4 ps        51.0 ps
+``vrd_valid`` from the port's mean       65.7 ps         (not run)       5.6 ps
+balance pads below gates                 239             737             728
+=======================================  ==============  ==============  ==============
+
+These come from a placement with early slice views (written before the
+slice's tree), so their insertion and slice offsets are not meaningful. On
+top-12's global route with slice-8's routed views the clock check gives::
+
+    core_clk top flops  min 528.6  mean 568.2  max 635.4  skew 106.8 ps
+    u_slice_7  registers 472.9 (449.5 to 496.3)  from the top mean  -95.3 ps
+    PASS core_clk_skew      106.8 ps across top flops, at most 150
+    PASS core_clk_insertion 635.4 ps at the latest sink, at most 700
+
+@CLOCKS@
+
+@ELECTRICAL@
+
+Abstract (macros)
+-----------------
+
+Top-9 was floorplanned with a slice abstract written from the placed slice,
+which lacks the routed slice's SLVT implant obstructions, so sign-off's
+macros check failed. Top-12 is floorplanned with slice-8's routed views, as
+``make signoff`` does.
+
+@MACROS@
+
+Register port (crossings)
+-------------------------
+
+The host's ``csr_we``, ``csr_addr`` and ``csr_wdata`` went from the pins
+straight into ``core_clk`` flops under a maximum delay. The port now captures
+them into ``reg_clk`` registers with the request, and the core takes them
+behind the request synchronizer.
+
+@CROSSINGS@
+
+Throughput at every accepted depth
+----------------------------------
+
+``make bench-depth`` runs ``full_load``, ``peak`` and ``idle_latency`` at
+``INGRESS_DEPTH`` 4 and 8 under seeds 1 to 3, and ``make bench-seeds`` runs
+``full_load`` at depth 16 under seeds 1 to 30.
+
+==========================================  ======================  ======================
+figure                                      return lane registers   retiring tickets free
+                                                                    in their own cycle
+==========================================  ======================  ======================
+``full_load``, seeds 1 to 30, lowest        3.945 (seed 14)         3.977 (seed 19)
+``full_load``, seeds 1 to 30, mean          3.976                   3.990
+``make bench-depth`` (depths 4 and 8)       18 of 18                18 of 18 (3.989 to 3.994)
+``idle_latency``                            11                      11
+==========================================  ======================  ======================
+
+@POWER@
+
+@ECO@

@@ -11,88 +11,70 @@ and is built in two levels: `qsa_slice` (hardened once, placed eight times, 4 SR
 
 ![routed slice, M4 to M6](runs/qsa_slice_route.png)
 
-The picture shows the routed slice (M4 to M6, run slice-7). The routed top of run top-9 (M4 to
-M7, with its 954 routing violations left) is in `runs/qsa_top_route.png` and its placement in
-`runs/qsa_top_place.png`.
+The picture shows the routed slice (M4 to M6, run slice-7, whose layout slice-8 repeats). The
+routed top of run top-9 (M4 to M7, with its 954 routing violations left) is in
+`runs/qsa_top_route.png` and its placement in `runs/qsa_top_place.png`.
 
 ## Status
 
-Not signed off. The slice is routed to GDS and signed off: `signoff run signoff/qsa_slice.toml`
-gives SIGNOFF PASS on run slice-7, rebuilt from the committed flow at commit f486ee9
-(`runs/runs.csv`). The top is routed to GDS with violations in run top-9 (commit f486ee9, build
-steps in `runs/qsa_top_route.rst`): the detailed route was stopped after its fifth pass with
-954 violations. Its first full `signoff run signoff/qsa_top.toml` failed 11 checks, four of them
-on faults of the top's sign-off configuration. With the configuration fixed (commit 5f043e1), a
-second full run on the same layout ends in `SIGNOFF OPEN qsa_top (not signed off): 20 passed;
-open: size, crossings, macros, routing, drc, lvs, slack, clocks, electrical`: structure, equiv
-and rtl pass, and crossings fails only on the register port's data pins, a fault of the check
-that a project check stands in for (`runs/qsa_top_eco.rst`). Every failing check is listed in
-`signoff/pending` with its figure and cause. The timing ECO on top-9 (run top-9e, `make eco-top`) repairs setup and hold to
-+10.1 and +8.0 ps before routing, but its detailed route stopped twice with DRT-1231 in the third pass,
-so no ECO layout exists yet. The RTL is frozen at commit 213dd19.
+Not signed off. The slice signs off: `signoff run signoff/qsa_slice.toml` gives SIGNOFF PASS
+(29 checks) on run slice-8, rebuilt from the committed flow on the final RTL at commit ac86450.
+Its layout came out the same as slice-7's. The top was rebuilt from synthesis on the final RTL
+as run top-12 (flow of commit c6440af, RTL of a488c40, against slice-8's routed views). At
+global route it has no overflow, setup and hold are met in the flow, and the project's design
+checks pass, skew across the top's flops included (106.8 ps against 150). Its detailed route, without a pass cap, went from 38,215 violations after the first pass to 9,179 after the second (top-9: 54,855 and 19,576) and had not finished when this commit was made, so no routed top-12 exists yet and the top's sign-off, views and own checks on a routed layout still come from top-9 (SIGNOFF OPEN, 20 checks passed, on the RTL before the changes listed in the specification's section *RTL freeze*). A third of the second pass's violations are M6 spacing to a square grid patch at each strap, whose removal is the next flow change (`runs/qsa_top_closure.rst`).
+
+Since top-9 the reorder buffer registers its return lanes, which takes the slice-7 path off
+the critical list, and the release stage counts retiring tickets as free in their own cycle,
+which keeps `full_load` at 3.977 entries a cycle or more over 30 seeds. The register port
+captures the host's access on `reg_clk`. The clock tree pads lone gated flops to the latest
+gate of their own tap and splits the long leaf nets that the tree builder had given a dummy
+load. The top is floorplanned with the routed slice's views, and its own abstract keeps the
+decode block's notch free. Each class of violation, its cause and fix, and the figures before
+and after are in `runs/qsa_top_closure.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, full load | at least 3.96 entries a cycle | 3.998 (3.989 in sign-off's bench) | bench `full_load`, 213dd19; top-9 sign-off |
-| latency from idle | at most 16 cycles | 10 | bench `idle_latency`; top-9 sign-off |
-| bench, coverage, mutants, gate simulation (top) | all pass | pass (gatesim 24 of 24 on the routed top's netlist) | top-9 sign-off, f486ee9 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-7, f486ee9 |
-| slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-7 sign-off |
-| slice DRC, LVS, routing | clean | clean | slice-7 sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks passed; failed: slack, clocks, electrical, routing, DRC, LVS (89 shorts), structure, crossings, equiv, rtl, macros; open: size (`signoff/pending`) | top-9 sign-off, f486ee9 |
-| top sign-off with the fixed configuration | SIGNOFF PASS | SIGNOFF OPEN, 20 checks passed (structure, equiv, rtl with 8,674 of 8,674 registers proved, gatesim, mutants among them); open: slack, clocks, electrical, routing, DRC, LVS, macros, crossings (tool row: 43 register-port data crossings in mode bist), size | second top-9 sign-off, cc65032 |
-| register-port capture (stands in for the crossing check) | every access register behind the request synchronizer | 43 of 43 | `make design-checks-top`, top-9 |
-| top timing ECO | routed, no violation | +10.1 ps setup, +8.0 ps hold before routing; detailed route stops with DRT-1231 | top-9e (`runs/qsa_top_eco.rst`) |
-| top detailed route | no violation | 954 after five passes (54,855, 19,576, 17,497, 2,692, 954) | top-9 |
-| top setup SS / hold, routed | no violation | -66.2 ps (87 endpoints) / -14.1 ps (2 scan inputs) | top-9 sign-off |
-| flat timing, both levels | no violation | setup -72.4 ps SS, hold -24.0 ps SS and -16.2 ps FF; no miss into or out of a slice | `make flat-timing`, top-9 and slice-7 |
-| scan shift, every chain | every bit through | slice 2 chains (1,950 and 1,948), top 16 chains of 2,486 to 2,489 and the 42-flop reg_clk chain: pass on the final netlists | `make scan-shift`, top-9 and slice-7 |
-| four-state reset simulation | no X after reset | pass | `make reset-x`, f486ee9 |
-| top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 51,651 logic cells, 60,040 counted by the size check: pass | top-9 synthesis; `signoff run --only size`, 768e643 |
-| flops behind clock gates | at least 92% at each level | slice 98.2%, top 93.3% | design checks, slice-7 and top-9 |
-| SLVT share | at most 35% of instances | slice 1.0%, top 0.9%, whole design 1.0% | design checks, slice-7 and top-9 |
-| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 521.9 ps; slices -67.3 to -0.2 ps | design checks, routed top-9 (SS) |
-| top clock: skew across top flops | at most 150 ps | 164.4 ps (missed) | design checks, routed top-9 (SS) |
-| top static IR drop | at most 2.0% | 1.19% VDD, 1.08% VSS, fed from the 216 bump points (estimate: each slice counts with its own run's power) | top-9 sign-off |
-| idle power, standard cells | at most 15% of full load | 10.4% (3.56 of 34.09 mW) | `make power-final` on the routed top-9 |
-| quarter-load power, standard cells | at most 40% of full load | 44.3% (missed) | `make power-final` on the routed top-9 |
-| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final` on the routed top-9 |
-| slice utilization at start | 54% | 54.0% | slice-7 design checks |
-| channel width between slices | at most 12 um | 10.75 um | top-9 design checks |
-| cells in all | about 216,000 | 8 x 17,933 + 62,995 = 206,459 placed and routed | slice-7, top-9 |
+| sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | rtl-b, f846f8d; slice-8 sign-off |
+| throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices | 18 of 18 pass (3.989 to 3.994) | `make bench-depth`, f846f8d |
+| latency from idle | at most 16 cycles | 11 | bench `idle_latency`; slice-8 sign-off |
+| bench, coverage, mutants (RTL) | all pass | 12 runs pass; lines 99.9%, branches 99.8%; mutants 28 of 30 and 19 of 20 in control logic at the top (29 of 30 with both new benches), 27 of 30 and 19 of 20 at the slice | `signoff run --only design,bench,coverage,mutants`, 694aaa3 and 83725d3 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-8, ac86450 |
+| slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-8 sign-off |
+| slice DRC, LVS, routing | clean | clean | slice-8 sign-off |
+| top global route (top-12) | no overflow, timing nearly met | no overflow (M2 30.2%, M3 24.9%, M4 24.0%); setup +0.6 ps and hold +10.0 ps in the flow | top-12, c949792 |
+| top detailed route | no violation | 38,215 and 9,179 after two passes, not finished (top-9: 954 after five, capped) | top-12 |
+| top sign-off | SIGNOFF PASS | last full run on a routed top: SIGNOFF OPEN, 20 passed; open: size, crossings, macros, routing, drc, lvs, slack, clocks, electrical | top-9, cc65032 |
+| top setup SS / hold, routed | no violation | -66.2 ps / -14.1 ps | top-9 sign-off |
+| top clock: skew across top flops | at most 150 ps | 106.8 ps at global route (top-9 routed: 164.4 ps) | design checks, top-12 at global route |
+| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 635.4 ps; slices -95.3 to -18.3 ps | design checks, top-12 at global route |
+| scan shift, scan capture, BIST and gate simulation on the final netlists | every chain, every SRAM | pass on top-9 and slice-7 (`make scan-shift`, `scan-capture`, `bist-final`) | top-9, slice-7 |
+| quarter-load power, standard cells | at most 40% of full load | 44.3% on top-9 (missed); 40.8% estimated for the final RTL | `make power-final` on top-9; `runs/power_breakdown.rst` |
+| idle power, standard cells | at most 15% of full load | 10.4% | `make power-final` on top-9 |
+| top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 60,040 counted by the size check on top-9's netlist: pass | `signoff run --only size`, 768e643 |
+| flops behind clock gates | at least 92% at each level | slice 98.2%, top 96.3% | design checks, slice-8 and top-12 at global route |
+| SLVT share | at most 35% of instances | top 1.2%, whole design 1.1% | design checks, top-12 at global route |
+| slice utilization at start | 54% | 54.0% | slice-8 design checks |
+| channel width between slices | at most 12 um | 10.75 um | top-12 design checks |
 
 What is open:
 
-- The top's detailed route was stopped after five passes with 954 violations (204 shorts),
-  so LVS finds 89 shorts and the layout is not clean. The deck's M6.S.1 errors all sit on the
-  grid's M5-M6 via pads, which `flow/qsa_top/pdn_pads.tcl` redraws (in the flow after commit
-  f486ee9, not yet in a routed layout).
-- Timing of the routed top misses: setup -66.2 ps from slice 7 into the reorder buffer, where
-  the path spends 393 ps of repeated wire across the hub and 539 ps in the buffer's select
-  logic; hold -14.1 ps on two scan inputs; port skew on vrd_valid and skew across the top's
-  flops, both from flops alone on a clock gate's output, a leaf level ahead of the rest; clock
-  slew on three flops of two long leaf nets; and data slew and capacitance on 47 pins.
-- The timing ECO (`make eco-top`, run top-9e) corrects all of these before routing and takes
-  the pad fix and the routed slice's implant obstructions, but its detailed route stopped twice
-  with DRT-1231 on the D pin of one flop whose surroundings it did not change, most likely
-  because that pin kept top-9's wire while the new cell masters changed its access point. The
-  script now clears every wire for a full reroute, which is not yet measured, so the views, the
-  layout picture, sign-off and the project's checks read top-9.
-- The sign-off crossings check fails on the register port's 43 data crossings in mode bist:
-  it takes the data pins as asynchronous inputs and accepts only a synchronizer of an
-  asynchronous input as their qualifier, while theirs synchronizes the reg_clk register
-  `csr_request`. The row in `signoff/pending` starts with 'tool:', and
-  `tests/design_checks/register_port.tcl` stands in (`make design-checks-top`).
-- Run top-9 was placed against slice views written from the placed slice (to start the top
-  while the slice routed), so sign-off's macros check finds the routed slice's SLVT implant
-  obstructions missing from the abstract that the top was built with. `make signoff` builds
-  the top from the routed slice's views.
-- Quarter-load power is 44.3% against
-  40% on the routed top-9 (7.40 mW of the quarter load's 15.10 mW is the top's, whose clock
-  tree above its gates runs every cycle; coarse gates for whole top units are not built).
-- Flat timing finds no setup or hold miss on paths into or out of a slice; its worst hold
-  misses are the top's input ports (test_scan_in first, then vrd_ready and ingress data at FF).
-  Its setup miss (-72.4 ps) is the same slice-7 path that sign-off reports.
+- The top-12 detailed route had not finished, so routing, DRC, LVS, slack, clocks,
+  electrical, macros and crossings have no sign-off figure on the final RTL. Their top-9
+  figures and causes stand in `signoff/pending`.
+- M6 spacing between signal wires and a 0.054 um square grid patch at every rail under every M7
+  strap is a third of the violations after the second detailed pass; the flow does not yet
+  remove the patch.
+- Quarter-load power is 44.3% of full load on top-9 against 40%, and the estimate for the final
+  RTL (40.8%) still misses; no routed run has measured it.
+- The slice's mutants check passes on its rate with survivors 17, 19, 30 and 101 that have no
+  better test yet; at the top, mutant 18 (a slice root gate held open) has no behavior the
+  specification defines apart from power (*Carnotite-QSA design review*, section *Mutants that
+  no port shows*).
+- Design review R23 (the new clock-gate enables fed from slice outputs) is covered at global
+  route only, where top-12's flow timing has no setup miss, gate enables included.
+- The timing ECO on a routed database (`make eco-top`) has no routed result; its last runs on
+  top-9 stopped with DRT-1231.
 
 ## Using the repository
 
@@ -109,6 +91,7 @@ What is open:
 | `make timing-reports` | the sign-off command's timing, clock and electrical reports at both levels for every mode and corner, flat timing at SS, TT and FF and the top's skew and insertion, summarized with the worst path of each |
 | `make ir-reports` | the sign-off command's static drop of slice and top, their sum at 1.25 times full load against 3%, and the drop maps |
 | `make eco-top` | the timing ECO on the routed top (`flow/qsa_top/eco.tcl`), written as the flow's eco variant; its full reroute is not yet measured |
+| `make bench-seeds` | `full_load` at the package depth under seeds 1 to 30 against the specification's 3.96 entries a cycle (in `make signoff`) |
 | `make bench-depth` | the top bench at `INGRESS_DEPTH` 4 and 8: `full_load`, `peak` and `idle_latency` under three seeds against the specification's goals (in CI) |
 | `make bist-final` | March C- on all 32 SRAMs through the test port, on the top's final netlist with the eight slice netlists, then with planted stuck cells that must fail |
 | `make scan-capture` | one capture edge in every scan chain of the final netlists, checked flop by flop at the scan outputs |
