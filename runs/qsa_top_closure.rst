@@ -35,7 +35,8 @@ no layer over the hub is above a third of its tracks::
     M6   1075244   123587   11.49%   0 / 0 / 0
 
 The first detailed pass of top-12 ended with 38,215 violations (top-9:
-54,855) and the second with 9,179 (top-9: 19,576)::
+54,855) and the second with 9,179 (top-9: 19,576). The breakdown after the
+second pass::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
     CutSpcTbl            0      0      0      0     71      0     51      0      3      0
@@ -62,7 +63,27 @@ the union of the two via pads, 0.070 x 0.032 um, the size that the redrawn
 pad was given for the layer's minimum area. The next build should remove the
 patch in ``pdn_pads.tcl`` and check the grid's vias with the deck.
 
-@ROUTE_RESULT@
+The router worked round the patches all the same. The third pass ended with
+6,262 violations (2,058 of them the M6 spacing above), the fourth with 274
+and the fifth with none, 1 hour 41 minutes on 12 threads (28 GB at the
+peak), with no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 6262.
+    [INFO DRT-0199]   Number of violations = 274.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+=================================  =====================  =====================
+figure                             top-9                  top-12
+=================================  =====================  =====================
+global route overflow              0                      0
+violations after each pass         54,855, 19,576,        38,215, 9,179, 6,262,
+                                   17,497, 2,692, 954     274, 0
+                                   (capped at five)
+signal wire                        842,559 um             935,125 um
+=================================  =====================  =====================
+
+@ROUTE_SIGNOFF@
 
 Setup out of the slices into the reorder buffer (slack)
 -------------------------------------------------------

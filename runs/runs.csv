@@ -67,3 +67,5 @@ top-11,qsa_top,5_1_grt,-33.0,-123.0,0,0,,,,831e83a,flow of 831e83a (frozen L out
 rtl-b,qsa_top,bench_seeds,,,,,,,,f846f8d,make bench-seeds with retiring tickets free in their own cycle: 30 passed; 3.977 lowest (seed 19) and 3.990 mean; seeds 14 and 27 give 3.985 and 3.981; make bench-depth 18 passed (3.989 to 3.994 at depths 4 and 8; idle_latency 11)
 slice-8,qsa_slice,signoff,15.9,,5.3,,0,2826,17933,914adab,slice rebuilt on the final RTL with the frozen outline (signoff 1.6d): SIGNOFF PASS (29 passed); the layout's figures equal slice-7's; idle latency 11 and standard-cell power 22.80 mW in the bench window
 top-12,qsa_top,5_1_grt,0.6,,10.0,0,,9947,69067,c949792,final RTL (release stage counts retiring tickets) on slice-8's routed views with the tree of c6440af (lone gated flops padded to their tap's latest gate; leaf nets with dummy loads split): no overflow (M2 30.2% M3 24.9% M4 24.0% M5 6.6% M6 11.5% M7 0.05%); 1.082 m of wire; setup and hold met in the flow after 305 resizes and 267 hold buffers; design checks at placement parasitics: skew 106.8 ps (was 169.8 in top-11); insertion 635.4 ps; slices -95.3 to -18.3 ps from the top mean; 96.3% gated; SLVT 1.2%; utilization 66.9%
+top-12,qsa_top,5_2_route,,,,,0,,,c949792,detailed route without a cap on 12 threads: 38215 9179 6262 274 and 0 violations in five passes (1 h 41 min; 28 GB at the peak); no antenna violation; 935125 um of signal wire
+top-12,qsa_top,signoff,-28.0,-355.6,-2.3,,,9946,78735,0e7c702,sign-off in parts on the routed top (function part at 0e7c702; layout part; drc alone): passes structure crossings equiv grid macros power lvs parasitics corners gatesim ir routing clocks exceptions constrained sdc design bench coverage mutants (29 of 30) size (60875 cells); open slack (33 setup endpoints at SS; one hold endpoint at FF) and electrical (one pin 0.3223 ns against 0.32); rtl fails (463 registers differ and 3300 unmatched; cause not found); flat timing gives the same slacks; design checks: skew 91.1 ps and insertion 575.1 ps pass while slice 7 sits 121.1 ps before the top mean

@@ -16,19 +16,19 @@ qsa_slice,synth_cells,16732
 qsa_slice,timed_endpoints,24795
 qsa_slice,wire_length_um,105783
 qsa_top,bench_entries_per_cycle,3.989
-qsa_top,bench_idle_latency_cycles,10
+qsa_top,bench_idle_latency_cycles,11
 qsa_top,bench_power_window_end_ns,3091
 qsa_top,bench_power_window_start_ns,739
-qsa_top,cell_area_um2,9234.77
+qsa_top,cell_area_um2,9946.55
 qsa_top,core_area_um2,179770
 qsa_top,die_area_um2,181804
-qsa_top,excepted_endpoints,736
-qsa_top,exceptions,17
-qsa_top,hold_slack_ns,-0.014126
-qsa_top,max_delays_ns,32.352
+qsa_top,excepted_endpoints,478
+qsa_top,exceptions,15
+qsa_top,hold_slack_ns,-0.002343
+qsa_top,max_delays_ns,11.176
 qsa_top,period_ns,1.176
-qsa_top,power_mw,197.878
-qsa_top,setup_slack_ns,-0.066175
-qsa_top,synth_cells,60040
-qsa_top,timed_endpoints,57402
-qsa_top,wire_length_um,842559
+qsa_top,power_mw,196.723
+qsa_top,setup_slack_ns,-0.027997
+qsa_top,synth_cells,60875
+qsa_top,timed_endpoints,59193
+qsa_top,wire_length_um,935126
