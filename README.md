@@ -9,11 +9,11 @@ order, four a cycle, on a 128-bit verdict port. The block targets ASAP7 at 850 M
 and is built in two levels: `qsa_slice` (hardened once, placed eight times, 4 SRAMs each) and
 `qsa_top` (an L-shaped outline around the packet-decode block's notch).
 
-![routed slice, M4 to M6](runs/qsa_slice_route.png)
+![routed top, M4 to M7](runs/qsa_top_route.png)
 
-The picture shows the routed slice (M4 to M6, run slice-7, whose layout slice-8 repeats). The
-routed top of run top-9 (M4 to M7, with its 954 routing violations left) is in
-`runs/qsa_top_route.png` and its placement in `runs/qsa_top_place.png`.
+The picture shows the routed top of run top-12 (M4 to M7, from its GDS with the eight slices
+merged). The routed slice is in `runs/qsa_slice_route.png` (run slice-7, whose layout slice-8
+repeats).
 
 ## Status
 
@@ -22,7 +22,7 @@ Not signed off. The slice signs off: `signoff run signoff/qsa_slice.toml` gives 
 Its layout came out the same as slice-7's. The top was rebuilt from synthesis on the final RTL
 as run top-12 (flow of commit c6440af, RTL of a488c40, against slice-8's routed views). At
 global route it has no overflow, setup and hold are met in the flow, and the project's design
-checks pass, skew across the top's flops included (106.8 ps against 150). Its detailed route, without a pass cap, went from 38,215 violations after the first pass to 9,179 after the second (top-9: 54,855 and 19,576) and had not finished when this commit was made, so no routed top-12 exists yet and the top's sign-off, views and own checks on a routed layout still come from top-9 (SIGNOFF OPEN, 20 checks passed, on the RTL before the changes listed in the specification's section *RTL freeze*). A third of the second pass's violations are M6 spacing to a square grid patch at each strap, whose removal is the next flow change (`runs/qsa_top_closure.rst`).
+checks pass, skew across the top's flops included (106.8 ps against 150). Its detailed route, without a pass cap, went 38,215, 9,179, 6,262, 274 and 0 violations in five passes (1 h 41 min on 12 threads). Sign-off ran on the routed top in three parts (function checks, layout checks, DRC), to fit the time left, and routing, LVS, macros, crossings, clocks, structure, equivalence, the grid, IR drop and gate-level simulation pass. Open are setup (-28.0 ps on 33 endpoints at SS) and hold (-2.3 ps on one endpoint at FF), one pin 3 ps over the slew limit, and the rtl check, which counts 3,763 registers as differing from the RTL while the final netlist is proved equal to the synthesized one and passes every gate-level bench run (cause not found). DRC runs in its own part; its verdict is below.
 
 Since top-9 the reorder buffer registers its return lanes, which takes the slice-7 path off
 the critical list, and the release stage counts retiring tickets as free in their own cycle,
@@ -42,15 +42,21 @@ and after are in `runs/qsa_top_closure.rst`.
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-8, ac86450 |
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-8 sign-off |
 | slice DRC, LVS, routing | clean | clean | slice-8 sign-off |
-| top global route (top-12) | no overflow, timing nearly met | no overflow (M2 30.2%, M3 24.9%, M4 24.0%); setup +0.6 ps and hold +10.0 ps in the flow | top-12, c949792 |
-| top detailed route | no violation | 38,215 and 9,179 after two passes, not finished (top-9: 954 after five, capped) | top-12 |
-| top sign-off | SIGNOFF PASS | last full run on a routed top: SIGNOFF OPEN, 20 passed; open: size, crossings, macros, routing, drc, lvs, slack, clocks, electrical | top-9, cc65032 |
-| top setup SS / hold, routed | no violation | -66.2 ps / -14.1 ps | top-9 sign-off |
-| top clock: skew across top flops | at most 150 ps | 106.8 ps at global route (top-9 routed: 164.4 ps) | design checks, top-12 at global route |
-| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 635.4 ps; slices -95.3 to -18.3 ps | design checks, top-12 at global route |
-| scan shift, scan capture, BIST and gate simulation on the final netlists | every chain, every SRAM | pass on top-9 and slice-7 (`make scan-shift`, `scan-capture`, `bist-final`) | top-9, slice-7 |
-| quarter-load power, standard cells | at most 40% of full load | 44.3% on top-9 (missed); 40.8% estimated for the final RTL | `make power-final` on top-9; `runs/power_breakdown.rst` |
-| idle power, standard cells | at most 15% of full load | 10.4% | `make power-final` on top-9 |
+| top detailed route | no violation | 0 after five passes (38,215, 9,179, 6,262, 274, 0); no antenna violation | top-12, c949792 |
+| top sign-off | SIGNOFF PASS | not signed off; in parts: 20 checks pass (routing, lvs, macros, crossings, clocks among them); open: slack, electrical; failed: rtl, drc (running) | top-12, 0e7c702 and 03a8f2f |
+| top setup SS / hold FF, routed | no violation | -28.0 ps (33 endpoints) / -2.3 ps (1 endpoint); top-9: -66.2 / -14.1 | top-12 sign-off |
+| top slew, capacitance | within the limits | one pin at 0.3223 ns against 0.32 ns; top-9: 46 pins and one load | top-12 sign-off |
+| flat timing, both levels | no violation | setup -28.0 ps SS, hold -2.3 ps FF, the same paths as sign-off; no miss into or out of a slice | `make flat-timing`, top-12 and slice-8 |
+| top clock: skew across top flops | at most 150 ps | 91.1 ps (top-9: 164.4); sign-off's clock slew 58.2 ps and port skew 56.0 ps pass | design checks, routed top-12 (SS) |
+| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 575.1 ps; slice 7 at -121.1 ps (missed), the others within 100 | design checks, routed top-12 (SS) |
+| top static IR drop | at most 2.0% | 1.18% VDD, 1.07% VSS, fed from the 216 bump points (estimate: each slice counts with its own run's power) | top-12 sign-off |
+| scan shift, every chain | every bit through | 17 top chains and 2 slice chains, 17,605 cycles: pass | `make scan-shift`, top-12 and slice-8 |
+| scan capture | each chain observes its logic | pass | `make scan-capture`, top-12 and slice-8 |
+| memory BIST on the final netlists | done, no fail; a planted stuck cell fails | done after 2,573 cycles with `test_bist_fail` low; every planted stuck cell raises it | `make bist-final`, top-12 and slice-8 |
+| four-state reset simulation | no X after reset | pass | `make reset-x`, 0e7c702 |
+| idle power, standard cells | at most 15% of full load | 8.1% (2.90 of 35.79 mW) | `make power-final`, routed top-12 and slice-8 |
+| quarter-load power, standard cells | at most 40% of full load | 40.8% (14.61 of 35.79 mW, missed; top-9: 44.3%) | `make power-final`, routed top-12 and slice-8 |
+| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final`, routed top-12 |
 | top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 60,040 counted by the size check on top-9's netlist: pass | `signoff run --only size`, 768e643 |
 | flops behind clock gates | at least 92% at each level | slice 98.2%, top 96.3% | design checks, slice-8 and top-12 at global route |
 | SLVT share | at most 35% of instances | top 1.2%, whole design 1.1% | design checks, top-12 at global route |
@@ -59,22 +65,28 @@ and after are in `runs/qsa_top_closure.rst`.
 
 What is open:
 
-- The top-12 detailed route had not finished, so routing, DRC, LVS, slack, clocks,
-  electrical, macros and crossings have no sign-off figure on the final RTL. Their top-9
-  figures and causes stand in `signoff/pending`.
-- M6 spacing between signal wires and a 0.054 um square grid patch at every rail under every M7
-  strap is a third of the violations after the second detailed pass; the flow does not yet
-  remove the patch.
-- Quarter-load power is 44.3% of full load on top-9 against 40%, and the estimate for the final
-  RTL (40.8%) still misses; no routed run has measured it.
+- Setup misses by 28.0 ps at SS on 33 endpoints, worst from the merge pool's valid flags into the
+  route registers, the path that the release stage's ticket count joined; hold misses by 2.3 ps
+  at FF on one endpoint. The flow met both at global route.
+- One pin (`_099023_/Y`) is 3 ps over the slew limit at SS.
+- The rtl check counts 463 registers whose next states differ from the RTL, 3,300 left
+  unmatched and 357 undecided, all in the merge pool, release stage, route registers and router,
+  although those registers are in the netlist under their RTL names, the final netlist is proved
+  equal to the synthesized one and all 24 gate-level bench runs pass. Top-9's netlist, before the
+  per-entry clocking and the ticket change, proved every register. The cause is not found.
+- Slice 7's registers are clocked 121.1 ps before the top flops' mean (limit 100 ps).
+- Quarter-load power is 40.8% of full load against 40%; the top's clock tree above its gates
+  runs every cycle.
+- Every one of the listed misses stands in `signoff/pending` with its figure and cause.
+- The grid still carries a 0.054 um square M6 patch at each rail under each M7 strap, a third of
+  the violations after the second detailed pass, which the router cleared by the fifth. Its
+  removal is written but not yet in a layout (`runs/qsa_top_closure.rst`).
 - The slice's mutants check passes on its rate with survivors 17, 19, 30 and 101 that have no
   better test yet; at the top, mutant 18 (a slice root gate held open) has no behavior the
   specification defines apart from power (*Carnotite-QSA design review*, section *Mutants that
   no port shows*).
-- Design review R23 (the new clock-gate enables fed from slice outputs) is covered at global
-  route only, where top-12's flow timing has no setup miss, gate enables included.
-- The timing ECO on a routed database (`make eco-top`) has no routed result; its last runs on
-  top-9 stopped with DRT-1231.
+- Design review R23 (new clock-gate enables fed from slice outputs): the routed top's misses
+  are not sorted by kind of endpoint, so the row stays open.
 
 ## Using the repository
 
