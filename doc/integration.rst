@@ -159,9 +159,9 @@ whose access and read data are held steady behind two-flop synchronizers, and
 check (``test_bist_run`` is held high in mode ``bist``). No chain mixes the
 clocks, so scan shift needs no phase relation either. There are no divided or
 generated clocks. The timing uses 35 ps of setup and 8 ps of hold uncertainty,
-with setup judged at SS and hold at SS and FF. On the routed top of run top-9
-the insertion delay from the ``core_clk`` pin to the latest top register was
-521.9 ps at SS.
+with setup judged at SS and hold at SS and FF. On the routed top of run top-12
+the insertion delay from the ``core_clk`` pin to the latest top register is
+575.1 ps at SS.
 
 Resets
 ======
@@ -191,7 +191,8 @@ cycles, and each slice's reset is released only while its clock is forced on.
        acknowledge, and the next rising ``csr_req`` is a new access.
 
 Two cases at the edges of an access behave otherwise (*Carnotite-QSA design
-review*, R20 and R21, both open). An access that the core finishes in the
+review*, R20 and R21, now in the interface and covered by the bench's
+``reg_reset`` and ``core_reset`` runs). An access that the core finishes in the
 first three ``reg_clk`` cycles after ``reg_rst_n`` falls can still be
 acknowledged, and it takes effect. A write that the core has already carried
 out when ``core_rst_n`` falls can be acknowledged after the reset has cleared
@@ -225,25 +226,23 @@ VSS     1.080%     0.180%       1.261%       1.576%, limit 3%
 Power
 =====
 
-Standard-cell power of the routed top of run top-9 with eight slices of run
-slice-7 (``make power-final``, typical corner):
+Standard-cell power of the routed top of run top-12 with eight slices of run
+slice-8 (``make power-final``, typical corner):
 
 ================  ================================  =========  =============  ===========
 Workload          Traffic                           Power      Share of full  Limit
 ================  ================================  =========  =============  ===========
-``full_load``     four entries a cycle, every bank  34.09 mW   reference
-``quarter_load``  one entry a cycle                 15.10 mW   44.3%          40%, missed
-``idle``          no entries, scrub visits only     3.56 mW    10.4%          15%
+``full_load``     four entries a cycle, every bank  35.79 mW   reference
+``quarter_load``  one entry a cycle                 14.61 mW   40.8%          40%, missed
+``idle``          no entries, scrub visits only     2.90 mW    8.1%           15%
 ================  ================================  =========  =============  ===========
 
-Since top-9 the RTL opens each slice's root clock gate only for the edges that
-an entry needs and clocks more of the top in small gated groups. For that
-change, estimated on the RTL before the return lane registers (run power-est,
-a synthesized top without wires or clock tree, with the routed slices),
-quarter load comes to 40.8% and idle to 8.1%. The RTL on the main line has no
-power figure of its own yet. The power reports also give SRAM power, from the
-memory's typical-only Liberty view, as an estimate (54.3 mW at quarter load
-for top-9's RTL with the slice-7 netlists).
+Each slice's root clock gate opens only for the edges that an entry needs, so
+the slices alone come to 36.9% at quarter load. The top's clock tree above
+its local gates runs every cycle and keeps the whole above 40%. The power
+reports also give SRAM power, from the memory's typical-only Liberty view, as
+an estimate (75.1 mW at full load, 43.6 mW at quarter load and 4.5 mW at
+idle).
 
 Test port
 =========
@@ -296,8 +295,8 @@ Chain ``i`` below 16 runs through slice ``i/2`` and is shifted on
 ``core_clk``, and chain 16 is shifted on ``reg_clk``. Every chain is
 non-inverting from pin to pin. ``make scan-shift`` shifts patterns through
 every chain of the final netlists, and ``make scan-capture`` checks one
-capture edge flop by flop, which passed on all 17 chains of top-9 and both of
-slice-7. The RTL on the main line adds the reorder buffer's return lane
+capture edge flop by flop, which passed on all 17 chains of top-12 and both of
+slice-8. The RTL on the main line adds the reorder buffer's return lane
 registers to chains 0 to 15 and the register port's 43 access registers to
 chain 16, so the chains of the next layout are longer than these.
 
@@ -314,8 +313,8 @@ Memory BIST
    on the ingress ports after about 256 cycles.
 
 ``STATUS[2]`` and ``STATUS[3]`` show the same results over the register port.
-``make bist-final`` runs this sequence on the final netlists of top-9 and
-slice-7. There ``test_bist_done`` rose 2,573 cycles after ``test_bist_run``
+``make bist-final`` runs this sequence on the final netlists of top-12 and
+slice-8. There ``test_bist_done`` rose 2,573 cycles after ``test_bist_run``
 with ``test_bist_fail`` low, and each planted stuck cell raised the fail of
 its own slice only.
 
@@ -392,22 +391,21 @@ These figures are estimates, for the reasons given:
 What stays open
 ===============
 
-The block is not signed off. The slice signs off (run slice-7), and the
-top's last routed layout (run top-9) is built from the RTL before the changes
-listed in *Carnotite-QSA block specification*, section *RTL freeze*. What is
-open:
+The block is not signed off. The slice signs off (run slice-8). The top's
+routed layout of run top-12 routes clean and passes sign-off's routing, LVS,
+macros, crossings, clocks, grid and IR checks, but not all of it. What is
+open (figures from top-12):
 
-* The top-9 detailed route stopped with 954 violations, so its LVS (89
-  shorts), DRC and routing checks fail.
-* Top-9 misses setup by 66.2 ps at SS on the return from slice 7 into the
-  reorder buffer and hold by 14.1 ps on scan inputs. The reorder buffer now
-  registers its return lanes for the first, which no layout has yet timed.
-* The skew across the top's ``core_clk`` flops is 164.4 ps against 150 ps,
-  ``vrd_valid``'s register is 91 ps early against 58.8 ps, and 47 pins miss
-  their slew or capacitance limits (top-9).
-* Quarter-load power is 44.3% of full load against 40% (top-9).
-* Since the return lane registers, ``full_load`` gives 3.945 entries a cycle
-  at seed 14 and 3.958 at seed 27 against 3.96 (``make bench-seeds``, run
-  rtl-a, R19 of the design review).
-* The reset cases of R20 and R21 above, and the new clock-gate enables that
-  take slice outputs, which no placed run has timed (R23).
+* Setup misses by 28.0 ps at SS on 33 endpoints (merge pool into the route
+  registers) and hold by 2.3 ps at FF on one endpoint. The timing ECO on the
+  routed database repairs both before routing, and its route has not
+  finished.
+* One pin is 3 ps over the slew limit at SS.
+* Sign-off's rtl check counts 3,763 registers as differing from the RTL,
+  while the final netlist is proved equal to the synthesized one and passes
+  every gate-level bench run. The cause is not found.
+* Slice 7's registers are clocked 121.1 ps before the top flops' mean
+  against 100 ps.
+* Quarter-load power is 40.8% of full load against 40%.
+* The reset cases R20 and R21 are specified and covered by the bench; the
+  new clock-gate enables of R23 have no separate timing figure.

@@ -83,7 +83,9 @@ violations after each pass         54,855, 19,576,        38,215, 9,179, 6,262,
 signal wire                        842,559 um             935,125 um
 =================================  =====================  =====================
 
-@ROUTE_SIGNOFF@
+Sign-off's routing check passes on top-12, and so does LVS (metal and vias
+traced to the cells' pins, as the kit has no LVS deck), so the pending rows
+``qsa_top:routing`` and ``qsa_top:lvs`` are gone. The deck (379 of 1,891 windows) fails on one rule alone, 79,388 M6.AUX.3 errors ('M6 may not bend'), most likely at the grid's M6 patch and via pads; that is not yet confirmed.
 
 Setup out of the slices into the reorder buffer (slack)
 -------------------------------------------------------
@@ -108,7 +110,27 @@ decision, and it is the one that the tree stage of top-12 started from::
     0  ... WNS -223.968  ... 218 endpoints  epoch[3]$_DFF_P_/D
     final  WNS   +0.047  ...   0 endpoints
 
-@SLACK@
+On the routed top-12 the slice-7 path is gone from the list. What misses is
+the merge pool's release into the route registers, 28.0 ps at SS on 33
+endpoints, and one hold endpoint at FF by 2.3 ps. The flow met both at
+global route (+0.6 and +10.0 ps), so routing cost 28 ps here, where the note
+on this kit expected a gain. Flat timing gives the same two figures to the
+tenth of a picosecond, so the disagreement between flat timing and sign-off
+that top-9 showed (-24.0 against -14.1 ps of hold) does not appear on
+top-12. Its cause on top-9 was not found::
+
+    fail setup/func/SS: -0.027997 ns, u_dispatch.u_pool.valid[12]$_DFF_P_/QN
+         to u_dispatch.route_entry[278]$_DFF_P_/D; 33 of 19546 endpoints miss
+    fail hold/func/FF: -0.002343 ns, clear_rows[30]$_DFF_P_/QN to clear_req[7]$_DFF_P_/D
+
+===============================  ==========================  ==========================
+figure                           top-9                       top-12
+===============================  ==========================  ==========================
+setup at SS                      -66.2 ps, 87 endpoints      -28.0 ps, 33 endpoints
+setup TNS                        -1.207 ns                   -0.356 ns
+hold                             -14.1 ps, 2 to 3 endpoints  -2.3 ps, 1 endpoint (FF)
+flat timing, setup / hold        -72.4 / -24.0 ps            -28.0 / -2.3 ps
+===============================  ==========================  ==========================
 
 Clock tree (clocks and the skew target)
 ---------------------------------------
@@ -145,9 +167,26 @@ top-12's global route with slice-8's routed views the clock check gives::
     PASS core_clk_skew      106.8 ps across top flops, at most 150
     PASS core_clk_insertion 635.4 ps at the latest sink, at most 700
 
-@CLOCKS@
+On the routed top-12 sign-off's clocks check passes (clock slew 58.2 ps at
+TT, port skew 56.0 ps), so its pending row is gone. The project's clock check
+gives 91.1 ps of skew across the top's flops and 575.1 ps of insertion, both
+within their targets, but slice 7's registers now sit 121.1 ps before the top
+flops' mean against 100 ps (-95.3 ps at global route). Slice 7's clock pin is
+the earliest of the eight (251.0 ps at global route against 281 to 328 ps).
+With the routed parasitics the top flops' mean came 41.5 ps earlier (568.2
+to 526.7 ps) and slice 7's registers 67.3 ps earlier (472.9 to 405.6 ps).
+That stays listed as ``top_clock_slices``.
 
-@ELECTRICAL@
+Slew, capacitance and hold at the ports (electrical)
+-----------------------------------------------------
+
+Top-9 had 46 pins over the slew limit (worst 0.83 ns on a scan input) and
+one 54 fF load. The flow now repairs with a fifth of each limit kept back
+(``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20) at placement and global route,
+stitches scan chains between neighbouring flops, and repairs hold at the
+``core_clk`` inputs against an external delay 20 ps below the budget. On
+top-12 one pin is left, ``_099023_/Y`` at 0.3223 ns against 0.32 ns at SS,
+and no load is over its limit.
 
 Abstract (macros)
 -----------------
@@ -157,7 +196,7 @@ which lacks the routed slice's SLVT implant obstructions, so sign-off's
 macros check failed. Top-12 is floorplanned with slice-8's routed views, as
 ``make signoff`` does.
 
-@MACROS@
+Sign-off's macros check passes on top-12, and its pending row is gone.
 
 Register port (crossings)
 -------------------------
@@ -167,7 +206,8 @@ straight into ``core_clk`` flops under a maximum delay. The port now captures
 them into ``reg_clk`` registers with the request, and the core takes them
 behind the request synchronizer.
 
-@CROSSINGS@
+Sign-off's crossings check passes on top-12 (8 of 8 items), so neither the
+'tool:' row nor the project's stand-in check is needed any more.
 
 Throughput at every accepted depth
 ----------------------------------
@@ -186,6 +226,45 @@ figure                                      return lane registers   retiring tic
 ``idle_latency``                            11                      11
 ==========================================  ======================  ======================
 
-@POWER@
+Quarter-load power
+------------------
 
-@ECO@
+``make power-final`` on the routed top-12 with slice-8 (mW of standard-cell
+power at the typical corner; SRAM power is an estimate from the typical-only
+model)::
+
+    workload      part     std cells
+    full_load     total       35.789
+    quarter_load  top          7.670
+    quarter_load  slices       6.937
+    quarter_load  total       14.607
+    idle          total        2.901
+    idle/full_load standard-cell power 8.1% (limit 15%) pass
+    quarter_load/full_load standard-cell power 40.8% (limit 40%) FAIL
+
+============================  ========  ========
+ratio                         top-9     top-12
+============================  ========  ========
+quarter load, both levels     44.3%     40.8%
+quarter load, top alone       48.9%     45.2%
+quarter load, slices alone    40.6%     36.9%
+idle                          10.4%     8.1%
+============================  ========  ========
+
+The per-entry clocking brought the slices to 36.9%, and the top's tree above
+its gates, which runs every cycle, keeps the whole at 40.8%. It stays listed.
+
+ECO on the routed database (top-12e)
+------------------------------------
+
+``make eco-top`` on top-12's routed database, with only the 136 masters that
+the database already holds, repaired setup and hold before routing::
+
+    worst slack max 10.2
+    worst slack min 8.0
+    eco: 152 cells new, moved or resized
+    eco: wires of 31 nets cleared
+
+Its detailed route (``eco-top-route``, 12 threads) was still in its first
+pass when this record was written (2,086 violations at 80% of it), so no
+routed ECO layout exists and the figures above are top-12's.

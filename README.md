@@ -22,7 +22,7 @@ Not signed off. The slice signs off: `signoff run signoff/qsa_slice.toml` gives 
 Its layout came out the same as slice-7's. The top was rebuilt from synthesis on the final RTL
 as run top-12 (flow of commit c6440af, RTL of a488c40, against slice-8's routed views). At
 global route it has no overflow, setup and hold are met in the flow, and the project's design
-checks pass, skew across the top's flops included (106.8 ps against 150). Its detailed route, without a pass cap, went 38,215, 9,179, 6,262, 274 and 0 violations in five passes (1 h 41 min on 12 threads). Sign-off ran on the routed top in three parts (function checks, layout checks, DRC), to fit the time left, and routing, LVS, macros, crossings, clocks, structure, equivalence, the grid, IR drop and gate-level simulation pass. Open are setup (-28.0 ps on 33 endpoints at SS) and hold (-2.3 ps on one endpoint at FF), one pin 3 ps over the slew limit, and the rtl check, which counts 3,763 registers as differing from the RTL while the final netlist is proved equal to the synthesized one and passes every gate-level bench run (cause not found). DRC runs in its own part; its verdict is below.
+checks pass, skew across the top's flops included (106.8 ps against 150). Its detailed route, without a pass cap, went 38,215, 9,179, 6,262, 274 and 0 violations in five passes (1 h 41 min on 12 threads). Sign-off ran on the routed top in three parts (function checks, layout checks, DRC), to fit the time left, and routing, LVS, macros, crossings, clocks, structure, equivalence, the grid, IR drop and gate-level simulation pass. Open are setup (-28.0 ps on 33 endpoints at SS) and hold (-2.3 ps on one endpoint at FF), one pin 3 ps over the slew limit, and the rtl check, which counts 3,763 registers as differing from the RTL while the final netlist is proved equal to the synthesized one and passes every gate-level bench run (cause not found). The DRC part fails on one rule, 79,388 M6.AUX.3 ('M6 may not bend') errors, listed with its likely cause.
 
 Since top-9 the reorder buffer registers its return lanes, which takes the slice-7 path off
 the critical list, and the release stage counts retiring tickets as free in their own cycle,
@@ -43,7 +43,7 @@ and after are in `runs/qsa_top_closure.rst`.
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-8 sign-off |
 | slice DRC, LVS, routing | clean | clean | slice-8 sign-off |
 | top detailed route | no violation | 0 after five passes (38,215, 9,179, 6,262, 274, 0); no antenna violation | top-12, c949792 |
-| top sign-off | SIGNOFF PASS | not signed off; in parts: 20 checks pass (routing, lvs, macros, crossings, clocks among them); open: slack, electrical; failed: rtl, drc (running) | top-12, 0e7c702 and 03a8f2f |
+| top sign-off | SIGNOFF PASS | not signed off; in parts: 20 checks pass (routing, lvs, macros, crossings, clocks among them); open: slack, electrical; failed: rtl, drc (M6.AUX.3) | top-12, 0e7c702 and 03a8f2f |
 | top setup SS / hold FF, routed | no violation | -28.0 ps (33 endpoints) / -2.3 ps (1 endpoint); top-9: -66.2 / -14.1 | top-12 sign-off |
 | top slew, capacitance | within the limits | one pin at 0.3223 ns against 0.32 ns; top-9: 46 pins and one load | top-12 sign-off |
 | flat timing, both levels | no violation | setup -28.0 ps SS, hold -2.3 ps FF, the same paths as sign-off; no miss into or out of a slice | `make flat-timing`, top-12 and slice-8 |
@@ -67,7 +67,7 @@ What is open:
 
 - Setup misses by 28.0 ps at SS on 33 endpoints, worst from the merge pool's valid flags into the
   route registers, the path that the release stage's ticket count joined; hold misses by 2.3 ps
-  at FF on one endpoint. The flow met both at global route.
+  at FF on one endpoint. The flow met both at global route. The timing ECO (run top-12e) repairs both before routing (+10.2 and +8.0 ps); its detailed route had not finished.
 - One pin (`_099023_/Y`) is 3 ps over the slew limit at SS.
 - The rtl check counts 463 registers whose next states differ from the RTL, 3,300 left
   unmatched and 357 undecided, all in the merge pool, release stage, route registers and router,
@@ -77,6 +77,7 @@ What is open:
 - Slice 7's registers are clocked 121.1 ps before the top flops' mean (limit 100 ps).
 - Quarter-load power is 40.8% of full load against 40%; the top's clock tree above its gates
   runs every cycle.
+- DRC finds 79,388 M6.AUX.3 errors ('M6 may not bend'), most likely at the grid's M6 patches (not confirmed).
 - Every one of the listed misses stands in `signoff/pending` with its figure and cause.
 - The grid still carries a 0.054 um square M6 patch at each rail under each M7 strap, a third of
   the violations after the second detailed pass, which the router cleared by the fifth. Its
