@@ -62,6 +62,35 @@ proc qsa_redraw_grid_pads {} {
   if {$count == 0} {
     error "pdn_pads.tcl: no generated M5-M6 grid via found"
   }
+
+  # Square M6 patches between the M5-M6 and M6-M7 vias
+  # pdngen joins the two vias' M6 pads with a 0.054 um square, a width that the layer's width table
+  # does not allow and from which its spacing table asks 0.072 um. With the pads above, the vias' own
+  # M6 shapes already make a 0.070 x 0.032 um rectangle of more than the minimum area, so the patch goes.
+  set side [expr {round(0.054 * $dbu)}]
+  set patches 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      set squares {}
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $m6
+            && [$sbox getDX] == $side && [$sbox getDY] == $side} {
+          lappend squares $sbox
+        }
+      }
+      foreach sbox $squares {
+        odb::dbSBox_destroy $sbox
+        incr patches
+      }
+    }
+  }
+  puts "pdn_pads: $patches square M6 patches removed"
+  if {$patches == 0} {
+    error "pdn_pads.tcl: no square M6 patch found between the grid vias"
+  }
 }
 
 qsa_redraw_grid_pads
