@@ -32,7 +32,20 @@ opt_clean
 alumacc
 share
 opt -nosdff
-memory -nomap
+# Memories
+# An array that is written one word at a time (the top's router queues and merge pool) is a memory here.
+# 'memory -nomap' narrows such a memory to the bits that can change and widens it by joining words, and
+# memory_map then names the flops by the memory's new shape: valid[0][23] for the RTL's valid[7][2], and
+# ahead[i][j] for the RTL's ahead[i][j+1]. Sign-off's RTL check pairs registers by name and found no
+# partner for 2,221 of them in run top-12. With QSA_MEM_MAP_EARLY = 1 every memory is mapped to flops at
+# its RTL shape before any memory optimization, so that each flop keeps its RTL name. The slice keeps
+# 'memory -nomap', as in its signed-off netlist.
+if {[env_var_equals QSA_MEM_MAP_EARLY 1]} {
+  memory_collect
+  memory_map
+} else {
+  memory -nomap
+}
 opt_clean
 
 # Fine

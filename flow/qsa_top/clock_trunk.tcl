@@ -27,12 +27,14 @@ proc trunk_buffer {prefix master_name x y net} {
 }
 
 # One more buffer in front of a tap buffer
+# A pad drives only the next pad or the tap beside it, and switches in every cycle, so it is the smallest
+# buffer that the flow may use: run top-12's 145 BUFx4 pads took 0.30 mW at every workload.
 proc pad_tap {tap} {
   set input [$tap findITerm A]
   set net [$input getNet]
   lassign [[$tap findITerm Y] getAvgXY] found x y
   $input disconnect
-  $input connect [trunk_buffer clock_pad BUFx4_ASAP7_75t_L $x $y $net]
+  $input connect [trunk_buffer clock_pad BUFx2_ASAP7_75t_L $x $y $net]
 }
 
 # Mean late arrival over pins, leaving out any that no clock reaches
@@ -110,7 +112,6 @@ set root_y [expr {$notch_y - 2 * $dbu}]
 set root_net [trunk_buffer clock_trunk BUFx16f_ASAP7_75t_L $root_x $root_y $clock_net]
 dict set station_net root $root_net
 dict set station_xy root [list $root_x $root_y]
-set end_columns {}
 foreach side {west east} {
   if {$side eq "west"} {
     set order [lsort -integer -decreasing [dict keys $columns]]
@@ -121,7 +122,6 @@ foreach side {west east} {
     set order [lmap x $order {expr {$x > $root_x ? $x : [continue]}}]
     set y $east_y
   }
-  lappend end_columns [lindex $order end]
   set net $root_net
   foreach x $order {
     set net [trunk_buffer clock_trunk BUFx12_ASAP7_75t_L $x $y $net]
@@ -131,18 +131,15 @@ foreach side {west east} {
 }
 
 # Slice taps
-# A BUFx4 just outside each slice's clock pin, fed from its column's station. The slices at the ends of
-# the trunk come latest, so their pins are wired straight to their station and set the pace for the rest.
+# A BUFx4 just outside each slice's clock pin, fed from its column's station, so that the tap balance can
+# pad every slice. Run top-12 wired the slices at the ends of the trunk straight to their station, on the
+# view that they came latest; once the gated groups and top taps were padded they came earliest instead,
+# slices 0, 3 and 7 at 94 to 121 ps before the top flops' mean on the routed top, with no tap to pad.
 set slice_taps {}
 dict for {column members} $columns {
   foreach slice $members {
     set pin [$slice findITerm core_clk]
     $pin disconnect
-    if {$column in $end_columns} {
-      $pin connect [dict get $station_net $column]
-      lappend slice_taps [list "" [get_pins [$slice getName]/core_clk]]
-      continue
-    }
     lassign [$pin getAvgXY] found x y
     set box [$slice getBBox]
     if {$y < ([$box yMin] + [$box yMax]) / 2} {
@@ -434,6 +431,22 @@ proc dummy_load {inst} {
     }
   }
   return 1
+}
+
+# Dummy loads
+# The tree builder's dummy loads even out its own leaf loads only. In run top-12 its 708 of them took
+# 0.13 mW in every cycle, at idle too, and every arrival that they shaped is balanced again afterwards
+# (gated groups, taps), so POST_CTS_TCL removes them before that.
+proc remove_dummy_loads {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match clkload* [$inst getName]] && [dummy_load $inst]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "clock_trunk: $removed dummy loads removed"
 }
 
 proc split_long_clock_nets {limit} {

@@ -27,6 +27,8 @@ export VERILOG_FILES ?= $(QSA_ROOT)/rtl/qsa_pkg.sv \
   $(QSA_ROOT)/rtl/qsa_top.sv
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(QSA_ROOT)/flow/common/synth.tcl
+# Memories are mapped to flops at their RTL shape (flow/common/synth.tcl, Memories)
+export QSA_MEM_MAP_EARLY = 1
 export SDC_FILE = $(QSA_ROOT)/constraints/qsa_top_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export CORNER = WC
@@ -79,7 +81,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(QSA_TOP_DIR)/post_cts.tcl
 export QSA_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Run top-12 met setup by 0.6 ps and hold by 10.0 ps at global route, and the routed top missed setup by
+# 28.0 ps at SS and hold by 2.3 ps at FF, so repair after the tree and at global route keeps 30 ps of setup
+# and 20 ps of hold back.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Final report

@@ -1,5 +1,6 @@
 # Tree repairs and trunk taps, then port budgets and repair against the built tree
 
+remove_dummy_loads
 split_long_clock_nets 60
 balance_gated_groups
 balance_clock_taps

@@ -46,7 +46,9 @@ module qsa_release
 
   localparam int FREE_WIDTH = $clog2(NUM_TICKETS + 1);
 
-  logic [5:0] next_ticket;
+  // Synthesis names a flop after one of the signals on its output. next_ticket is also lane_ticket[0],
+  // and the keep makes the flops take the register's own name.
+  (* keep *) logic [5:0] next_ticket;
   logic [FREE_WIDTH-1:0] free_tickets;
   logic [4:0] release_taken;
   logic [5:0] lane_ticket [5];
@@ -66,7 +68,7 @@ module qsa_release
   logic [2:0] expired_count;
   logic [2:0] disabled_count;
   logic [2:0] released_count;
-  logic [3:0] rel_expired;
+  (* keep *) logic [3:0] rel_expired;
   logic [127:0] rel_ts;
   logic [95:0] rel_qid;
   logic [7:0] rel_row;
@@ -128,6 +130,10 @@ module qsa_release
   end
 
   // release registers
+  // rel_expired[r] holds the same value as rel_code[3*r + 1], and rel_code[3*r + 2] the same as
+  // rel_code[3*r], since CODE_LATE and CODE_DISABLED share no bit. The keep on the block stops synthesis
+  // from merging them, so that every register of the RTL is a flop of the netlist.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid <= '0;
