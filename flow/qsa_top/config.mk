@@ -89,7 +89,11 @@ export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Final report
+# The last setup misses are repaired in place by Vt swaps on the routed layout (final_eco.tcl), with 10 ps
+# kept back.
 export PRE_FINAL_REPORT_TCL = $(QSA_TOP_DIR)/final_rc.tcl
+export QSA_FINAL_ECO ?= 1
+export QSA_ECO_SETUP_MARGIN ?= 10
 
 # Detailed routing
 # No pass cap: run top-9 was stopped after its fifth pass with 954 violations while still converging. A DRC

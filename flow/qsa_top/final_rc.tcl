@@ -16,3 +16,6 @@ if {[info commands odb::qsa_stock_obstruction_destroy] eq ""} {
     }
   }
 }
+
+# Timing ECO in place (QSA_FINAL_ECO)
+source [file join [file dirname [info script]] final_eco.tcl]

@@ -53,28 +53,6 @@ image-top: place-top
 	IMAGE_BOXES=build/qsa_top/3_place_boxes.txt IMAGE_FILE=runs/qsa_top_place.png \
 	  $(PYTHON_EXE) flow/qsa_top/image.py
 
-# Timing ECO on the routed top
-# flow/qsa_top/eco.tcl repairs the last violations of the routed database against its own extraction, with
-# the masters that the database already holds, and writes the global-routed database of the eco variant, which
-# the flow then routes in detail, without the pass cap, fills and finishes. Only the nets of changed cells are
-# routed again. The views, the picture, sign-off and the project's checks read the base variant.
-ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 8
-QSA_TOP_ECO_RESULTS = build/qsa_top/results/asap7/qsa_top/eco
-# The eco variant routes on 12 threads, with nothing else of size beside it.
-ECO_CORES ?= 12
-QSA_TOP_ECO_MAKE = $(QSA_TOP_MAKE) FLOW_VARIANT=eco DETAILED_ROUTE_END_ITERATION=64 NUM_CORES=$(ECO_CORES)
-.PHONY: eco-top eco-top-route
-
-eco-top: final-top
-	$(QSA_TOP_ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/qsa_top/eco.tcl RUN_LOG_NAME_STEM=5_0_eco \
-	  ECO_SOURCE=$(CURDIR)/$(QSA_TOP_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	$(MAKE) eco-top-route
-
-eco-top-route:
-	$(QSA_TOP_ECO_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(QSA_TOP_ECO_MAKE) do-finish do-gds
-
 # Hand-off views of the routed top
 # Each Liberty view comes from a session with its corner alone, as for the slice, and each mode's SDC from
 # a session of its own.

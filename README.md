@@ -103,7 +103,7 @@ What is open:
 | `make power-breakdown` | standard-cell power of both levels per workload, split into clock network, registers, logic and leakage per unit (`runs/power_breakdown.rst`) |
 | `make timing-reports` | the sign-off command's timing, clock and electrical reports at both levels for every mode and corner, flat timing at SS, TT and FF and the top's skew and insertion, summarized with the worst path of each |
 | `make ir-reports` | the sign-off command's static drop of slice and top, their sum at 1.25 times full load against 3%, and the drop maps |
-| `make eco-top` | the timing ECO on the routed top (`flow/qsa_top/eco.tcl`), written as the flow's eco variant; its full reroute is not yet measured |
+| `make final-top` | the top to GDS; its finish step repairs the last setup misses on the routed layout by Vt swaps in place (`flow/qsa_top/final_eco.tcl`) |
 | `make bench-seeds` | `full_load` at the package depth under seeds 1 to 30 against the specification's 3.96 entries a cycle (in `make signoff`) |
 | `make bench-depth` | the top bench at `INGRESS_DEPTH` 4 and 8: `full_load`, `peak` and `idle_latency` under three seeds against the specification's goals (in CI) |
 | `make bist-final` | March C- on all 32 SRAMs through the test port, on the top's final netlist with the eight slice netlists, then with planted stuck cells that must fail |
