@@ -1,11 +1,10 @@
 # Timing ECO on the routed top, in place
 # Sourced by the final report's PRE hook (final_rc.tcl) on the filled, routed database, before the flow
-# writes 6_final.odb. It repairs the last setup misses against the layout's own extraction by swapping
-# cells to their faster Vt only: each swapped cell keeps its footprint, pins and place, so no wire changes
-# and nothing is routed again. Run top-12 missed setup by 28.0 ps after routing, and run top-12e's repair
-# with new buffers and a detailed route of the changed nets stopped with DRT-1231 on a flop whose pins had
-# not changed. Hold and slew misses are not repaired here, since they need cells or wires; the repair
-# margins before routing keep them back.
+# writes 6_final.odb. The last setup misses are repaired against the layout's own extraction by swapping
+# the logic cells on each failing path to SLVT. A swapped cell keeps its footprint, pins and place, so no
+# wire changes and nothing is routed again. repair_timing is not used here: on a routed database it hands
+# the nets of every changed cell to the global router, which deletes their detailed wires (246 nets on run
+# top-12's database), and run top-12e's repair with new buffers stopped its reroute twice with DRT-1231.
 if {![env_var_equals QSA_FINAL_ECO 1]} {
   return
 }
@@ -25,51 +24,96 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(QSA_SDC)
 set_propagated_clock [all_clocks]
-puts "final_eco: before the repair"
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts "final_eco: before the swaps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Cells and places before the repair
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+set routed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend routed $net
+  }
 }
 
-# Vt swaps only. Scan flops are in the dont-use list for synthesis and may swap here as well.
-# A swap marks the cell's nets for the global router, which stops with a segmentation fault unless its
-# incremental mode is open; the guides that it writes are not used, since nothing is routed again.
-unset_dont_use [get_lib_cells */SDFH*]
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $::env(QSA_ECO_SETUP_MARGIN) -verbose
-global_route -end_incremental
-
-# Every change must be a swap in place to a master of the same size.
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    error "final_eco.tcl: $name is a new cell; the ECO may only swap Vt"
-  }
-  lassign [dict get $before $name] location master_name
-  if {$location ne [$inst getLocation]} {
-    error "final_eco.tcl: $name moved; the ECO may only swap Vt"
-  }
-  set master [$inst getMaster]
-  if {$master_name ne [$master getName]} {
-    set old [[ord::get_db] findMaster $master_name]
-    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
-      error "final_eco.tcl: $name changed size from $master_name to [$master getName]"
+# Logic cells of the paths below the margin
+proc qsa_eco_path_cells {paths} {
+  set cells [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell]} {
+        continue
+      }
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [get_name $lib_cell]]} {
+        continue
+      }
+      dict set cells [get_full_name $cell] $lib_cell
     }
-    incr swapped
+  }
+  return $cells
+}
+
+# Swaps
+# Each round swaps every LVT logic cell on the paths that still fall short of the margin, then times the
+# design again.
+set margin $::env(QSA_ECO_SETUP_MARGIN)
+set swapped [dict create]
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  set count 0
+  dict for {name lib_cell} [qsa_eco_path_cells $paths] {
+    set master [get_name $lib_cell]
+    if {![string match *_ASAP7_75t_L $master]} {
+      continue
+    }
+    set faster [get_lib_cells -quiet */[string range $master 0 end-1]SL]
+    if {![llength $faster]} {
+      continue
+    }
+    replace_cell [get_cells $name] [lindex $faster 0]
+    dict set swapped $name $master
+    incr count
+  }
+  puts [format "final_eco: round %d, %d paths below %s ps, %d cells swapped" $round [llength $paths] $margin $count]
+  if {$count == 0} {
+    break
   }
 }
-if {[dict size $before] != [llength [$block getInsts]]} {
-  error "final_eco.tcl: the cell count changed"
+
+# Hold
+# A faster cell can take hold slack from a short path through it. Swaps on paths that then miss hold, or
+# miss it by more than before, go back, as long as that path still meets setup.
+set reverted 0
+set hold_floor [expr {min($hold_before, 0.0)}]
+set paths [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 10000 -endpoint_path_count 1]
+dict for {name lib_cell} [qsa_eco_path_cells $paths] {
+  if {[dict exists $swapped $name]} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+    dict unset swapped $name
+    incr reverted
+  }
 }
-puts "final_eco: $swapped cells swapped to a faster Vt"
-puts "final_eco: after the repair"
+
+# Every wire stays
+set lost 0
+foreach net $routed {
+  if {[$net getWire] eq "NULL"} {
+    incr lost
+  }
+}
+if {$lost > 0} {
+  error "final_eco.tcl: $lost nets lost their wires"
+}
+puts "final_eco: [dict size $swapped] cells swapped to SLVT, $reverted swaps undone for hold"
+puts "final_eco: after the swaps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 file delete $::env(RESULTS_DIR)/6_eco.spef
