@@ -88,6 +88,34 @@ for {set round 0} {$round < 10} {incr round} {
   }
 }
 
+# Slew
+# A driver over the slew limit at SS is swapped to SLVT, whose output edge is faster at the same load.
+sta::with_output_to_variable slew_report {
+  report_check_types -max_slew -violators
+}
+set slew_count 0
+foreach line [split $slew_report \n] {
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {![llength $pin] || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set master [get_name [get_lib_cells -of_objects $cell]]
+  if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+    continue
+  }
+  set faster [get_lib_cells -quiet */[string range $master 0 end-1]SL]
+  if {[llength $faster]} {
+    replace_cell $cell [lindex $faster 0]
+    dict set swapped [get_full_name $cell] $master
+    incr slew_count
+  }
+}
+puts "final_eco: $slew_count drivers over the slew limit swapped to SLVT"
+
 # Hold
 # A faster cell can take hold slack from a short path through it. Swaps on paths that then miss hold, or
 # miss it by more than before, go back, as long as that path still meets setup.
