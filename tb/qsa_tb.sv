@@ -229,6 +229,7 @@ module qsa_tb;
   int latency_max = 0;
   int slot_latency [bit [12:0]];
   longint slot_accepted [bit [12:0]];
+  int slot_code [bit [12:0]];
 
   // scrub tick probes
   longint probe_ts = -1;
@@ -705,6 +706,7 @@ module qsa_tb;
     end
     slot_latency[slot] = int'(appear - entry.accepted);
     slot_accepted[slot] = entry.accepted;
+    slot_code[slot] = code;
     // A probe judged late at release carries version 0, and one that reached a slice never does.
     if (entry.ts == probe_ts) begin
       if (code == 2 && version == 0 && (probe_first_late < 0 || entry.accepted < probe_first_late)) begin
@@ -1641,7 +1643,114 @@ module qsa_tb;
     if (reads < 48) begin
       fail($sformatf("bench error: only %0d STATUS reads of the chain were clear of a scrub tick", reads));
     end
+    scrub_enables(tick);
     check_top_counters();
+  endtask
+
+  // Enables after a scrub tick. Every bank takes the tick alike, and busy covers the scrub's read, compare
+  // and write buffer, so a slice whose scrub clears a word keeps its root gate open over the same edges
+  // whichever of its banks holds that word. After a fresh core reset, ticks 2 to 17 visit words 1 to 16.
+  // For each of them slices 0 to 3 get a stale word in one bank (another bank at every tick), slice 4 in
+  // all four banks, slice 7 in two, and slices 5 and 6 in none. One STATUS read per tick is raised at the
+  // first reg_clk edge from six cycles before it. reg_clk drifts against the ticks, so the reads sample
+  // different points of the wake window, and each must show equal enables within each of the two groups.
+  task automatic scrub_enables(longint known_tick);
+    localparam int TICKS = 16;
+    localparam bit [7:0] CLEARING = 8'b1001_1111;
+    longint phase;
+    longint tick;
+    longint ts;
+    longint request_cycle;
+    longint ack_cycle;
+    int tail_reads;
+    bit [31:0] data;
+    bit [31:0] qid;
+    bit stale [TICKS][8][4];
+    bit [7:0] awake;
+
+    phase = (known_tick - core_release) % 1024;
+    start_block();
+    cycle_limit = core_release + 1024 * (TICKS + 2) + 3000;
+    for (int j = 0; j < TICKS; j++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          case (slice)
+            0, 1, 2, 3: stale[j][slice][bank] = bank == (slice + j) % 4;
+            4: stale[j][slice][bank] = 1'b1;
+            7: stale[j][slice][bank] = bank == j % 4 || bank == (j + 1) % 4;
+            default: stale[j][slice][bank] = 1'b0;
+          endcase
+        end
+      end
+    end
+
+    // stale words, then newest_ts 5.5 epochs on, then fresh words
+    ts = now_ts();
+    for (int j = 0; j < TICKS; j++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          if (stale[j][slice][bank]) begin
+            send(bank, bank_word_slot(slice, bank, j + 1), ts, qid_counter + 32'(32 * j + 4 * slice + bank), 1, 1);
+          end
+        end
+      end
+    end
+    drain();
+    for (int step = 0; step < 4; step++) begin
+      ts = longint'(released_ts_max) + UNITS_2_28 * 11 / 8;
+      send(step % 4, {5'd25, 8'(step)}, ts, qid_counter + 32'(1024 + step), 1, 1);
+      drain();
+    end
+    ts_origin = longint'(released_ts_max) + 100 - cycle;
+    ts = now_ts();
+    for (int j = 0; j < TICKS; j++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          if (!stale[j][slice][bank]) begin
+            send(bank, bank_word_slot(slice, bank, j + 1), ts, qid_counter + 32'(32 * j + 4 * slice + bank), 1, 1);
+          end
+        end
+      end
+    end
+    drain();
+    if (cycle > core_release + 2048 + phase - 100) begin
+      fail("bench error: the words for the scrub enable reads were not ready before tick 2");
+    end
+
+    tail_reads = 0;
+    for (int j = 0; j < TICKS; j++) begin
+      tick = core_release + 1024 * (j + 2) + phase;
+      wait_cycles(int'(tick - 6 - cycle));
+      csr_access(1'b0, REG_STATUS, 32'd0, data, request_cycle, ack_cycle);
+      awake = data[15:8];
+      $display("idle_latency: STATUS read raised %0d cycles after scrub tick %0d sees enables %08b", request_cycle - tick, j + 2, awake);
+      if ((awake & CLEARING) != 8'h00 && (awake & CLEARING) != CLEARING) begin
+        fail($sformatf("slices whose scrubs clear a word show enables %08b at tick %0d", awake & CLEARING, j + 2));
+      end
+      if ((awake & ~CLEARING) != 8'h00 && (awake & ~CLEARING) != ~CLEARING) begin
+        fail($sformatf("slices whose scrubs clear nothing show enables %08b at tick %0d", awake & ~CLEARING, j + 2));
+      end
+      if ((awake & CLEARING) == CLEARING && (awake & ~CLEARING) == 8'h00) begin
+        tail_reads++;
+      end
+    end
+    $display("idle_latency: %0d of %0d reads fell where only the clearing scrubs keep their slices awake", tail_reads, TICKS);
+    if (tail_reads == 0) begin
+      fail("bench error: no STATUS read fell where only the clearing scrubs keep their slices awake");
+    end
+
+    // Every stale word now reads as never written, and every fresh one as written.
+    ts = now_ts();
+    for (int j = 0; j < TICKS; j++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          qid = qid_counter + 32'(32 * j + 4 * slice + bank);
+          send(bank, bank_word_slot(slice, bank, j + 1), ts, qid, stale[j][slice][bank] ? 1 : 3, 1);
+        end
+      end
+    end
+    drain();
+    qid_counter += 32'd2048;
   endtask
 
   task automatic run_same_slot();
@@ -2392,8 +2501,69 @@ module qsa_tb;
     send(1, slot, now_ts() + 50, 32'd1, 1, 1);
     wait_cycles(400);
     drain();
+    scrub_after_bist();
     check_top_counters();
     check_slice_counters();
+  endtask
+
+  // Scrub visits after BIST. The full March C- above spans at least two scrub ticks. However the banks take
+  // up requests that come during BIST, they all get the same ones and have no entry reads, so the four banks
+  // of a slice must go on visiting the same word at every tick. Each tick moves a scrub pointer by at most
+  // one word, so words 0 to ticks + 3 of every bank of slice 5 are written, made stale, and probed after two
+  // more ticks. Each word must read as cleared in all four banks or in none.
+  task automatic scrub_after_bist();
+    longint next_tick;
+    longint ts;
+    int words;
+    int cleared [4];
+    bit [3:0] banks_cleared;
+    bit [12:0] slot;
+
+    words = int'((cycle - core_release) / 1024) + 4;
+    ts = longint'(released_ts_max) + 100;
+    for (int word = 0; word < words; word++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        send(bank, bank_word_slot(5, bank, word), ts, qid_counter + 32'(4 * word + bank), 1);
+      end
+    end
+    drain();
+    for (int step = 0; step < 4; step++) begin
+      ts = longint'(released_ts_max) + UNITS_2_28 * 11 / 8;
+      send(step % 4, {5'd25, 8'(step)}, ts, qid_counter + 32'(4 * words + step), 1);
+      drain();
+    end
+    ts_origin = longint'(released_ts_max) + 100 - cycle;
+    next_tick = core_release + 1024 * ((cycle - core_release) / 1024 + 1);
+    wait_cycles(int'(next_tick + 1024 + 100 - cycle));
+
+    ts = now_ts();
+    for (int word = 0; word < words; word++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        send(bank, bank_word_slot(5, bank, word), ts, qid_counter + 32'(4 * word + bank));
+      end
+    end
+    drain();
+    for (int bank = 0; bank < 4; bank++) begin
+      cleared[bank] = 0;
+    end
+    for (int word = 0; word < words; word++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        slot = bank_word_slot(5, bank, word);
+        banks_cleared[bank] = slot_code[slot] == 1;
+        if (slot_code[slot] == 1) begin
+          cleared[bank]++;
+        end
+      end
+      if (banks_cleared != 4'b0000 && banks_cleared != 4'b1111) begin
+        fail($sformatf("after BIST the scrubs of slice 5 cleared word %0d in banks %04b only", word, banks_cleared));
+      end
+    end
+    $display("bist: the scrubs after BIST cleared %0d, %0d, %0d and %0d of %0d words in banks 0 to 3", cleared[0], cleared[1],
+             cleared[2], cleared[3], words);
+    if (cleared[0] < 2) begin
+      fail($sformatf("only %0d stale words were cleared in two scrub ticks", cleared[0]));
+    end
+    qid_counter += 32'(4 * words + 4);
   endtask
 
   task automatic bist_end();
