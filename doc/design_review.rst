@@ -398,3 +398,48 @@ specification by which a test could tell it from the design.
   but not their phase after a reset. It now gives the phase (*Carnotite-QSA
   block specification*, section *Scrub rule*), and ``idle_latency``, which
   finds the tick at the ports, catches the mutant.
+
+The slice is tested where it stands, by the same bench at ``dut.u_slice_0``,
+and its mutants check puts each mutant into all eight slices. On the slice
+RTL and bench of commit 102d670, which stay the same up to commit 4be9170,
+that check catches 27 of 30 mutants over all modules and 19 of 20 in control
+logic, and four survive. Mutants 17, 19 and 30 change what the ports
+show, and the bench of commit 34482ed catches them, so the check there
+catches 30 of 30 and 19 of 20. Mutant 101 survives, because the
+specification leaves open the only pins on which it differs.
+
+* Mutant 17 drops the compare stage (``cas_valid`` and ``result_write``) from
+  bank 2's share of ``busy``, and mutant 19 drops the write buffer
+  (``buffer_valid[0]``) from bank 3's share. While entries flow, other terms
+  keep ``busy`` high, so both show only after a scrub that clears a word in
+  that bank alone. In a review build the slice's enable, as ``STATUS[15:8]``
+  reads it, then skips one edge in the middle of the wake window and passes
+  one more at its end (17), or closes one edge early (19). The specification
+  has ``busy`` cover the compare stage and the write buffer of every bank
+  (*Carnotite-QSA interface*, section *Slice ports*), so the window cannot
+  depend on which bank holds the cleared word. ``idle_latency`` now gives
+  slices stale words in different banks at 16 scrub ticks and requires equal
+  enables for all slices whose scrubs clear a word. In the review build 17
+  fails 4 and 19 fails 3 of its 16 reads.
+* Mutant 30 lets bank 2 take up a scrub request while BIST runs. Its scrub
+  pointer then moves once for every tick that falls in March C-, while the
+  other banks take the waiting request up once after the init sweep, so bank
+  2 visits other words from then on. The specification does not say how
+  requests that come during BIST are taken up, but every bank gets the same
+  ones, so the banks of a slice must stay in step. ``bist`` now makes words 0
+  to 8 of every bank of slice 5 stale after the last BIST and probes them two
+  ticks later. With the mutant, words 3 to 6 are cleared in some banks only.
+* Mutant 101 makes each return lane register load in every clocked cycle, so
+  in a cycle without a verdict for its lane ``retL_verdict`` goes to zero
+  instead of holding the last verdict. The specification defines
+  ``retL_verdict`` only together with ``retL_valid`` (*Carnotite-QSA
+  interface*, section *Slice ports*). Both readers of these pins, the slice
+  counters and the reorder buffer's return lane registers, load only where
+  the valid is high, so nothing after them changes. A review build with the
+  mutant on both lanes ran all 12 runs at commit 4be9170 and was compared
+  with the design in every core cycle. The top's ports (ready, verdict port,
+  register port and BIST outputs) and the eight slice enables matched in every
+  run, while slice 0's ``ret0_verdict`` and ``ret1_verdict`` differed in
+  2,403 (``full_load``) to 150,073 (``wrap``) cycles, and in none in
+  ``idle``. Only the value of the verdict pins between verdicts shows this
+  mutant, and no test of the ports can judge it.
