@@ -193,6 +193,12 @@ lanes before judging them. Lanes 0 to ``r`` are clear to leave when the pool
 holds more than ``r`` entries and no entry with at most ``r`` entries ahead of
 it is blocked by router room, which is the same prefix rule.
 
+Some release registers hold equal values: ``rel_code`` bits 0 and 2 of a lane
+are both set only for a disabled slice, and bit 1 equals the lane's expiry flag
+that feeds the counters. Synthesis would merge such flops, so the release
+registers carry a keep attribute and every register of the RTL stays a flop
+of the netlist, which sign-off's RTL check needs to pair them by name.
+
 Router
 ------
 
