@@ -328,7 +328,9 @@ None of these is in the repository.
        valid, which keeps the gate open one cycle longer. The credit must stay
        unregistered, because its loop has no cycle to spare at depth 4, so a
        miss there means giving up that queue's gate.
-     - open: no placed run of the change
+     - covered: sign-off's slack check times every gate enable and meets
+       setup at SS (+10.6 ps) and hold at FF (+8.7 ps) on the routed top of
+       run top-13, and flat timing finds no miss into or out of a slice
    * - R24
      - The per-entry clocking is written on commit 768e643, before the return
        lane registers and the port's capture. Its specification text rewrites

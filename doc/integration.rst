@@ -159,9 +159,10 @@ whose access and read data are held steady behind two-flop synchronizers, and
 check (``test_bist_run`` is held high in mode ``bist``). No chain mixes the
 clocks, so scan shift needs no phase relation either. There are no divided or
 generated clocks. The timing uses 35 ps of setup and 8 ps of hold uncertainty,
-with setup judged at SS and hold at SS and FF. On the routed top of run top-12
+with setup judged at SS and hold at SS and FF. On the routed top of run top-13
 the insertion delay from the ``core_clk`` pin to the latest top register is
-575.1 ps at SS.
+527.5 ps at SS, and each slice's registers are clocked within 15 ps of the top
+registers' mean.
 
 Resets
 ======
@@ -295,10 +296,8 @@ Chain ``i`` below 16 runs through slice ``i/2`` and is shifted on
 ``core_clk``, and chain 16 is shifted on ``reg_clk``. Every chain is
 non-inverting from pin to pin. ``make scan-shift`` shifts patterns through
 every chain of the final netlists, and ``make scan-capture`` checks one
-capture edge flop by flop, which passed on all 17 chains of top-12 and both of
-slice-8. The RTL on the main line adds the reorder buffer's return lane
-registers to chains 0 to 15 and the register port's 43 access registers to
-chain 16, so the chains of the next layout are longer than these.
+capture edge flop by flop, which passed on all 17 chains of top-13 and both of
+slice-8.
 
 Memory BIST
 -----------
@@ -313,7 +312,7 @@ Memory BIST
    on the ingress ports after about 256 cycles.
 
 ``STATUS[2]`` and ``STATUS[3]`` show the same results over the register port.
-``make bist-final`` runs this sequence on the final netlists of top-12 and
+``make bist-final`` runs this sequence on the final netlists of top-13 and
 slice-8. There ``test_bist_done`` rose 2,573 cycles after ``test_bist_run``
 with ``test_bist_fail`` low, and each planted stuck cell raised the fail of
 its own slice only.
@@ -385,8 +384,6 @@ These figures are estimates, for the reasons given:
 * The top's IR drop counts each slice at the power of the slice's own run
   (23.08 mW, slice-7), and the figure at 1.25 times full load scales the
   measured drop, which holds because static analysis is linear in the load.
-* The power ratios after the clocking change come from a synthesized top
-  without wires or clock tree (run power-est) until it is laid out.
 
 What stays open
 ===============

@@ -1,4 +1,4 @@
-Closure of the top, class by class (top-9 to top-12)
+Closure of the top, class by class (top-9 to top-13)
 ====================================================
 
 Run top-9 was the first full pass of the top: routed to GDS with 954
@@ -14,6 +14,24 @@ the figures before and after.
 Runs top-10 and top-11 were judged at global route in the session before and
 their builds were lost with their machine, top-11 during its first detailed
 pass. Their figures stand in ``runs.csv``.
+
+Run top-13 rebuilds the top from synthesis once more, at commit 4be9170 with
+the finish step of 6b6b446, against the same slice-8 views. It takes up what
+top-12 left open, and the sections below end with its figures. In short:
+
+==========================================  ======================  ======================
+figure                                      top-12                  top-13
+==========================================  ======================  ======================
+violations after each detailed pass         38,215, 9,179, 6,262,   29,864, 4,753, 3,112,
+                                            274, 0                  45, 5, 5, 0
+setup at SS / hold at FF (sign-off)         -28.0 / -2.3 ps         +10.6 / +8.7 ps
+pins over the slew limit                    1                       0 (worst 0.3167 ns)
+RTL check, registers differing              3,763 of 7,130          0
+slice registers against the top mean        -121.1 ps (slice 7)     -14.1 to +6.1 ps
+skew across top flops (routed, SS)          91.1 ps                 73.1 ps
+M6.AUX.3 ('M6 may not bend')                79,388                  see the DRC part
+M2 stubs missing from the GDS               0                       10 (listed)
+==========================================  ======================  ======================
 
 Routing convergence (routing, drc, lvs)
 ---------------------------------------
@@ -87,6 +105,31 @@ Sign-off's routing check passes on top-12, and so does LVS (metal and vias
 traced to the cells' pins, as the kit has no LVS deck), so the pending rows
 ``qsa_top:routing`` and ``qsa_top:lvs`` are gone. The deck (379 of 1,891 windows) fails on one rule alone, 79,388 M6.AUX.3 errors ('M6 may not bend'), most likely at the grid's M6 patch and via pads; that is not yet confirmed.
 
+Top-13 is built with the square patch removed (``pdn_pads.tcl``), which
+leaves the union of the two via pads, a 0.070 x 0.032 um rectangle, at each
+rail under each strap. The M6 spacing errors after the second pass fell from
+3,090 to 74, and the route took seven passes and 1 hour 25 minutes::
+
+    [INFO DRT-0199]   Number of violations = 29864.
+    [INFO DRT-0199]   Number of violations = 4753.
+    [INFO DRT-0199]   Number of violations = 3112.
+    [INFO DRT-0199]   Number of violations = 45.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The bends that the deck found on top-12 sit exactly where the patch crossed
+the pads: the marker corners at x = 176.552 and 176.606 um are the patch's
+edges and y = 160.903 and 160.935 um the pad's. Sign-off's LVS check on
+top-13 finds 10 wires of the database missing from the GDS, each a 6 nm stub
+of M2. The router ended each of those wires with a segment 3 nm long and no
+extension, and KLayout, which the flow uses to stream the DEF into the GDS,
+ends such a wire at its last point, while the database extends the segment
+before it by half the wire's width. Reading with joined paths changed
+nothing. The stubs open or short no net (the check's other items pass), and
+the row ``qsa_top:lvs`` lists them until the flow writes the database's own
+shapes into the GDS.
+
 Setup out of the slices into the reorder buffer (slack)
 -------------------------------------------------------
 
@@ -131,6 +174,29 @@ setup TNS                        -1.207 ns                   -0.356 ns
 hold                             -14.1 ps, 2 to 3 endpoints  -2.3 ps, 1 endpoint (FF)
 flat timing, setup / hold        -72.4 / -24.0 ps            -28.0 / -2.3 ps
 ===============================  ==========================  ==========================
+
+Top-13 keeps 30 ps of setup and 20 ps of hold back in repair after the tree
+and at global route, and met both there (+29.6 and +20.0 ps). After routing
+the flow read +1.0 ps of setup, and the finish step repairs what is short of
+10 ps in place (``final_eco.tcl``): it swaps the logic cells of each such path
+to SLVT, which changes no footprint, pin or wire. ``repair_timing`` could not
+be used for that on a routed database. It hands the nets of every changed
+cell to the global router, which deleted the detailed wires of 246 nets when
+it was tried on top-12's database, and the script now stops if any routed
+net loses its wires. On top-12's database the swaps took sign-off's setup
+from -28.0 to +12.4 ps, and on top-13 79 swaps took the flow's from +1.0 to
++10.6 ps::
+
+    final_eco: round 0, 8 paths below 10 ps, 79 cells swapped
+    final_eco: 0 drivers over the slew limit swapped to SLVT
+    pass setup/func/SS: 0.010571 ns, u_dispatch.u_pool.valid[4]$_DFF_P_/QN
+         to u_dispatch.route_entry[118]$_DFF_P_/D
+    pass hold/func/FF: 0.00866 ns, u_dispatch.route_entry[80]$_DFF_P_/QN
+         to u_dispatch.u_pool.row[9][1]$_DFF_P_/SI
+
+Flat timing (``make flat-timing``) gives +10.6 ps of setup at SS and +8.2 ps
+of hold at FF, and nothing into or out of a slice comes within 18 ps. The
+rows ``qsa_top:slack`` and ``flat_timing`` are gone.
 
 Clock tree (clocks and the skew target)
 ---------------------------------------
@@ -177,6 +243,21 @@ With the routed parasitics the top flops' mean came 41.5 ps earlier (568.2
 to 526.7 ps) and slice 7's registers 67.3 ps earlier (472.9 to 405.6 ps).
 That stays listed as ``top_clock_slices``.
 
+Slices 0, 3 and 7, the ones at the ends of the trunk, were wired straight to
+their stations on the view that they would come latest. After the gated
+groups and the top taps were padded they came earliest instead, with no tap
+to pad. Top-13 gives every slice a tap, removes the tree builder's 745 dummy
+loads before the balance (0.13 mW on top-12 in every cycle, with arrivals
+that are balanced again anyway) and pads with BUFx2. On the routed top::
+
+    core_clk top flops  min 454.4  mean 484.3  max 527.5  skew 73.1 ps
+    u_slice_7  registers 470.2 (446.8 to 493.6)  from the top mean  -14.1 ps
+    PASS core_clk_slices    slice registers within 100 ps of the top flops' mean of 484.3 ps
+    PASS core_clk_insertion 527.5 ps at the latest sink, at most 700
+
+Sign-off's clocks check passes (port skew 43.9 ps at SS against 58.8), and
+the row ``top_clock_slices`` is gone.
+
 Slew, capacitance and hold at the ports (electrical)
 -----------------------------------------------------
 
@@ -187,6 +268,31 @@ stitches scan chains between neighbouring flops, and repairs hold at the
 ``core_clk`` inputs against an external delay 20 ps below the budget. On
 top-12 one pin is left, ``_099023_/Y`` at 0.3223 ns against 0.32 ns at SS,
 and no load is over its limit.
+
+On top-13 no pin is over its limit (worst ``place22838/Y`` at 0.3167 ns), and
+the row ``qsa_top:electrical`` is gone. The finish step would swap a logic
+driver that is over the limit to SLVT; on top-12's database that was the one
+pin, and on top-13 there was none.
+
+RTL check (rtl)
+---------------
+
+On top-12 sign-off's RTL check found no partner for 2,221 registers of the
+RTL and 1,862 of the netlist, and so counted 3,763 as differing. The check
+pairs registers by name. The router's queues and the merge pool are arrays
+written one word at a time, which synthesis takes as memories, and
+``memory -nomap`` narrowed them to the bits that can change and joined their
+words into wide ones before ``memory_map`` named the flops. ``valid[7][2]``
+became ``valid[0][23]``, and every ``ahead[i][j]`` moved one bit down, so that
+the netlist had ``ahead[i][i]``, which the RTL holds at zero. In the release
+stage ``rel_expired`` and ``rel_code`` bit 2 of each lane hold the same values
+as other ``rel_code`` bits and were merged with them, and ``next_ticket`` took
+the name of ``lane_ticket[0]``. The top's synthesis now maps every memory to
+flops at its RTL shape (``QSA_MEM_MAP_EARLY``; the slice keeps its signed-off
+netlist), and those release registers carry a keep attribute. On top-13 the
+check proves every register, clock, reset and output, and the row
+``qsa_top:rtl`` is gone. The synthesized area of the top's own logic grew by
+about 1%.
 
 Abstract (macros)
 -----------------
@@ -265,6 +371,8 @@ the database already holds, repaired setup and hold before routing::
     eco: 152 cells new, moved or resized
     eco: wires of 31 nets cleared
 
-Its detailed route (``eco-top-route``, 12 threads) was still in its first
-pass when this record was written (2,086 violations at 80% of it), so no
-routed ECO layout exists and the figures above are top-12's.
+Its detailed route (``eco-top-route``, 12 threads) stopped in its second
+pass after 43 minutes with DRT-1231 on a flop that the repair had not touched
+(``u_reorder_buffer.metadata[0][130]``), as top-9e's had. The eco variant is
+gone from the flow. Its place is taken by the Vt swaps of the finish step
+(see the section on slack), which need no routing.

@@ -69,3 +69,6 @@ slice-8,qsa_slice,signoff,15.9,,5.3,,0,2826,17933,914adab,slice rebuilt on the f
 top-12,qsa_top,5_1_grt,0.6,,10.0,0,,9947,69067,c949792,final RTL (release stage counts retiring tickets) on slice-8's routed views with the tree of c6440af (lone gated flops padded to their tap's latest gate; leaf nets with dummy loads split): no overflow (M2 30.2% M3 24.9% M4 24.0% M5 6.6% M6 11.5% M7 0.05%); 1.082 m of wire; setup and hold met in the flow after 305 resizes and 267 hold buffers; design checks at placement parasitics: skew 106.8 ps (was 169.8 in top-11); insertion 635.4 ps; slices -95.3 to -18.3 ps from the top mean; 96.3% gated; SLVT 1.2%; utilization 66.9%
 top-12,qsa_top,5_2_route,,,,,0,,,c949792,detailed route without a cap on 12 threads: 38215 9179 6262 274 and 0 violations in five passes (1 h 41 min; 28 GB at the peak); no antenna violation; 935125 um of signal wire
 top-12,qsa_top,signoff,-28.0,-355.6,-2.3,,,9946,78735,0e7c702,sign-off in parts on the routed top (function part at 0e7c702; layout part; drc alone): passes structure crossings equiv grid macros power lvs parasitics corners gatesim ir routing clocks exceptions constrained sdc design bench coverage mutants (29 of 30) size (60875 cells); open slack (33 setup endpoints at SS; one hold endpoint at FF) and electrical (one pin 0.3223 ns against 0.32); rtl fails (463 registers differ and 3300 unmatched; cause not found); flat timing gives the same slacks; design checks: skew 91.1 ps and insertion 575.1 ps pass while slice 7 sits 121.1 ps before the top mean
+top-13,qsa_top,5_1_grt,29.6,,20.0,0,,10336,74878,4be9170,RTL of 4be9170 (keep on the release registers) synthesized with memories mapped at their RTL shape; square M6 grid patches removed; a tap for every slice; BUFx2 balance pads and no dummy loads; repair keeps 30 ps of setup and 20 ps of hold back: no overflow (M2 30.3% M3 25.1% M4 23.5% M5 7.0% M6 9.6% M7 0.08%); 1.075 m of wire; 886 hold buffers at global route; design checks: skew 98.2 ps; insertion 593.4 ps; slices -32.3 to +18.6 ps from the top mean (top-12: -95.3 for slice 7); 96.3% gated; SLVT 1.8%; utilization 67.2%
+top-13,qsa_top,5_2_route,,,,,0,,,4be9170,detailed route without a cap on 12 threads: 29864 4753 3112 45 5 5 and 0 violations in seven passes (1 h 25 min; 28 GB at the peak); M6 spacing after the second pass 74 (top-12: 3090); no antenna violation; 922857 um of signal wire
+top-13,qsa_top,6_final,10.6,0,-6.8,,,,74878,6b6b446,finish with the Vt-swap ECO (final_eco.tcl): setup +1.0 ps before and +10.6 ps after 79 swaps to SLVT with every routed net's wires kept; the flow's own hold -6.8 ps at FF (sign-off: +8.7 ps); no driver over the slew limit

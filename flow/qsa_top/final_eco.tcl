@@ -13,9 +13,16 @@ if {![env_var_exists_and_non_empty RCX_RULES]} {
 }
 
 # Parasitics of the routed layout, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
+# extract_parasitics drops the router's patches from the database that it reads, and this session writes
+# 6_final.odb, so the extraction runs in a session of its own. On run top-13 extracting here cost 40,909
+# M2 minimum-area and 58,784 V1 enclosure errors in sign-off.
+set extract [open $::env(RESULTS_DIR)/6_eco_extract.tcl w]
+puts $extract "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
+puts $extract "define_process_corner -ext_model_index 0 X"
+puts $extract "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $extract "write_spef $::env(RESULTS_DIR)/6_eco.spef"
+close $extract
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(RESULTS_DIR)/6_eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
 }
@@ -144,4 +151,4 @@ puts "final_eco: [dict size $swapped] cells swapped to SLVT, $reverted swaps und
 puts "final_eco: after the swaps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-file delete $::env(RESULTS_DIR)/6_eco.spef
+file delete $::env(RESULTS_DIR)/6_eco.spef $::env(RESULTS_DIR)/6_eco_extract.tcl

@@ -11,83 +11,61 @@ and is built in two levels: `qsa_slice` (hardened once, placed eight times, 4 SR
 
 ![routed top, M4 to M7](runs/qsa_top_route.png)
 
-The picture shows the routed top of run top-12 (M4 to M7, from its GDS with the eight slices
+The picture shows the routed top of run top-13 (M4 to M7, from its GDS with the eight slices
 merged). The routed slice is in `runs/qsa_slice_route.png` (run slice-7, whose layout slice-8
 repeats).
 
 ## Status
 
-Not signed off. The slice signs off: `signoff run signoff/qsa_slice.toml` gives SIGNOFF PASS
-(29 checks) on run slice-8, rebuilt from the committed flow on the final RTL at commit ac86450.
-Its layout came out the same as slice-7's. The top was rebuilt from synthesis on the final RTL
-as run top-12 (flow of commit c6440af, RTL of a488c40, against slice-8's routed views). At
-global route it has no overflow, setup and hold are met in the flow, and the project's design
-checks pass, skew across the top's flops included (106.8 ps against 150). Its detailed route, without a pass cap, went 38,215, 9,179, 6,262, 274 and 0 violations in five passes (1 h 41 min on 12 threads). Sign-off ran on the routed top in three parts (function checks, layout checks, DRC), to fit the time left, and routing, LVS, macros, crossings, clocks, structure, equivalence, the grid, IR drop and gate-level simulation pass. Open are setup (-28.0 ps on 33 endpoints at SS) and hold (-2.3 ps on one endpoint at FF), one pin 3 ps over the slew limit, and the rtl check, which counts 3,763 registers as differing from the RTL while the final netlist is proved equal to the synthesized one and passes every gate-level bench run (cause not found). The DRC part fails on one rule, 79,388 M6.AUX.3 ('M6 may not bend') errors, listed with its likely cause.
+@@STATUS@@
 
-Since top-9 the reorder buffer registers its return lanes, which takes the slice-7 path off
-the critical list, and the release stage counts retiring tickets as free in their own cycle,
-which keeps `full_load` at 3.977 entries a cycle or more over 30 seeds. The register port
-captures the host's access on `reg_clk`. The clock tree pads lone gated flops to the latest
-gate of their own tap and splits the long leaf nets that the tree builder had given a dummy
-load. The top is floorplanned with the routed slice's views, and its own abstract keeps the
-decode block's notch free. Each class of violation, its cause and fix, and the figures before
-and after are in `runs/qsa_top_closure.rst`.
+Since top-12 the top's synthesis maps the router queues and merge pool to flops at their RTL
+shape, so that sign-off's RTL check can pair every register by name, and the release registers
+that hold equal values are kept apart. The grid's square M6 patch between the M5-M6 and M6-M7
+vias is gone. Every slice has a clock tap that the balance can pad, the tree builder's dummy
+loads are removed and the balance pads are the smallest buffers. Repair keeps 30 ps of setup
+and 20 ps of hold back before routing, and the finish step swaps the logic of any path still
+short of 10 ps to SLVT, in place and without rerouting. Each class of violation, its cause and
+fix, and the figures before and after are in `runs/qsa_top_closure.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | rtl-b, f846f8d; slice-8 sign-off |
-| throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices | 18 of 18 pass (3.989 to 3.994) | `make bench-depth`, f846f8d |
-| latency from idle | at most 16 cycles | 11 | bench `idle_latency`; slice-8 sign-off |
-| bench, coverage, mutants (RTL) | all pass | 12 runs pass; lines 99.9%, branches 99.8%; mutants 28 of 30 and 19 of 20 in control logic at the top (29 of 30 with both new benches), 27 of 30 and 19 of 20 at the slice | `signoff run --only design,bench,coverage,mutants`, 694aaa3 and 83725d3 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-8, ac86450 |
+| sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | rtl-b, f846f8d; top-13 sign-off |
+| throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices | 18 of 18 pass (3.989 to 3.994) | `make bench-depth`, f846f8d; again in CI at 1218188 |
+| latency from idle | at most 16 cycles | 11 | bench `idle_latency`; top-13 and slice-8 sign-off |
+| bench, coverage, mutants (RTL) | all pass | 12 runs pass; lines 99.9%, branches 99.8%; mutants 29 of 30 and 20 of 20 in control logic at the top, 30 of 30 and 19 of 20 at the slice | `signoff run`, 1218188 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-8 layout, 2a7bc69 |
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-8 sign-off |
 | slice DRC, LVS, routing | clean | clean | slice-8 sign-off |
-| top detailed route | no violation | 0 after five passes (38,215, 9,179, 6,262, 274, 0); no antenna violation | top-12, c949792 |
-| top sign-off | SIGNOFF PASS | not signed off; in parts: 20 checks pass (routing, lvs, macros, crossings, clocks among them); open: slack, electrical; failed: rtl, drc (M6.AUX.3) | top-12, 0e7c702 and 03a8f2f |
-| top setup SS / hold FF, routed | no violation | -28.0 ps (33 endpoints) / -2.3 ps (1 endpoint); top-9: -66.2 / -14.1 | top-12 sign-off |
-| top slew, capacitance | within the limits | one pin at 0.3223 ns against 0.32 ns; top-9: 46 pins and one load | top-12 sign-off |
-| flat timing, both levels | no violation | setup -28.0 ps SS, hold -2.3 ps FF, the same paths as sign-off; no miss into or out of a slice | `make flat-timing`, top-12 and slice-8 |
-| top clock: skew across top flops | at most 150 ps | 91.1 ps (top-9: 164.4); sign-off's clock slew 58.2 ps and port skew 56.0 ps pass | design checks, routed top-12 (SS) |
-| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 575.1 ps; slice 7 at -121.1 ps (missed), the others within 100 | design checks, routed top-12 (SS) |
-| top static IR drop | at most 2.0% | 1.18% VDD, 1.07% VSS, fed from the 216 bump points (estimate: each slice counts with its own run's power) | top-12 sign-off |
-| scan shift, every chain | every bit through | 17 top chains and 2 slice chains, 17,605 cycles: pass | `make scan-shift`, top-12 and slice-8 |
-| scan capture | each chain observes its logic | pass | `make scan-capture`, top-12 and slice-8 |
-| memory BIST on the final netlists | done, no fail; a planted stuck cell fails | done after 2,573 cycles with `test_bist_fail` low; every planted stuck cell raises it | `make bist-final`, top-12 and slice-8 |
-| four-state reset simulation | no X after reset | pass | `make reset-x`, 0e7c702 |
-| idle power, standard cells | at most 15% of full load | 8.1% (2.90 of 35.79 mW) | `make power-final`, routed top-12 and slice-8 |
-| quarter-load power, standard cells | at most 40% of full load | 40.8% (14.61 of 35.79 mW, missed; top-9: 44.3%) | `make power-final`, routed top-12 and slice-8 |
-| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final`, routed top-12 |
-| top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 60,040 counted by the size check on top-9's netlist: pass | `signoff run --only size`, 768e643 |
-| flops behind clock gates | at least 92% at each level | slice 98.2%, top 96.3% | design checks, slice-8 and top-12 at global route |
-| SLVT share | at most 35% of instances | top 1.2%, whole design 1.1% | design checks, top-12 at global route |
+| top detailed route | no violation | 0 after seven passes (29,864, 4,753, 3,112, 45, 5, 5, 0); no antenna violation | top-13, 4be9170 |
+| top sign-off | SIGNOFF PASS | @@TOPSIGNOFF@@ | top-13, 1218188 |
+| top setup SS / hold FF, routed | no violation | +10.6 ps / +8.7 ps (top-12: -28.0 / -2.3) | top-13 sign-off |
+| top slew, capacitance | within the limits | none over; worst slew 0.3167 ns against 0.32 ns | top-13 sign-off |
+| flat timing, both levels | no violation | setup +10.6 ps SS, hold +8.2 ps FF; no miss into or out of a slice | `make flat-timing`, top-13 and slice-8 |
+| top clock: skew across top flops | at most 150 ps | 73.1 ps (top-12: 91.1); sign-off's port skew 43.9 ps | design checks, routed top-13 (SS) |
+| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 527.5 ps; slices -14.1 to +6.1 ps (top-12: slice 7 at -121.1) | design checks, routed top-13 (SS) |
+| top static IR drop | at most 2.0% | @@IR@@ | top-13 sign-off |
+| scan shift, every chain | every bit through | 17 top chains and 2 slice chains, 17,605 cycles: pass | `make scan-shift`, top-13 and slice-8 |
+| scan capture | each chain observes its logic | pass (17 chains, 40,174 flops, 32 patterns) | `make scan-capture`, top-13 and slice-8 |
+| memory BIST on the final netlists | done, no fail; a planted stuck cell fails | done after 2,573 cycles with `test_bist_fail` low; every planted stuck cell raises it | `make bist-final`, top-13 and slice-8 |
+| four-state reset simulation | no X after reset | pass | `make reset-x`, in CI at 1218188 |
+| idle power, standard cells | at most 15% of full load | @@IDLE@@ | `make power-final`, routed top-13 and slice-8 |
+| quarter-load power, standard cells | at most 40% of full load | @@QUARTER@@ | `make power-final`, routed top-13 and slice-8 |
+| SRAM enabled only in access cycles | every bank within its bound | @@SRAM@@ | `make power-final`, routed top-13 |
+| top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 61,279 counted by the size check: pass | top-13 sign-off |
+| flops behind clock gates | at least 92% at each level | slice 98.2%, top 96.3% | design checks, slice-8 and routed top-13 |
+| SLVT share | at most 35% of instances | top 1.9%, whole design 1.3% | design checks, routed top-13 |
 | slice utilization at start | 54% | 54.0% | slice-8 design checks |
-| channel width between slices | at most 12 um | 10.75 um | top-12 design checks |
+| channel width between slices | at most 12 um | 10.75 um | top-13 design checks |
 
 What is open:
 
-- Setup misses by 28.0 ps at SS on 33 endpoints, worst from the merge pool's valid flags into the
-  route registers, the path that the release stage's ticket count joined; hold misses by 2.3 ps
-  at FF on one endpoint. The flow met both at global route. The timing ECO (run top-12e) repairs both before routing (+10.2 and +8.0 ps); its detailed route had not finished.
-- One pin (`_099023_/Y`) is 3 ps over the slew limit at SS.
-- The rtl check counts 463 registers whose next states differ from the RTL, 3,300 left
-  unmatched and 357 undecided, all in the merge pool, release stage, route registers and router,
-  although those registers are in the netlist under their RTL names, the final netlist is proved
-  equal to the synthesized one and all 24 gate-level bench runs pass. Top-9's netlist, before the
-  per-entry clocking and the ticket change, proved every register. The cause is not found.
-- Slice 7's registers are clocked 121.1 ps before the top flops' mean (limit 100 ps).
-- Quarter-load power is 40.8% of full load against 40%; the top's clock tree above its gates
-  runs every cycle.
-- DRC finds 79,388 M6.AUX.3 errors ('M6 may not bend'), most likely at the grid's M6 patches (not confirmed).
-- Every one of the listed misses stands in `signoff/pending` with its figure and cause.
-- The grid still carries a 0.054 um square M6 patch at each rail under each M7 strap, a third of
-  the violations after the second detailed pass, which the router cleared by the fifth. Its
-  removal is written but not yet in a layout (`runs/qsa_top_closure.rst`).
-- The slice's mutants check passes on its rate with survivors 17, 19, 30 and 101 that have no
-  better test yet; at the top, mutant 18 (a slice root gate held open) has no behavior the
-  specification defines apart from power (*Carnotite-QSA design review*, section *Mutants that
-  no port shows*).
-- Design review R23 (new clock-gate enables fed from slice outputs): the routed top's misses
-  are not sorted by kind of endpoint, so the row stays open.
+@@OPEN@@
+- The slice's mutants check catches 30 of 30 mutants and 19 of 20 in control logic. Mutant 101
+  (the return verdict register loading in cycles without a verdict) and, at the top, mutant 18
+  (a slice root gate held open) change nothing that the specification defines at a port
+  (*Carnotite-QSA design review*, section *Mutants that no port shows*).
+- Every listed miss stands in `signoff/pending` with its figure and cause.
 
 ## Using the repository
 
