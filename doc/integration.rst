@@ -227,15 +227,15 @@ VSS     1.080%     0.180%       1.261%       1.576%, limit 3%
 Power
 =====
 
-Standard-cell power of the routed top of run top-12 with eight slices of run
+Standard-cell power of the routed top of run top-13 with eight slices of run
 slice-8 (``make power-final``, typical corner):
 
 ================  ================================  =========  =============  ===========
 Workload          Traffic                           Power      Share of full  Limit
 ================  ================================  =========  =============  ===========
-``full_load``     four entries a cycle, every bank  35.79 mW   reference
-``quarter_load``  one entry a cycle                 14.61 mW   40.8%          40%, missed
-``idle``          no entries, scrub visits only     2.90 mW    8.1%           15%
+``full_load``     four entries a cycle, every bank  35.33 mW   reference
+``quarter_load``  one entry a cycle                 14.29 mW   40.5%          40%, missed
+``idle``          no entries, scrub visits only     2.67 mW    7.6%           15%
 ================  ================================  =========  =============  ===========
 
 Each slice's root clock gate opens only for the edges that an entry needs, so
@@ -388,21 +388,15 @@ These figures are estimates, for the reasons given:
 What stays open
 ===============
 
-The block is not signed off. The slice signs off (run slice-8). The top's
-routed layout of run top-12 routes clean and passes sign-off's routing, LVS,
-macros, crossings, clocks, grid and IR checks, but not all of it. What is
-open (figures from top-12):
+The block is not signed off. The slice signs off (run slice-8). The routed
+top of run top-13 meets setup and hold in every mode and corner, and passes
+sign-off's slack, electrical, clocks, RTL, equivalence, gate-level, macros,
+crossings, grid and IR checks. What is open:
 
-* Setup misses by 28.0 ps at SS on 33 endpoints (merge pool into the route
-  registers) and hold by 2.3 ps at FF on one endpoint. The timing ECO on the
-  routed database repairs both before routing, and its route has not
-  finished.
-* One pin is 3 ps over the slew limit at SS.
-* Sign-off's rtl check counts 3,763 registers as differing from the RTL,
-  while the final netlist is proved equal to the synthesized one and passes
-  every gate-level bench run. The cause is not found.
-* Slice 7's registers are clocked 121.1 ps before the top flops' mean
-  against 100 ps.
-* Quarter-load power is 40.8% of full load against 40%.
-* The reset cases R20 and R21 are specified and covered by the bench; the
-  new clock-gate enables of R23 have no separate timing figure.
+* Sign-off's routing and DRC checks fail on top-13 because the finish step's
+  extraction dropped the router's patches before the final database was
+  written. The flow now extracts in a session of its own, and the top
+  finished again has not yet been through those checks.
+* Ten 6 nm stubs of M2 at wire ends are missing from the GDS (LVS).
+* Quarter-load power is 40.5% of full load against 40%.
+* The reset cases R20 and R21 are specified and covered by the bench.

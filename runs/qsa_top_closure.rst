@@ -29,8 +29,10 @@ pins over the slew limit                    1                       0 (worst 0.3
 RTL check, registers differing              3,763 of 7,130          0
 slice registers against the top mean        -121.1 ps (slice 7)     -14.1 to +6.1 ps
 skew across top flops (routed, SS)          91.1 ps                 73.1 ps
-M6.AUX.3 ('M6 may not bend')                79,388                  see the DRC part
+M6.AUX.3 ('M6 may not bend')                79,388                  0
 M2 stubs missing from the GDS               0                       10 (listed)
+sign-off routing and DRC                    pass / M6.AUX.3         fail (patches dropped
+                                                                    by the finish step)
 ==========================================  ======================  ======================
 
 Routing convergence (routing, drc, lvs)
@@ -129,6 +131,21 @@ before it by half the wire's width. Reading with joined paths changed
 nothing. The stubs open or short no net (the check's other items pass), and
 the row ``qsa_top:lvs`` lists them until the flow writes the database's own
 shapes into the GDS.
+
+Sign-off's routing check fails on top-13 with 40,909 M2 and 4,256 M3
+minimum-area errors and 10,332 corner-spacing errors, and its DRC with
+58,784 V1.M2.EN.2 and 7,417 M2 and M3 corner-spacing markers in the hub,
+where the router had ended with no violation. Its note gives the cause::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the
+    database and the DEF before it
+
+The finish step's ECO extracted the layout in the session that then writes
+6_final.odb. It now runs the extraction in a session of its own (commit
+af43f94). The top finished again that way has not yet been through
+sign-off's routing, DRC and LVS checks, so ``qsa_top:routing`` and
+``qsa_top:drc`` are listed with this cause. M6.AUX.3 does not appear in the
+379 windows.
 
 Setup out of the slices into the reorder buffer (slack)
 -------------------------------------------------------
@@ -348,17 +365,21 @@ model)::
     idle/full_load standard-cell power 8.1% (limit 15%) pass
     quarter_load/full_load standard-cell power 40.8% (limit 40%) FAIL
 
-============================  ========  ========
-ratio                         top-9     top-12
-============================  ========  ========
-quarter load, both levels     44.3%     40.8%
-quarter load, top alone       48.9%     45.2%
-quarter load, slices alone    40.6%     36.9%
-idle                          10.4%     8.1%
-============================  ========  ========
+============================  ========  ========  ========
+ratio                         top-9     top-12    top-13
+============================  ========  ========  ========
+quarter load, both levels     44.3%     40.8%     40.5%
+quarter load, top alone       48.9%     45.2%     44.5%
+quarter load, slices alone    40.6%     36.9%     36.9%
+idle                          10.4%     8.1%      7.6%
+============================  ========  ========  ========
 
 The per-entry clocking brought the slices to 36.9%, and the top's tree above
-its gates, which runs every cycle, keeps the whole at 40.8%. It stays listed.
+its gates, which runs every cycle, keeps the whole at 40.8%. Top-13 removed
+the tree builder's dummy loads and padded the taps with BUFx2, which took the
+top's quarter-load power from 7.67 to 7.35 mW and the ratio to 40.5%
+(``make power-final``, full load 35.33 mW). After three attempts the target
+stays listed with that figure.
 
 ECO on the routed database (top-12e)
 ------------------------------------

@@ -72,3 +72,5 @@ top-12,qsa_top,signoff,-28.0,-355.6,-2.3,,,9946,78735,0e7c702,sign-off in parts 
 top-13,qsa_top,5_1_grt,29.6,,20.0,0,,10336,74878,4be9170,RTL of 4be9170 (keep on the release registers) synthesized with memories mapped at their RTL shape; square M6 grid patches removed; a tap for every slice; BUFx2 balance pads and no dummy loads; repair keeps 30 ps of setup and 20 ps of hold back: no overflow (M2 30.3% M3 25.1% M4 23.5% M5 7.0% M6 9.6% M7 0.08%); 1.075 m of wire; 886 hold buffers at global route; design checks: skew 98.2 ps; insertion 593.4 ps; slices -32.3 to +18.6 ps from the top mean (top-12: -95.3 for slice 7); 96.3% gated; SLVT 1.8%; utilization 67.2%
 top-13,qsa_top,5_2_route,,,,,0,,,4be9170,detailed route without a cap on 12 threads: 29864 4753 3112 45 5 5 and 0 violations in seven passes (1 h 25 min; 28 GB at the peak); M6 spacing after the second pass 74 (top-12: 3090); no antenna violation; 922857 um of signal wire
 top-13,qsa_top,6_final,10.6,0,-6.8,,,,74878,6b6b446,finish with the Vt-swap ECO (final_eco.tcl): setup +1.0 ps before and +10.6 ps after 79 swaps to SLVT with every routed net's wires kept; the flow's own hold -6.8 ps at FF (sign-off: +8.7 ps); no driver over the slew limit
+slice-8,qsa_slice,signoff,15.9,,5.3,,0,2826,17933,2a7bc69,slice-8's layout signed off again with the bench that catches mutants 17 19 and 30 and the release registers' keep attribute: SIGNOFF PASS (29 passed); mutants 30 of 30 and 19 of 20 in control logic
+top-13,qsa_top,signoff,10.6,0,8.7,,66282,10336,74878,1218188,one full sign-off run on the routed top finished with the in-session extraction: 26 passed (slack electrical clocks rtl equiv gatesim macros crossings grid ir power corners parasitics structure placement size design bench coverage mutants sdc constrained exceptions levels goals); routing fails (40909 M2 and 4256 M3 minimum-area and 10332 corner-spacing errors: the router's patches dropped by the finish step's extraction) and drc (58784 V1.M2.EN.2 and 7417 M2 and M3 corner-spacing markers; no M6.AUX.3); lvs open (10 M2 stubs missing from the GDS); record failed on top-12's recorded figures; own checks: design checks (skew 73.1 ps; slices -14.1 to +6.1 ps) flat timing (+10.6 / +8.2 ps) scan shift scan capture and bist-final pass; power-final 40.5% quarter and 7.6% idle

@@ -17,7 +17,22 @@ repeats).
 
 ## Status
 
-@@STATUS@@
+Not signed off. The slice signs off: `signoff run signoff/qsa_slice.toml` gives SIGNOFF PASS
+(29 checks) on run slice-8 at commit 2a7bc69, with the bench that catches the last slice
+mutants. The top was rebuilt from synthesis as run top-13 (RTL and flow of commit 4be9170, finish
+step of 6b6b446, against slice-8's routed views). Its detailed route, without a pass cap, ended
+clean after seven passes (1 h 25 min on 12 threads), and one full sign-off run at commit 1218188
+passes 26 checks: setup (+10.6 ps at SS) and hold (+8.7 ps at FF) in every mode, slew and
+capacitance, clocks, the RTL check, which now proves every register, equivalence, gate-level
+simulation, crossings, macros, grid and IR drop among them. The project's own checks pass on
+the same build, apart from quarter-load power (40.5% against 40%).
+
+Sign-off's routing and DRC checks fail on that layout, and the cause is found. The finish step
+repaired the last setup misses by Vt swaps and ran the extraction for that in the session that
+then wrote the final database, and extraction drops the router's patches, so 40,909 M2
+minimum-area and 58,784 V1 enclosure errors appeared that the router had cleared. The finish
+step now extracts in a session of its own (commit af43f94). The top finished again with it has
+not yet been through sign-off. LVS finds 10 stubs of M2, 6 nm each, missing from the GDS.
 
 Since top-12 the top's synthesis maps the router queues and merge pool to flops at their RTL
 shape, so that sign-off's RTL check can pair every register by name, and the release registers
@@ -38,20 +53,20 @@ fix, and the figures before and after are in `runs/qsa_top_closure.rst`.
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-8 sign-off |
 | slice DRC, LVS, routing | clean | clean | slice-8 sign-off |
 | top detailed route | no violation | 0 after seven passes (29,864, 4,753, 3,112, 45, 5, 5, 0); no antenna violation | top-13, 4be9170 |
-| top sign-off | SIGNOFF PASS | @@TOPSIGNOFF@@ | top-13, 1218188 |
+| top sign-off | SIGNOFF PASS | not signed off: 26 checks pass; routing and DRC fail on the patches that the finish step's extraction dropped (fixed since, not yet rerun); LVS open on 10 M2 stubs; record failed on the figures of top-12, since replaced | top-13, 1218188 |
 | top setup SS / hold FF, routed | no violation | +10.6 ps / +8.7 ps (top-12: -28.0 / -2.3) | top-13 sign-off |
 | top slew, capacitance | within the limits | none over; worst slew 0.3167 ns against 0.32 ns | top-13 sign-off |
 | flat timing, both levels | no violation | setup +10.6 ps SS, hold +8.2 ps FF; no miss into or out of a slice | `make flat-timing`, top-13 and slice-8 |
 | top clock: skew across top flops | at most 150 ps | 73.1 ps (top-12: 91.1); sign-off's port skew 43.9 ps | design checks, routed top-13 (SS) |
 | top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 527.5 ps; slices -14.1 to +6.1 ps (top-12: slice 7 at -121.1) | design checks, routed top-13 (SS) |
-| top static IR drop | at most 2.0% | @@IR@@ | top-13 sign-off |
+| top static IR drop | at most 2.0% | 1.18% (8.2 mV), fed from the 216 bump points (estimate: each slice counts with its own run's power) | top-13 sign-off |
 | scan shift, every chain | every bit through | 17 top chains and 2 slice chains, 17,605 cycles: pass | `make scan-shift`, top-13 and slice-8 |
 | scan capture | each chain observes its logic | pass (17 chains, 40,174 flops, 32 patterns) | `make scan-capture`, top-13 and slice-8 |
 | memory BIST on the final netlists | done, no fail; a planted stuck cell fails | done after 2,573 cycles with `test_bist_fail` low; every planted stuck cell raises it | `make bist-final`, top-13 and slice-8 |
 | four-state reset simulation | no X after reset | pass | `make reset-x`, in CI at 1218188 |
-| idle power, standard cells | at most 15% of full load | @@IDLE@@ | `make power-final`, routed top-13 and slice-8 |
-| quarter-load power, standard cells | at most 40% of full load | @@QUARTER@@ | `make power-final`, routed top-13 and slice-8 |
-| SRAM enabled only in access cycles | every bank within its bound | @@SRAM@@ | `make power-final`, routed top-13 |
+| idle power, standard cells | at most 15% of full load | 7.6% (2.67 of 35.33 mW) | `make power-final`, routed top-13 and slice-8 |
+| quarter-load power, standard cells | at most 40% of full load | 40.5% (14.29 of 35.33 mW, missed after three attempts; top-12: 40.8%, top-9: 44.3%) | `make power-final`, routed top-13 and slice-8 |
+| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final`, routed top-13 |
 | top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 61,279 counted by the size check: pass | top-13 sign-off |
 | flops behind clock gates | at least 92% at each level | slice 98.2%, top 96.3% | design checks, slice-8 and routed top-13 |
 | SLVT share | at most 35% of instances | top 1.9%, whole design 1.3% | design checks, routed top-13 |
@@ -60,7 +75,18 @@ fix, and the figures before and after are in `runs/qsa_top_closure.rst`.
 
 What is open:
 
-@@OPEN@@
+- Routing and DRC on the routed top: the finish step's extraction dropped the router's patches
+  before the final database was written. The fix is in the flow (commit af43f94), and the top
+  finished again with it still has to pass sign-off's routing, DRC and LVS checks. M6.AUX.3,
+  79,388 errors on top-12 where the grid's square M6 patch crossed the via pads, is gone with
+  the patch.
+- LVS: 10 stubs of M2 (6 nm each) at wire ends are missing from the GDS. The router ended each
+  of those wires with a 3 nm segment, which the database extends by half the wire's width and
+  KLayout's DEF reader does not. Reading with joined paths changed nothing.
+- Quarter-load power is 40.5% of full load against 40%, after three attempts (per-entry
+  clocking, then the top's dummy loads and balance pads). The top's clock tree above its local
+  gates runs every cycle (1.9 mW of the top's 7.67 mW at quarter load on top-12, by
+  `make power-breakdown`).
 - The slice's mutants check catches 30 of 30 mutants and 19 of 20 in control logic. Mutant 101
   (the return verdict register loading in cycles without a verdict) and, at the top, mutant 18
   (a slice root gate held open) change nothing that the specification defines at a port
