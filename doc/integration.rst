@@ -395,8 +395,8 @@ crossings, grid and IR checks. What is open:
 
 * Sign-off's routing and DRC checks fail on top-13 because the finish step's
   extraction dropped the router's patches before the final database was
-  written. The flow now extracts in a session of its own, and the top
-  finished again has not yet been through those checks.
-* Ten 6 nm stubs of M2 at wire ends are missing from the GDS (LVS).
+  written. The flow now extracts in a session of its own. The top finished
+  again that way (run top-13b) passes LVS, and its routing and DRC checks
+  have not run to the end.
 * Quarter-load power is 40.5% of full load against 40%.
 * The reset cases R20 and R21 are specified and covered by the bench.

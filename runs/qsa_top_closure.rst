@@ -128,9 +128,7 @@ of M2. The router ended each of those wires with a segment 3 nm long and no
 extension, and KLayout, which the flow uses to stream the DEF into the GDS,
 ends such a wire at its last point, while the database extends the segment
 before it by half the wire's width. Reading with joined paths changed
-nothing. The stubs open or short no net (the check's other items pass), and
-the row ``qsa_top:lvs`` lists them until the flow writes the database's own
-shapes into the GDS.
+nothing. The stubs open or short no net (the check's other items pass).
 
 Sign-off's routing check fails on top-13 with 40,909 M2 and 4,256 M3
 minimum-area errors and 10,332 corner-spacing errors, and its DRC with
@@ -142,10 +140,13 @@ where the router had ended with no violation. Its note gives the cause::
 
 The finish step's ECO extracted the layout in the session that then writes
 6_final.odb. It now runs the extraction in a session of its own (commit
-af43f94). The top finished again that way has not yet been through
-sign-off's routing, DRC and LVS checks, so ``qsa_top:routing`` and
-``qsa_top:drc`` are listed with this cause. M6.AUX.3 does not appear in the
-379 windows.
+af43f94). The same route finished again that way (run top-13b) passes
+sign-off's LVS check, with all 10 M2 stubs back in the GDS and no path that
+KLayout has to join, so the stubs came from the dropped patches as well, and
+the row ``qsa_top:lvs`` is gone. Its routing and DRC checks had not run to the
+end when this record was written, so ``qsa_top:routing`` and ``qsa_top:drc``
+stay listed with this cause. M6.AUX.3 does not appear in the 379 windows of
+top-13.
 
 Setup out of the slices into the reorder buffer (slack)
 -------------------------------------------------------
