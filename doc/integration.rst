@@ -396,7 +396,7 @@ crossings, grid and IR checks. What is open:
 * Sign-off's routing and DRC checks fail on top-13 because the finish step's
   extraction dropped the router's patches before the final database was
   written. The flow now extracts in a session of its own. The top finished
-  again that way (run top-13b) passes LVS, and its routing and DRC checks
-  have not run to the end.
+  again that way (run top-13b) passes routing, LVS and slack, and its DRC
+  check has not been run.
 * Quarter-load power is 40.5% of full load against 40%.
 * The reset cases R20 and R21 are specified and covered by the bench.

@@ -143,9 +143,9 @@ The finish step's ECO extracted the layout in the session that then writes
 af43f94). The same route finished again that way (run top-13b) passes
 sign-off's LVS check, with all 10 M2 stubs back in the GDS and no path that
 KLayout has to join, so the stubs came from the dropped patches as well, and
-the row ``qsa_top:lvs`` is gone. Its routing and DRC checks had not run to the
-end when this record was written, so ``qsa_top:routing`` and ``qsa_top:drc``
-stay listed with this cause. M6.AUX.3 does not appear in the 379 windows of
+the row ``qsa_top:lvs`` is gone. Its routing check passes as well, so
+``qsa_top:routing`` is gone. Its DRC check has not been run, so
+``qsa_top:drc`` stays listed with this cause. M6.AUX.3 does not appear in the 379 windows of
 top-13.
 
 Setup out of the slices into the reorder buffer (slack)
