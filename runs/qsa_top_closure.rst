@@ -30,9 +30,10 @@ RTL check, registers differing              3,763 of 7,130          0
 slice registers against the top mean        -121.1 ps (slice 7)     -14.1 to +6.1 ps
 skew across top flops (routed, SS)          91.1 ps                 73.1 ps
 M6.AUX.3 ('M6 may not bend')                79,388                  0
-M2 stubs missing from the GDS               0                       10 (listed)
+M2 stubs missing from the GDS               0                       10; 0 in top-13b
 sign-off routing and DRC                    pass / M6.AUX.3         fail (patches dropped
-                                                                    by the finish step)
+                                                                    by the finish step);
+                                                                    both pass in top-13b
 ==========================================  ======================  ======================
 
 Routing convergence (routing, drc, lvs)
@@ -144,9 +145,16 @@ af43f94). The same route finished again that way (run top-13b) passes
 sign-off's LVS check, with all 10 M2 stubs back in the GDS and no path that
 KLayout has to join, so the stubs came from the dropped patches as well, and
 the row ``qsa_top:lvs`` is gone. Its routing check passes as well, so
-``qsa_top:routing`` is gone. Its DRC check has not been run, so
-``qsa_top:drc`` stays listed with this cause. M6.AUX.3 does not appear in the 379 windows of
-top-13.
+``qsa_top:routing`` is gone. Its DRC check passes as well (``signoff run
+signoff/qsa_top.toml --only drc -j 6``, 60 min), so ``qsa_top:drc`` is gone::
+
+    drc: gds/wires   0 wires, vias or pins of the database are missing from the GDS
+    drc: gds/cells   0 cells differ between the GDS and the database
+    drc: deck        ran 258 rules; 0 markers in the judged rules
+    note: the deck ran on 379 of the die's 1891 windows; --seed draws others
+
+M6.AUX.3 appears neither in the 379 windows of top-13 nor in those of
+top-13b.
 
 Setup out of the slices into the reorder buffer (slack)
 -------------------------------------------------------

@@ -32,8 +32,9 @@ repaired the last setup misses by Vt swaps and ran the extraction for that in th
 then wrote the final database, and extraction drops the router's patches, so 40,909 M2
 minimum-area and 58,784 V1 enclosure errors appeared that the router had cleared. The finish
 step now extracts in a session of its own (commit af43f94). The same route finished again that
-way (run top-13b) passes sign-off's routing, LVS and slack checks (setup +10.6 ps, hold +8.7 ps),
-and the 10 stubs of M2 that the first GDS lacked are back. Its DRC check has not been run.
+way (run top-13b) passes sign-off's routing, LVS, slack and DRC checks (setup +10.6 ps, hold
++8.7 ps, no DRC marker), and the 10 stubs of M2 that the first GDS lacked are back. No full
+sign-off run has yet been made on top-13b in one piece.
 
 Since top-12 the top's synthesis maps the router queues and merge pool to flops at their RTL
 shape, so that sign-off's RTL check can pair every register by name, and the release registers
@@ -54,7 +55,7 @@ fix, and the figures before and after are in `runs/qsa_top_closure.rst`.
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-8 sign-off |
 | slice DRC, LVS, routing | clean | clean | slice-8 sign-off |
 | top detailed route | no violation | 0 after seven passes (29,864, 4,753, 3,112, 45, 5, 5, 0); no antenna violation | top-13, 4be9170 |
-| top sign-off | SIGNOFF PASS | not signed off: 26 checks pass; routing and DRC fail on the patches that the finish step's extraction dropped; LVS open on 10 M2 stubs; record failed on the figures of top-12, since replaced. Finished again (top-13b): routing, LVS and slack pass, DRC not yet run | top-13 at 1218188; top-13b at af43f94 |
+| top sign-off | SIGNOFF PASS | not signed off: 26 checks pass; routing and DRC fail on the patches that the finish step's extraction dropped; LVS open on 10 M2 stubs; record failed on the figures of top-12, since replaced. Finished again (top-13b): routing, LVS, slack and DRC pass, each run alone | top-13 at 1218188; top-13b at af43f94 and fcef9c0 |
 | top setup SS / hold FF, routed | no violation | +10.6 ps / +8.7 ps (top-12: -28.0 / -2.3) | top-13 sign-off |
 | top slew, capacitance | within the limits | none over; worst slew 0.3167 ns against 0.32 ns | top-13 sign-off |
 | flat timing, both levels | no violation | setup +10.6 ps SS, hold +8.2 ps FF; no miss into or out of a slice | `make flat-timing`, top-13 and slice-8 |
@@ -76,12 +77,12 @@ fix, and the figures before and after are in `runs/qsa_top_closure.rst`.
 
 What is open:
 
-- Routing and DRC on the routed top: the finish step's extraction dropped the router's patches
-  before the final database was written. The fix is in the flow (commit af43f94), and the top
-  finished again with it (top-13b) passes routing, LVS and slack, but its DRC check has not been
-  run. M6.AUX.3, 79,388 errors on top-12 where the grid's square M6 patch crossed the via pads,
-  is gone with the patch. No single `make signoff` from a clean checkout has been run on this
-  flow.
+- The top is not signed off in one run: top-13's full run failed routing and DRC on the
+  patches that the finish step's extraction dropped; the fix is in the flow (commit af43f94),
+  and the same route finished with it (top-13b) passes routing, LVS, slack and DRC, each run
+  alone. M6.AUX.3, 79,388 errors on top-12 where the grid's square M6 patch crossed the via
+  pads, is gone with the patch. No single `make signoff` from a clean checkout has finished on
+  this flow.
 - Quarter-load power is 40.5% of full load against 40%, after three attempts (per-entry
   clocking, then the top's dummy loads and balance pads). The top's clock tree above its local
   gates runs every cycle (1.9 mW of the top's 7.67 mW at quarter load on top-12, by
