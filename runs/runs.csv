@@ -76,3 +76,5 @@ slice-8,qsa_slice,signoff,15.9,,5.3,,0,2826,17933,2a7bc69,slice-8's layout signe
 top-13,qsa_top,signoff,10.6,0,8.7,,66282,10336,74878,1218188,one full sign-off run on the routed top finished with the in-session extraction: 26 passed (slack electrical clocks rtl equiv gatesim macros crossings grid ir power corners parasitics structure placement size design bench coverage mutants sdc constrained exceptions levels goals); routing fails (40909 M2 and 4256 M3 minimum-area and 10332 corner-spacing errors: the router's patches dropped by the finish step's extraction) and drc (58784 V1.M2.EN.2 and 7417 M2 and M3 corner-spacing markers; no M6.AUX.3); lvs open (10 M2 stubs missing from the GDS); record failed on top-12's recorded figures; own checks: design checks (skew 73.1 ps; slices -14.1 to +6.1 ps) flat timing (+10.6 / +8.2 ps) scan shift scan capture and bist-final pass; power-final 40.5% quarter and 7.6% idle
 top-13b,qsa_top,signoff,10.6,0,8.7,,,,74878,af43f94,top-13's route finished again with the ECO's extraction in a session of its own (79 swaps; flow setup +10.6 ps): no DEF path that KLayout has to join; sign-off routing lvs and slack pass (the 10 M2 stubs are back); drc not run in this session
 top-13b,qsa_top,signoff drc,,,,,0,,,fcef9c0,DRC check alone on the route finished again (signoff --only drc -j 6: 60 min): 0 markers in the judged rules over 379 of 1891 windows; no wire or cell differs between GDS and database; the pending row qsa_top:drc removed
+slice-8,qsa_slice,signoff release,15.9,,5.3,,0,2826,17933,e1ea378,signoff --release -j 3 on slice-8's layout: SIGNOFF PASS (29 passed; frozen antenna rebuilt levels faults not applicable)
+top-13b,qsa_top,signoff release,10.6,0,8.7,,0,10336,74878,e1ea378,signoff --release -j 5 on top-13b's layout (100 min): SIGNOFF PASS (30 passed; frozen antenna rebuilt faults not applicable); 922860 um of wire; 196.3 mW at full load with the SRAM estimate

@@ -17,24 +17,28 @@ repeats).
 
 ## Status
 
-Not signed off. The slice signs off: `signoff run signoff/qsa_slice.toml` gives SIGNOFF PASS
-(29 checks) on run slice-8 at commit 2a7bc69, with the bench that catches the last slice
-mutants. The top was rebuilt from synthesis as run top-13 (RTL and flow of commit 4be9170, finish
-step of 6b6b446, against slice-8's routed views). Its detailed route, without a pass cap, ended
-clean after seven passes (1 h 25 min on 12 threads), and one full sign-off run at commit 1218188
-passes 26 checks: setup (+10.6 ps at SS) and hold (+8.7 ps at FF) in every mode, slew and
-capacitance, clocks, the RTL check, which now proves every register, equivalence, gate-level
-simulation, crossings, macros, grid and IR drop among them. The project's own checks pass on
-the same build, apart from quarter-load power (40.5% against 40%).
+Signed off on the sign-off command's release bars, with one own target missed. `signoff run
+signoff/NAME.toml --release` gives SIGNOFF PASS at both levels at commit e1ea378: 29 checks on
+the routed slice of run slice-8 and 30 checks on the routed top of run top-13b, whose eight
+slices are slice-8's layout (`runs/qsa_release.rst`). The top meets setup by +10.6 ps at SS and
+hold by +8.7 ps at FF in every mode, routes and passes DRC and LVS with no marker, and proves
+every register against the RTL. The project's own checks pass on top-13, whose final netlist
+top-13b keeps unchanged (only the router's patches differ between the two), apart from
+quarter-load power, which is 40.5% of full load against 40% after three attempts and stays
+listed in `signoff/pending`.
 
-Sign-off's routing and DRC checks fail on that layout, and the cause is found. The finish step
-repaired the last setup misses by Vt swaps and ran the extraction for that in the session that
-then wrote the final database, and extraction drops the router's patches, so 40,909 M2
-minimum-area and 58,784 V1 enclosure errors appeared that the router had cleared. The finish
-step now extracts in a session of its own (commit af43f94). The same route finished again that
-way (run top-13b) passes sign-off's routing, LVS, slack and DRC checks (setup +10.6 ps, hold
-+8.7 ps, no DRC marker), and the 10 stubs of M2 that the first GDS lacked are back. No full
-sign-off run has yet been made on top-13b in one piece.
+Not yet shown: one `make signoff` from a clean checkout that ends in SIGNOFF PASS at both
+levels. Such a run was started from a fresh clone of this flow; its slice came out bit for bit
+equal to slice-8, but its top's global placement differs from top-13's from the first
+iteration on the same thread count, so its top is a layout of its own, and its result is not
+in this record. No release is tagged until it passes.
+
+Top-13b is run top-13's detailed route (commit 4be9170, without a pass cap, clean after seven
+passes in 1 h 25 min on 12 threads) finished again with the finish step of commit af43f94. The
+first finish of top-13 ran the extraction of its Vt-swap ECO in the session that then wrote the
+final database, and extraction drops the router's patches, so sign-off's routing and DRC
+checks found 40,909 M2 minimum-area and 58,784 V1 enclosure errors that the router had
+cleared, and LVS missed 10 stubs of M2. The finish step now extracts in a session of its own.
 
 Since top-12 the top's synthesis maps the router queues and merge pool to flops at their RTL
 shape, so that sign-off's RTL check can pair every register by name, and the release registers
@@ -55,7 +59,9 @@ fix, and the figures before and after are in `runs/qsa_top_closure.rst`.
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-8 sign-off |
 | slice DRC, LVS, routing | clean | clean | slice-8 sign-off |
 | top detailed route | no violation | 0 after seven passes (29,864, 4,753, 3,112, 45, 5, 5, 0); no antenna violation | top-13, 4be9170 |
-| top sign-off | SIGNOFF PASS | not signed off: 26 checks pass; routing and DRC fail on the patches that the finish step's extraction dropped; LVS open on 10 M2 stubs; record failed on the figures of top-12, since replaced. Finished again (top-13b): routing, LVS, slack and DRC pass, each run alone | top-13 at 1218188; top-13b at af43f94 and fcef9c0 |
+| slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-8 layout, `--release` at e1ea378 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks (top-13, finished first with the in-session extraction: 26 pass, routing and DRC fail) | top-13b layout, `--release` at e1ea378; top-13 at 1218188 |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | not recorded: started, its top a layout of its own | - |
 | top setup SS / hold FF, routed | no violation | +10.6 ps / +8.7 ps (top-12: -28.0 / -2.3) | top-13 sign-off |
 | top slew, capacitance | within the limits | none over; worst slew 0.3167 ns against 0.32 ns | top-13 sign-off |
 | flat timing, both levels | no violation | setup +10.6 ps SS, hold +8.2 ps FF; no miss into or out of a slice | `make flat-timing`, top-13 and slice-8 |
@@ -77,21 +83,19 @@ fix, and the figures before and after are in `runs/qsa_top_closure.rst`.
 
 What is open:
 
-- The top is not signed off in one run: top-13's full run failed routing and DRC on the
-  patches that the finish step's extraction dropped; the fix is in the flow (commit af43f94),
-  and the same route finished with it (top-13b) passes routing, LVS, slack and DRC, each run
-  alone. M6.AUX.3, 79,388 errors on top-12 where the grid's square M6 patch crossed the via
-  pads, is gone with the patch. No single `make signoff` from a clean checkout has finished on
-  this flow.
+- `make signoff` from a clean checkout has not finished in this record (see Status). The top's
+  global placement does not repeat from run to run at a pinned thread count, so a clean
+  rebuild gives a top layout other than top-13b, which it must sign off again.
 - Quarter-load power is 40.5% of full load against 40%, after three attempts (per-entry
   clocking, then the top's dummy loads and balance pads). The top's clock tree above its local
   gates runs every cycle (1.9 mW of the top's 7.67 mW at quarter load on top-12, by
-  `make power-breakdown`).
+  `make power-breakdown`). It stands in `signoff/pending` with its figure and cause.
 - The slice's mutants check catches 30 of 30 mutants and 19 of 20 in control logic. Mutant 101
   (the return verdict register loading in cycles without a verdict) and, at the top, mutant 18
-  (a slice root gate held open) change nothing that the specification defines at a port
-  (*Carnotite-QSA design review*, section *Mutants that no port shows*).
-- Every listed miss stands in `signoff/pending` with its figure and cause.
+  (a slice root gate's test enable inverted) change nothing that the specification defines at
+  a port (*Carnotite-QSA design review*, section *Mutants that no port shows*).
+- The sign-off command's DRC reads 379 of the top's 1,891 windows in a run; the release run
+  read the same 379 as the earlier runs, and other windows need another `--seed`.
 
 ## Using the repository
 
