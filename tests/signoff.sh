@@ -1,24 +1,36 @@
 #!/usr/bin/env bash
-# Release run: every level from a clean checkout to GDS and its views, the sign-off command on each level, then the
-# project's own checks. Every step runs even after a failure, and the last line gives the tally.
+# Release run: every level from a clean checkout to GDS and its views, the sign-off command on each level at
+# the release bars, and the project's own checks. Every step runs even after a failure, and the last line gives
+# the tally.
+#
+# Steps that do not depend on each other run side by side, on pinned thread counts that together stay within
+# the machine's 15 cores:
+#   1. the slice flow (8 threads) beside the RTL-only checks (reset-x, bench-seeds);
+#   2. the top flow (8 threads, 12 in detailed routing) beside the slice's sign-off (3 cores) and the slice's
+#      own floorplan check;
+#   3. the top's sign-off (SIGNOFF_TOP_CORES, 10 by default) beside the own checks on the final netlists, one
+#      after the other (up to 3 threads each).
+# Each group's output goes to build/signoff_steps/GROUP.log and is printed when the group ends.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+SIGNOFF_SLICE_CORES=${SIGNOFF_SLICE_CORES:-3}
+SIGNOFF_TOP_CORES=${SIGNOFF_TOP_CORES:-10}
+STEPS=build/signoff_steps
+rm -rf "$STEPS"
+mkdir -p "$STEPS"
 
+# Runs one step and leaves its verdict in $STEPS/NAME.
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
   local started=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
+    echo PASS > "$STEPS/$name.result"
     echo "=== $name: PASS ($((SECONDS - started)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo FAIL > "$STEPS/$name.result"
     echo "=== $name: FAIL ($((SECONDS - started)) s)"
   fi
 }
@@ -35,28 +47,79 @@ signoff_step() {
   [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS"* ]]
 }
 
-# Layout
-step views make --no-print-directory views
+# Starts a group of steps (a shell function) in the background, its output to $STEPS/GROUP.log.
+started_groups=()
+group_bg() {
+  local group=$1
+  "$group" > "$STEPS/$group.log" 2>&1 &
+  started_groups+=("$group:$!")
+}
 
-# Sign-off command
-step signoff-slice signoff_step signoff/qsa_slice.toml --out build/signoff/qsa_slice
-step signoff-top signoff_step signoff/qsa_top.toml --out build/signoff/qsa_top
+# Waits for every background group and prints its output.
+group_wait() {
+  local entry
+  for entry in "${started_groups[@]}"; do
+    wait "${entry#*:}"
+    echo "--- output of ${entry%%:*}"
+    cat "$STEPS/${entry%%:*}.log"
+  done
+  started_groups=()
+}
 
-# Own checks
-step floorplan-check make --no-print-directory floorplan-check
-step floorplan-check-top make --no-print-directory check-floorplan-top
-step design-checks make --no-print-directory design-checks
-step reset-x make --no-print-directory reset-x
-step scan-shift make --no-print-directory scan-shift
-step scan-capture make --no-print-directory scan-capture
-step bist-final make --no-print-directory bist-final
-step bench-seeds make --no-print-directory bench-seeds
-step flat-timing make --no-print-directory flat-timing
-step power-final make --no-print-directory power-final
+rtl_checks() {
+  step reset-x make --no-print-directory reset-x
+  step bench-seeds make --no-print-directory bench-seeds
+}
+
+slice_checks() {
+  step signoff-slice signoff_step signoff/qsa_slice.toml --release -j "$SIGNOFF_SLICE_CORES" \
+    --out build/signoff/qsa_slice
+  step floorplan-check make --no-print-directory floorplan-check
+}
+
+top_checks() {
+  step floorplan-check-top make --no-print-directory check-floorplan-top
+  step design-checks make --no-print-directory design-checks
+  step scan-shift make --no-print-directory scan-shift
+  step scan-capture make --no-print-directory scan-capture
+  step bist-final make --no-print-directory bist-final
+  step flat-timing make --no-print-directory flat-timing
+  step power-final make --no-print-directory power-final
+}
+
+# 1. Slice layout and views, with the RTL-only checks beside it
+group_bg rtl_checks
+step views-slice make --no-print-directory views-slice
+group_wait
+
+# 2. Top layout and views, with the slice's sign-off beside it
+group_bg slice_checks
+step views-top make --no-print-directory views-top
+group_wait
+
+# 3. The top's sign-off, with the own checks on the final netlists beside it
+group_bg top_checks
+step signoff-top signoff_step signoff/qsa_top.toml --release -j "$SIGNOFF_TOP_CORES" --out build/signoff/qsa_top
+group_wait
 
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+passed=0
+failed=0
+for result in "$STEPS"/*.result; do
+  [ -e "$result" ] || continue
+  name=$(basename "$result" .result)
+  if [ "$(cat "$result")" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "failed: $name"
+  fi
 done
+# Every step above must have left a verdict; a step that left none counts as failed.
+expected=14
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "failed: $((expected - passed - failed)) step(s) left no verdict"
+  failed=$((failed + expected - passed - failed))
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
