@@ -159,9 +159,10 @@ whose access and read data are held steady behind two-flop synchronizers, and
 check (``test_bist_run`` is held high in mode ``bist``). No chain mixes the
 clocks, so scan shift needs no phase relation either. There are no divided or
 generated clocks. The timing uses 35 ps of setup and 8 ps of hold uncertainty,
-with setup judged at SS and hold at SS and FF. On the routed top of run top-13
-the insertion delay from the ``core_clk`` pin to the latest top register is
-527.5 ps at SS, and each slice's registers are clocked within 15 ps of the top
+with setup judged at SS and hold at SS and FF. On the routed top of the
+release (run top-14) the insertion delay from the ``core_clk`` pin to the
+latest top register is 528.2 ps at SS, the skew across the top's registers is
+77.8 ps, and each slice's registers are clocked within 19 ps of the top
 registers' mean.
 
 Resets
@@ -296,8 +297,8 @@ Chain ``i`` below 16 runs through slice ``i/2`` and is shifted on
 ``core_clk``, and chain 16 is shifted on ``reg_clk``. Every chain is
 non-inverting from pin to pin. ``make scan-shift`` shifts patterns through
 every chain of the final netlists, and ``make scan-capture`` checks one
-capture edge flop by flop, which passed on all 17 chains of top-13 and both of
-slice-8.
+capture edge flop by flop, which passed on all 17 chains of the released top
+(run top-14) and both of the released slice (run slice-9).
 
 Memory BIST
 -----------
@@ -312,8 +313,8 @@ Memory BIST
    on the ingress ports after about 256 cycles.
 
 ``STATUS[2]`` and ``STATUS[3]`` show the same results over the register port.
-``make bist-final`` runs this sequence on the final netlists of top-13 and
-slice-8. There ``test_bist_done`` rose 2,573 cycles after ``test_bist_run``
+``make bist-final`` runs this sequence on the final netlists of the release
+(runs top-14 and slice-9). There ``test_bist_done`` rose 2,573 cycles after ``test_bist_run``
 with ``test_bist_fail`` low, and each planted stuck cell raised the fail of
 its own slice only.
 
@@ -382,21 +383,20 @@ These figures are estimates, for the reasons given:
   specification's 3.0 mW per enabled macro (96 mW for all 32 at full load),
   and the power reports take the memory's typical-only Liberty view.
 * The top's IR drop counts each slice at the power of the slice's own run
-  (23.08 mW, slice-7), and the figure at 1.25 times full load scales the
+  (22.80 mW, slice-9), and the figure at 1.25 times full load scales the
   measured drop, which holds because static analysis is linear in the load.
 
 What stays open
 ===============
 
-The block is not signed off. The slice signs off (run slice-8). The routed
-top of run top-13 meets setup and hold in every mode and corner, and passes
-sign-off's slack, electrical, clocks, RTL, equivalence, gate-level, macros,
-crossings, grid and IR checks. What is open:
+Release 1.0 is signed off at both levels: one ``make signoff`` from a clean
+checkout of commit 74920f0 gave SIGNOFF PASS at the release bars for the
+slice (run slice-9) and the top (run top-14), and the project's own checks
+pass on that build apart from the one listed miss. What is open:
 
-* Sign-off's routing and DRC checks fail on top-13 because the finish step's
-  extraction dropped the router's patches before the final database was
-  written. The flow now extracts in a session of its own. The top finished
-  again that way (run top-13b) passes routing, LVS and slack, and its DRC
-  check has not been run.
-* Quarter-load power is 40.5% of full load against 40%.
+* Quarter-load power is 40.5% of full load against 40% on top-13, after three
+  attempts; its figure on the released top-14 is not recorded yet.
+* The top's global placement does not repeat between clean builds, so another
+  build of the same commit gives a top layout of its own, which needs its own
+  sign-off; top-14 is the released layout.
 * The reset cases R20 and R21 are specified and covered by the bench.

@@ -1,4 +1,4 @@
-Closure of the top, class by class (top-9 to top-13)
+Closure of the top, class by class (top-9 to top-14)
 ====================================================
 
 Run top-9 was the first full pass of the top: routed to GDS with 954
@@ -17,24 +17,28 @@ pass. Their figures stand in ``runs.csv``.
 
 Run top-13 rebuilds the top from synthesis once more, at commit 4be9170 with
 the finish step of 6b6b446, against the same slice-8 views. It takes up what
-top-12 left open, and the sections below end with its figures. In short:
+top-12 left open, and the sections below end with its figures. The release
+run (``make signoff`` from a clean checkout of commit 74920f0) built the top
+once more as run top-14, a layout of its own since global placement does not
+repeat between builds; its figures are in the last column and in
+``qsa_release.rst``. In short:
 
-==========================================  ======================  ======================
-figure                                      top-12                  top-13
-==========================================  ======================  ======================
-violations after each detailed pass         38,215, 9,179, 6,262,   29,864, 4,753, 3,112,
-                                            274, 0                  45, 5, 5, 0
-setup at SS / hold at FF (sign-off)         -28.0 / -2.3 ps         +10.6 / +8.7 ps
-pins over the slew limit                    1                       0 (worst 0.3167 ns)
-RTL check, registers differing              3,763 of 7,130          0
-slice registers against the top mean        -121.1 ps (slice 7)     -14.1 to +6.1 ps
-skew across top flops (routed, SS)          91.1 ps                 73.1 ps
-M6.AUX.3 ('M6 may not bend')                79,388                  0
-M2 stubs missing from the GDS               0                       10; 0 in top-13b
-sign-off routing and DRC                    pass / M6.AUX.3         fail (patches dropped
+==========================================  ======================  ======================  ======================
+figure                                      top-12                  top-13                  top-14
+==========================================  ======================  ======================  ======================
+violations after each detailed pass         38,215, 9,179, 6,262,   29,864, 4,753, 3,112,   30,114, 4,935, 3,176,
+                                            274, 0                  45, 5, 5, 0             68, 10, 2, 0
+setup at SS / hold at FF (sign-off)         -28.0 / -2.3 ps         +10.6 / +8.7 ps         +12.4 / +9.8 ps
+pins over the slew limit                    1                       0 (worst 0.3167 ns)     0
+RTL check, registers differing              3,763 of 7,130          0                       0
+slice registers against the top mean        -121.1 ps (slice 7)     -14.1 to +6.1 ps        -18.6 to +15.8 ps
+skew across top flops (routed, SS)          91.1 ps                 73.1 ps                 77.8 ps
+M6.AUX.3 ('M6 may not bend')                79,388                  0                       0
+M2 stubs missing from the GDS               0                       10; 0 in top-13b        0
+sign-off routing and DRC                    pass / M6.AUX.3         fail (patches dropped   pass
                                                                     by the finish step);
                                                                     both pass in top-13b
-==========================================  ======================  ======================
+==========================================  ======================  ======================  ======================
 
 Routing convergence (routing, drc, lvs)
 ---------------------------------------

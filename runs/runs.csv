@@ -36,7 +36,7 @@ top-5,qsa_top,4_cts,0.6,0.0,10.0,,,9302,63597,213dd19,stock tree after repair; 1
 top-6,qsa_top,3_place,-61.9,-2688.2,,,,,,213dd19 + router patch,third router place shared by all 16 queues: 47189 logic cells; worst paths through the shared-place offer into the release decision; not adopted
 top-7,qsa_top,4_cts,0.3,0.0,10.0,,,9252,63251,bdd0d2e,corridor trunk on the top-5 placement; 107 tap pads; top flops 494.6 ps mean and 562.0 ps max insertion; skew 180.5 ps across top flops (SS); 2336 hold buffers
 top-7,qsa_top,5_1_grt,,,,0,,,,bdd0d2e,no overflow after 10 extra iterations (18.1%); hub cells left with one or two vertical tracks beside the M7 straps' via stacks; setup repaired to +0.2 ps
-top-7,qsa_top,5_2_route,,,,,51889,,,bdd0d2e,stopped after the first pass (47 min on 7 threads, 24 GB) with DRT-0206: the verdict pins were off the M4 tracks (DRT-0422) and never reached
+top-7,qsa_top,5_2_route,,,,,51889,,,bdd0d2e,"stopped after the first pass (47 min on 7 threads,  24 GB) with DRT-0206: the verdict pins were off the M4 tracks (DRT-0422) and never reached"
 top-8,qsa_top,3_place,-16.7,-233.5,,,,,,3ec2b60,pins on their tracks; one column of cuts from the rails to each M7 strap
 top-8,qsa_top,4_cts,0.0,0.0,10.0,,,,,3ec2b60,corridor trunk; 0 pads left after 3 rounds (widest gap 6.0 ps); setup repaired to 0.0 ps
 top-8,qsa_top,5_1_grt,0.0,0.0,10.0,0,,,,3ec2b60,no overflow and no extra iterations; M3 and M5 resources up by a fifth against top-7 (16.3% used); 229 hold buffers
@@ -45,10 +45,10 @@ slice-7,qsa_slice,5_2_route,,,,,0,,,07ad6c4,slice rebuilt from the committed flo
 slice-7,qsa_slice,signoff,15.9,0.0,5.3,0,0,9998,17933,f486ee9,SIGNOFF PASS (27 checks) on the rebuilt slice; 16732 cells at synthesis; 1.0% SLVT; 98.2% of flops gated
 top-9,qsa_top,3_place,-24.8,-242.3,,,,,,07ad6c4,placed against the slice views written from the slice's placed database (3_place) while the slice routed; identical abstract apart from the SLVT implant shapes
 top-9,qsa_top,4_cts,0.3,0.0,10.0,,,,,07ad6c4,corridor trunk against the routed slice's views; 107 pads in 3 rounds (widest gap 10.6 ps); 1764 hold buffers
-top-9,qsa_top,5_1_grt,-7.6,-10.9,10.0,0,,,,07ad6c4,no overflow after 3 extra iterations (16.4% of M2-M7); repair reached +0.2 ps and the report reads -7.6 ps; 106 hold buffers; top-flop skew 182.5 ps (SS) with 348 core_clk flops under the 408 ps that 150 ps would allow, most on the leaf buffers of one tap tree (clock_tap_21)
+top-9,qsa_top,5_1_grt,-7.6,-10.9,10.0,0,,,,07ad6c4,"no overflow after 3 extra iterations (16.4% of M2-M7); repair reached +0.2 ps and the report reads -7.6 ps; 106 hold buffers; top-flop skew 182.5 ps (SS) with 348 core_clk flops under the 408 ps that 150 ps would allow,  most on the leaf buffers of one tap tree (clock_tap_21)"
 top-9,qsa_top,5_2_route,,,,,954,,,f486ee9,stopped after the fifth pass (iteration 4): 54855 19576 17497 2692 954 violations; 2 h 57 min on 8 threads and 24 GB; 204 shorts left; M6 spacing errors of the first passes are signal wires against the grid's M5-M6 via pads under the M7 straps; no antenna violation
 top-9,qsa_top,6_final,,,,,954,,62995,f486ee9,final report after the L-outline obstruction fix; clock check on the routed top: skew 164.4 ps across top flops (SS) and slice 7 67 ps early; flat timing setup -72.4 ps and hold -24.0 ps (input ports only); scan shift passes on 17 chains
-top-9,qsa_top,signoff,-66.2,-1207,-14.1,,954,,62995,f486ee9,SIGNOFF FAIL (17 passed): slack clocks electrical lvs (89 shorts) structure crossings equiv rtl macros routing and drc, size open; passes bench coverage mutants gatesim grid power ir (1.19%) corners sdc constrained exceptions
+top-9,qsa_top,signoff,-66.2,-1207,-14.1,,954,,62995,f486ee9,"SIGNOFF FAIL (17 passed): slack clocks electrical lvs (89 shorts) structure crossings equiv rtl macros routing and drc,  size open; passes bench coverage mutants gatesim grid power ir (1.19%) corners sdc constrained exceptions"
 top-9,qsa_top,power_final,,,,,,,,f486ee9,make power-final on the routed top and slice netlists with their SPEF: full load 34.09 mW standard cells (top 15.13); quarter load 44.3% (missed); idle 10.4%; SRAM enable check passes on 32 banks
 top-9,qsa_top,signoff_config,,,,,,,,5f043e1,signoff run --only structure crossings equiv rtl on the top-9 layout with the fixed configuration: structure equiv rtl pass (8674 of 8674 registers proved); crossings fails in bist on 43 register-port data crossings (tool row); register-port capture check passes 43 of 43
 top-9e,qsa_top,5_0_eco,10.1,,8.0,,,,,e131545,timing ECO on top-9's routed database before routing (old wires' SPEF): 202 clock delay buffers on lone gated flops and vrd_valid; 2 leaf buffers upsized; 12 slew buffers; 148 cells resized (118 Vt); 44 hold buffers; 632 cells changed; grid M5-M6 pads redrawn; slice master takes the implant obstructions
@@ -78,3 +78,10 @@ top-13b,qsa_top,signoff,10.6,0,8.7,,,,74878,af43f94,top-13's route finished agai
 top-13b,qsa_top,signoff drc,,,,,0,,,fcef9c0,DRC check alone on the route finished again (signoff --only drc -j 6: 60 min): 0 markers in the judged rules over 379 of 1891 windows; no wire or cell differs between GDS and database; the pending row qsa_top:drc removed
 slice-8,qsa_slice,signoff release,15.9,,5.3,,0,2826,17933,e1ea378,signoff --release -j 3 on slice-8's layout: SIGNOFF PASS (29 passed; frozen antenna rebuilt levels faults not applicable)
 top-13b,qsa_top,signoff release,10.6,0,8.7,,0,10336,74878,e1ea378,signoff --release -j 5 on top-13b's layout (100 min): SIGNOFF PASS (30 passed; frozen antenna rebuilt faults not applicable); 922860 um of wire; 196.3 mW at full load with the SRAM estimate
+slice-9,qsa_slice,5_2_route,,,,,0,,,74920f0,make signoff from a clean checkout (fresh clone with an empty build folder): slice flow 54 min on 8 threads; detailed route 8181 1212 969 42 3 3 and 0 violations in seven passes (43 min)
+slice-9,qsa_slice,signoff release,15.9,,5.3,,0,2826,17933,74920f0,signoff --release -j 3 in make signoff (21 min): SIGNOFF PASS (28 passed; lock frozen antenna rebuilt levels faults not applicable; lock passes 2 of 2 in the working tree); every recorded figure equal to slice-8's
+top-14,qsa_top,4_1_cts,,,,,,,73645,74920f0,make signoff from a clean checkout: global placement differs from top-13 from the first iteration (HPWL 1122670764 against 1122698892); repair after the tree 49 setup buffers 1454 resizes and 7117 hold buffers to the 20 ps margin (worst hold endpoint u_dispatch.entry_slot[43] held at -72.6 ps for several thousand iterations: its clock 98 ps after the port register its input budget is referred to); CTS stage 40 min
+top-14,qsa_top,5_1_grt,24.5,,20.0,0,,10619,84586,74920f0,no overflow (M2 30.7% M3 25.3% M4 23.4% M5 7.1% M6 9.5% M7 0.1%); 1.082 m of wire; 67 setup and 238 hold buffers at global route
+top-14,qsa_top,5_2_route,,,,,0,,,74920f0,detailed route without a cap on 12 threads: 30114 4935 3176 68 10 2 and 0 violations in seven passes (1 h 23 min; 27.7 GB at the peak); 928271 um of wire
+top-14,qsa_top,6_final,12.4,,-9.0,,,,84586,74920f0,finish with the Vt-swap ECO: setup +3.0 ps before and +12.4 ps after 52 swaps to SLVT (none undone for hold); the flow's own hold -9.0 ps (sign-off: +9.8 ps at FF); top flow with views 3 h 2 min
+top-14,qsa_top,signoff release,12.4,0,9.8,,0,10337,61279,74920f0,signoff --release -j 10 in make signoff beside the own checks (40 min): SIGNOFF PASS (29 passed; lock frozen antenna rebuilt faults not applicable; lock passes 2 of 2 in the working tree); DRC 0 markers in the judged rules over 379 of 1891 windows; 928270 um of wire; 196.31 mW at full load with the SRAM estimate; own checks: floorplan design checks (skew 77.8 ps; slices -18.6 to +15.8 ps) scan shift scan capture bist-final flat timing (+12.4 / +8.2 ps) reset-x and bench-seeds (3.977 lowest) pass

@@ -11,98 +11,104 @@ and is built in two levels: `qsa_slice` (hardened once, placed eight times, 4 SR
 
 ![routed top, M4 to M7](runs/qsa_top_route.png)
 
-The picture shows the routed top of run top-13 (M4 to M7, from its GDS with the eight slices
-merged). The routed slice is in `runs/qsa_slice_route.png` (run slice-7, whose layout slice-8
-repeats).
+The picture shows the routed top of run top-14 (M4 to M7, from its GDS with the eight slices
+merged), the layout of the release run. The routed slice is in `runs/qsa_slice_route.png` (run
+slice-7, whose layout slice-8 and slice-9 repeat).
 
 ## Status
 
-Signed off on the sign-off command's release bars, with one own target missed. `signoff run
-signoff/NAME.toml --release` gives SIGNOFF PASS at both levels at commit e1ea378: 29 checks on
-the routed slice of run slice-8 and 30 checks on the routed top of run top-13b, whose eight
-slices are slice-8's layout (`runs/qsa_release.rst`). The top meets setup by +10.6 ps at SS and
-hold by +8.7 ps at FF in every mode, routes and passes DRC and LVS with no marker, and proves
-every register against the RTL. The project's own checks pass on top-13, whose final netlist
-top-13b keeps unchanged (only the router's patches differ between the two), apart from
-quarter-load power, which is 40.5% of full load against 40% after three attempts and stays
-listed in `signoff/pending`.
+Release 1.0 candidate: signed off at both levels, with one own target missed. One `make signoff` from a
+clean checkout of commit 74920f0, with an empty build folder, rebuilt the slice (run slice-9)
+and the top (run top-14) from the RTL to GDS and their views and gave SIGNOFF PASS at the
+sign-off command's release bars on both: 28 checks on the slice and 29 on the top, with `lock`
+not applicable in the clone and passing 2 of 2 at both levels in the working tree at the same
+commit (`runs/qsa_release.rst`). The top meets setup by +12.4 ps at SS and hold by +9.8 ps at FF
+in every mode, routes and passes DRC and LVS with no marker, and proves every register against
+the RTL. The project's own checks pass on that build, apart from quarter-load power, which was
+40.5% of full load against 40% on top-13 after three attempts and stays listed in
+`signoff/pending`. The release run's `power-final` step, the last of `make signoff`, had not
+finished when this record was written; its figures on top-14 are not in this record yet, and
+the power rows below are top-13's.
 
-Not yet shown: one `make signoff` from a clean checkout that ends in SIGNOFF PASS at both
-levels. Such a run was started from a fresh clone of this flow; its slice came out bit for bit
-equal to slice-8, but its top's global placement differs from top-13's from the first
-iteration on the same thread count, so its top is a layout of its own, and its result is not
-in this record. No release is tagged until it passes.
+The commits after 74920f0 change only the README, `doc/` and `runs/`, so their build inputs
+are those of the release run. Release 1.0 is marked (tag `release-1.0`) once the run's last
+step is recorded. Every figure below comes from that run unless its row names
+another.
 
-Top-13b is run top-13's detailed route (commit 4be9170, without a pass cap, clean after seven
-passes in 1 h 25 min on 12 threads) finished again with the finish step of commit af43f94. The
-first finish of top-13 ran the extraction of its Vt-swap ECO in the session that then wrote the
-final database, and extraction drops the router's patches, so sign-off's routing and DRC
-checks found 40,909 M2 minimum-area and 58,784 V1 enclosure errors that the router had
-cleared, and LVS missed 10 stubs of M2. The finish step now extracts in a session of its own.
+The top's global placement does not repeat from one clean build to the next at a pinned
+thread count: the first iteration of its initial placement already differs between top-13,
+an earlier clean rebuild and top-14. So a rebuild gives a top layout of its own, which has to
+be signed off again; top-14 is the released layout. The slice repeated bit for bit in the
+earlier clean rebuild, and slice-9 equals slice-8 in every figure recorded for slice-8.
 
 Since top-12 the top's synthesis maps the router queues and merge pool to flops at their RTL
 shape, so that sign-off's RTL check can pair every register by name, and the release registers
 that hold equal values are kept apart. The grid's square M6 patch between the M5-M6 and M6-M7
 vias is gone. Every slice has a clock tap that the balance can pad, the tree builder's dummy
 loads are removed and the balance pads are the smallest buffers. Repair keeps 30 ps of setup
-and 20 ps of hold back before routing, and the finish step swaps the logic of any path still
-short of 10 ps to SLVT, in place and without rerouting. Each class of violation, its cause and
-fix, and the figures before and after are in `runs/qsa_top_closure.rst`.
+and 20 ps of hold back before routing, the finish step swaps the logic of any path still short
+of 10 ps to SLVT, in place and without rerouting, and extracts the parasitics in a session of
+its own, so that the router's patches stay in the final database. Each class of violation,
+its cause and fix, and the figures before and after are in `runs/qsa_top_closure.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | rtl-b, f846f8d; top-13 sign-off |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; own checks: 13 steps pass, `power-final` not finished in this record | slice-9 and top-14, 74920f0 |
+| slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`lock` 2 of 2 in the working tree) | slice-9, 74920f0 |
+| top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lock` 2 of 2 in the working tree) | top-14, 74920f0 |
+| sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | release run, 74920f0 |
 | throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices | 18 of 18 pass (3.989 to 3.994) | `make bench-depth`, f846f8d; again in CI at 1218188 |
-| latency from idle | at most 16 cycles | 11 | bench `idle_latency`; top-13 and slice-8 sign-off |
-| bench, coverage, mutants (RTL) | all pass | 12 runs pass; lines 99.9%, branches 99.8%; mutants 29 of 30 and 20 of 20 in control logic at the top, 30 of 30 and 19 of 20 at the slice | `signoff run`, 1218188 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-8 layout, 2a7bc69 |
-| slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-8 sign-off |
-| slice DRC, LVS, routing | clean | clean | slice-8 sign-off |
-| top detailed route | no violation | 0 after seven passes (29,864, 4,753, 3,112, 45, 5, 5, 0); no antenna violation | top-13, 4be9170 |
-| slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-8 layout, `--release` at e1ea378 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks (top-13, finished first with the in-session extraction: 26 pass, routing and DRC fail) | top-13b layout, `--release` at e1ea378; top-13 at 1218188 |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | not recorded: started, its top a layout of its own | - |
-| top setup SS / hold FF, routed | no violation | +10.6 ps / +8.7 ps (top-12: -28.0 / -2.3) | top-13 sign-off |
-| top slew, capacitance | within the limits | none over; worst slew 0.3167 ns against 0.32 ns | top-13 sign-off |
-| flat timing, both levels | no violation | setup +10.6 ps SS, hold +8.2 ps FF; no miss into or out of a slice | `make flat-timing`, top-13 and slice-8 |
-| top clock: skew across top flops | at most 150 ps | 73.1 ps (top-12: 91.1); sign-off's port skew 43.9 ps | design checks, routed top-13 (SS) |
-| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 527.5 ps; slices -14.1 to +6.1 ps (top-12: slice 7 at -121.1) | design checks, routed top-13 (SS) |
-| top static IR drop | at most 2.0% | 1.18% (8.2 mV), fed from the 216 bump points (estimate: each slice counts with its own run's power) | top-13 sign-off |
-| scan shift, every chain | every bit through | 17 top chains and 2 slice chains, 17,605 cycles: pass | `make scan-shift`, top-13 and slice-8 |
-| scan capture | each chain observes its logic | pass (17 chains, 40,174 flops, 32 patterns) | `make scan-capture`, top-13 and slice-8 |
-| memory BIST on the final netlists | done, no fail; a planted stuck cell fails | done after 2,573 cycles with `test_bist_fail` low; every planted stuck cell raises it | `make bist-final`, top-13 and slice-8 |
-| four-state reset simulation | no X after reset | pass | `make reset-x`, in CI at 1218188 |
+| latency from idle | at most 16 cycles | 11 | bench `idle_latency`; top-14 and slice-9 sign-off |
+| bench, coverage, mutants (RTL) | all pass | pass at both levels; mutants: slice survivor 101, top survivor 18 (see below) | top-14 and slice-9 sign-off |
+| slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-9 sign-off (equal to slice-8) |
+| slice DRC, LVS, routing | clean | clean | slice-9 sign-off |
+| top detailed route | no violation | 0 after seven passes (30,114, 4,935, 3,176, 68, 10, 2, 0); no antenna violation | top-14 |
+| top setup SS / hold FF, routed | no violation | +12.4 ps / +9.8 ps (top-13: +10.6 / +8.7) | top-14 sign-off |
+| top slew, capacitance | within the limits | none over | top-14 sign-off |
+| top DRC, LVS, routing | clean | no marker in the judged rules over 379 of 1,891 windows; LVS and routing pass | top-14 sign-off |
+| flat timing, both levels | no violation | setup +12.4 ps SS, hold +8.2 ps FF; into a slice +309.5 / +21.3 ps, out of a slice +51.2 / +29.8 ps | `make flat-timing`, release run |
+| top clock: skew across top flops | at most 150 ps | 77.8 ps at SS (48.0 ps at FF) | design checks, release run |
+| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 528.2 ps; slices -18.6 to +15.8 ps from the top flops' mean | design checks, release run |
+| top static IR drop | at most 2.0% | 1.18% (8.24 mV) VDD, 1.07% VSS, fed from the 216 bump points (estimate: each slice counts with its own run's power) | top-14 sign-off; `make ir-reports` |
+| IR drop, both levels at 1.25 times full load | at most 3% | VDD 1.694%, VSS 1.564% (estimate) | `make ir-reports`, top-14 and slice-9 |
+| scan shift, every chain | every bit through | 17 top chains and 2 slice chains, 17,605 cycles: pass | `make scan-shift`, release run |
+| scan capture | each chain observes its logic | pass (17 chains, 40,174 flops, 32 patterns) | `make scan-capture`, release run |
+| memory BIST on the final netlists | done, no fail; a planted stuck cell fails | done after 2,573 cycles with `test_bist_fail` low; every planted stuck cell raises it | `make bist-final`, release run |
+| four-state reset simulation | no X after reset | pass | `make reset-x`, release run |
 | idle power, standard cells | at most 15% of full load | 7.6% (2.67 of 35.33 mW) | `make power-final`, routed top-13 and slice-8 |
 | quarter-load power, standard cells | at most 40% of full load | 40.5% (14.29 of 35.33 mW, missed after three attempts; top-12: 40.8%, top-9: 44.3%) | `make power-final`, routed top-13 and slice-8 |
 | SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final`, routed top-13 |
-| top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 61,279 counted by the size check: pass | top-13 sign-off |
-| flops behind clock gates | at least 92% at each level | slice 98.2%, top 96.3% | design checks, slice-8 and routed top-13 |
-| SLVT share | at most 35% of instances | top 1.9%, whole design 1.3% | design checks, routed top-13 |
-| slice utilization at start | 54% | 54.0% | slice-8 design checks |
-| channel width between slices | at most 12 um | 10.75 um | top-13 design checks |
+| top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 61,279 counted by the size check: pass | top-14 sign-off |
+| flops behind clock gates | at least 92% at each level | slice 98.2%, top 96.3% | design checks, release run |
+| SLVT share | at most 35% of instances | top 1.9%, whole design 1.3% | design checks, release run |
+| slice utilization at start | 54% | 54.0% | design checks, release run |
+| channel width between slices | at most 12 um | 10.75 um | design checks, release run |
 
 What is open:
 
-- `make signoff` from a clean checkout has not finished in this record (see Status). The top's
-  global placement does not repeat from run to run at a pinned thread count, so a clean
-  rebuild gives a top layout other than top-13b, which it must sign off again.
-- Quarter-load power is 40.5% of full load against 40%, after three attempts (per-entry
+- Quarter-load power is 40.5% of full load against 40% on top-13, after three attempts (per-entry
   clocking, then the top's dummy loads and balance pads). The top's clock tree above its local
   gates runs every cycle (1.9 mW of the top's 7.67 mW at quarter load on top-12, by
-  `make power-breakdown`). It stands in `signoff/pending` with its figure and cause.
-- The slice's mutants check catches 30 of 30 mutants and 19 of 20 in control logic. Mutant 101
-  (the return verdict register loading in cycles without a verdict) and, at the top, mutant 18
-  (a slice root gate's test enable inverted) change nothing that the specification defines at
-  a port (*Carnotite-QSA design review*, section *Mutants that no port shows*).
-- The sign-off command's DRC reads 379 of the top's 1,891 windows in a run; the release run
-  read the same 379 as the earlier runs, and other windows need another `--seed`.
+  `make power-breakdown`). It stands in `signoff/pending` with its figure and cause. Its
+  figure on the released top-14 is not in this record yet (see Status).
+- The top's global placement does not repeat between clean builds (see Status), so the
+  released layout is top-14 and not reproduced bit for bit by another build.
+- The slice's mutants check catches all but mutant 101 (the return verdict register loading
+  in cycles without a verdict) and, at the top, mutant 18 (a slice root gate's test enable
+  inverted); neither changes anything that the specification defines at a port
+  (*Carnotite-QSA design review*, section *Mutants that no port shows*).
+- The sign-off command's DRC reads 379 of the top's 1,891 windows and 36 of the slice's 110
+  in a run; the release run read the same windows as the earlier runs, and other windows
+  need another `--seed`.
+- The drop at 1.25 times full load is scaled from the measured drop, and every power and IR
+  figure rests on the specification's SRAM estimate.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls after installing what it needs: sign-off of sources, bench, coverage and mutants at both levels, model self-test, four-state reset check, the slice through placement with its floorplan and scan check, the top's synthesis, and early constraint checks on both levels; its last line counts passed and failed steps |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs the sign-off command on both levels and then the project's own checks (`tests/signoff.sh`, which counts passed and failed steps) |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs the sign-off command on both levels at the release bars (`--release`) and the project's own checks (`tests/signoff.sh`, which runs independent steps side by side on pinned thread counts within 15 cores, keeps each step's verdict in `build/signoff_steps` and counts passed and failed steps on its last line) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) in `build/qsa_slice/views` and `build/qsa_top/views`, each read back by the tool that uses it; `make views-slice` builds the slice's alone |
 | `make design-checks` | utilization, channels, clock-gated share and SLVT share of each level's database, skew and insertion at the top, and the register port's capture behind its request synchronizer |
 | `make flat-timing` | both levels flat in sta with each level's parasitics, every mode at SS and FF, one session each |
