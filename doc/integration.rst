@@ -228,23 +228,23 @@ VSS     1.080%     0.180%       1.261%       1.576%, limit 3%
 Power
 =====
 
-Standard-cell power of the routed top of run top-13 with eight slices of run
-slice-8 (``make power-final``, typical corner):
+Standard-cell power of the routed top of run top-14 with eight slices of run
+slice-9, the release (``make power-final``, typical corner):
 
 ================  ================================  =========  =============  ===========
 Workload          Traffic                           Power      Share of full  Limit
 ================  ================================  =========  =============  ===========
-``full_load``     four entries a cycle, every bank  35.33 mW   reference
-``quarter_load``  one entry a cycle                 14.29 mW   40.5%          40%, missed
-``idle``          no entries, scrub visits only     2.67 mW    7.6%           15%
+``full_load``     four entries a cycle, every bank  35.34 mW   reference
+``quarter_load``  one entry a cycle                 14.25 mW   40.3%          40%, missed
+``idle``          no entries, scrub visits only     2.63 mW    7.4%           15%
 ================  ================================  =========  =============  ===========
 
 Each slice's root clock gate opens only for the edges that an entry needs, so
-the slices alone come to 36.9% at quarter load. The top's clock tree above
-its local gates runs every cycle and keeps the whole above 40%. The power
-reports also give SRAM power, from the memory's typical-only Liberty view, as
-an estimate (75.1 mW at full load, 43.6 mW at quarter load and 4.5 mW at
-idle).
+the slices alone come to 36.9% at quarter load (6.94 of 18.81 mW). The top's
+clock tree above its local gates runs every cycle and keeps the whole above
+40% (the top alone: 7.32 of 16.53 mW). The power reports also give SRAM power,
+from the memory's typical-only Liberty view, as an estimate (75.1 mW at full
+load, 43.6 mW at quarter load and 4.5 mW at idle).
 
 Test port
 =========
@@ -394,8 +394,8 @@ checkout of commit 74920f0 gave SIGNOFF PASS at the release bars for the
 slice (run slice-9) and the top (run top-14), and the project's own checks
 pass on that build apart from the one listed miss. What is open:
 
-* Quarter-load power is 40.5% of full load against 40% on top-13, after three
-  attempts; its figure on the released top-14 is not recorded yet.
+* Quarter-load power is 40.3% of full load against 40% on top-14, after three
+  attempts.
 * The top's global placement does not repeat between clean builds, so another
   build of the same commit gives a top layout of its own, which needs its own
   sign-off; top-14 is the released layout.

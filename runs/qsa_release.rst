@@ -25,12 +25,20 @@ Group  Step                                    Beside      Verdict  Time
 3      ``scan-capture``                        sign-off    PASS     7 min 12 s
 3      ``bist-final``                          sign-off    PASS     9 min 6 s
 3      ``flat-timing``                         sign-off    PASS     16 min 2 s
-3      ``power-final``                         sign-off    open     -        
+3      ``power-final``                         sign-off    FAIL     24 min 37 s
 =====  ======================================  ==========  =======  =========
 
-When this record was written, 13 steps had passed and none had failed;
-``power-final``, the last step, was still simulating the gate-level
-netlists, so the run's last line (the tally) is not in this record.
+The run ended at 03:05 UTC, 5 h 2 min after it started, with::
+
+    failed: power-final
+    13 passed, 1 failed
+
+``power-final`` fails on the quarter-load ratio alone, the miss listed in
+``signoff/pending`` after three attempts::
+
+    idle/full_load standard-cell power 7.4% (limit 15%) pass
+    quarter_load/full_load standard-cell power 40.3% (limit 40%) FAIL
+    POWER RATIOS FAIL
 
 Slice (slice-9)
 ---------------
@@ -209,7 +217,12 @@ flat timing, SS and FF      pass: setup +12.4 ps and hold +10.3 ps at SS, setup
                             (setup at SS / hold at FF)
 four-state reset            pass
 bench, seeds 1 to 30        pass: 3.977 entries a cycle lowest, 3.990 mean
-power                       not finished when this record was written (top-13: quarter load 40.5%, idle 7.6%)
+power                       quarter load 40.3% (14.25 of 35.34 mW) against 40%:
+                            missed, listed; idle 7.4% (2.63 mW) against 15%;
+                            every top pin and 98.4% of each slice's pins
+                            annotated from the gate-level runs; SRAM enable
+                            check passes on all 32 banks (top-13: 40.5% and
+                            7.6%)
 ==========================  ==========================================================
 
 Earlier release runs on slice-8 and top-13b (commit e1ea378)

@@ -17,22 +17,22 @@ slice-7, whose layout slice-8 and slice-9 repeat).
 
 ## Status
 
-Release 1.0 candidate: signed off at both levels, with one own target missed. One `make signoff` from a
+Release 1.0: signed off at both levels, with one own target missed. One `make signoff` from a
 clean checkout of commit 74920f0, with an empty build folder, rebuilt the slice (run slice-9)
 and the top (run top-14) from the RTL to GDS and their views and gave SIGNOFF PASS at the
 sign-off command's release bars on both: 28 checks on the slice and 29 on the top, with `lock`
 not applicable in the clone and passing 2 of 2 at both levels in the working tree at the same
 commit (`runs/qsa_release.rst`). The top meets setup by +12.4 ps at SS and hold by +9.8 ps at FF
 in every mode, routes and passes DRC and LVS with no marker, and proves every register against
-the RTL. The project's own checks pass on that build, apart from quarter-load power, which was
-40.5% of full load against 40% on top-13 after three attempts and stays listed in
-`signoff/pending`. The release run's `power-final` step, the last of `make signoff`, had not
-finished when this record was written; its figures on top-14 are not in this record yet, and
-the power rows below are top-13's.
+the RTL. The project's own checks pass on that build, apart from quarter-load power, which is
+40.3% of full load against 40% (top-13: 40.5%) after three attempts and stays listed in
+`signoff/pending` (the row there quotes top-13's figure and is left as the release run read
+it). `make signoff` ends with `13 passed, 1 failed`, the failed step being
+`power-final` on that listed miss.
 
-The commits after 74920f0 change only the README, `doc/` and `runs/`, so their build inputs
-are those of the release run. Release 1.0 is marked (tag `release-1.0`) once the run's last
-step is recorded. Every figure below comes from that run unless its row names
+Release 1.0 is the commit that records this run (tag `release-1.0`). Its build inputs are those
+of commit 74920f0, at which the run was made: the commits after 74920f0 change only the
+README, `doc/` and `runs/`. Every figure below comes from that run unless its row names
 another.
 
 The top's global placement does not repeat from one clean build to the next at a pinned
@@ -53,7 +53,7 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; own checks: 13 steps pass, `power-final` not finished in this record | slice-9 and top-14, 74920f0 |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 13 of 14 steps pass, `power-final` fails on the listed quarter-load miss | slice-9 and top-14, 74920f0 |
 | slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`lock` 2 of 2 in the working tree) | slice-9, 74920f0 |
 | top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lock` 2 of 2 in the working tree) | top-14, 74920f0 |
 | sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | release run, 74920f0 |
@@ -75,9 +75,9 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 | scan capture | each chain observes its logic | pass (17 chains, 40,174 flops, 32 patterns) | `make scan-capture`, release run |
 | memory BIST on the final netlists | done, no fail; a planted stuck cell fails | done after 2,573 cycles with `test_bist_fail` low; every planted stuck cell raises it | `make bist-final`, release run |
 | four-state reset simulation | no X after reset | pass | `make reset-x`, release run |
-| idle power, standard cells | at most 15% of full load | 7.6% (2.67 of 35.33 mW) | `make power-final`, routed top-13 and slice-8 |
-| quarter-load power, standard cells | at most 40% of full load | 40.5% (14.29 of 35.33 mW, missed after three attempts; top-12: 40.8%, top-9: 44.3%) | `make power-final`, routed top-13 and slice-8 |
-| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final`, routed top-13 |
+| idle power, standard cells | at most 15% of full load | 7.4% (2.63 of 35.34 mW) | `make power-final`, release run |
+| quarter-load power, standard cells | at most 40% of full load | 40.3% (14.25 of 35.34 mW, missed after three attempts; top-13: 40.5%, top-12: 40.8%, top-9: 44.3%) | `make power-final`, release run |
+| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final`, release run |
 | top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 61,279 counted by the size check: pass | top-14 sign-off |
 | flops behind clock gates | at least 92% at each level | slice 98.2%, top 96.3% | design checks, release run |
 | SLVT share | at most 35% of instances | top 1.9%, whole design 1.3% | design checks, release run |
@@ -86,11 +86,11 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 
 What is open:
 
-- Quarter-load power is 40.5% of full load against 40% on top-13, after three attempts (per-entry
+- Quarter-load power is 40.3% of full load against 40% on top-14 (40.5% on top-13), after three attempts (per-entry
   clocking, then the top's dummy loads and balance pads). The top's clock tree above its local
   gates runs every cycle (1.9 mW of the top's 7.67 mW at quarter load on top-12, by
-  `make power-breakdown`). It stands in `signoff/pending` with its figure and cause. Its
-  figure on the released top-14 is not in this record yet (see Status).
+  `make power-breakdown`). It stands in `signoff/pending` with its figure and cause, and it
+  is the one failed step of `make signoff`.
 - The top's global placement does not repeat between clean builds (see Status), so the
   released layout is top-14 and not reproduced bit for bit by another build.
 - The slice's mutants check catches all but mutant 101 (the return verdict register loading
