@@ -122,8 +122,9 @@ None of these is in the repository.
        bumps are fed over their footprint on wide M9 and M8 straps, and a
        top-grid IR run sets the strap widths before the floorplan is frozen.
      - passed: the top-grid IR run on the floorplanned top (1.76%), then the
-       IR check of the top-9 sign-off (1.19%) and of slice-7 (0.18%). All
-       three are estimates on the SRAM's typical-only model.
+       IR check of the top-9 sign-off (1.19%) and of slice-7 (0.18%), and of
+       the release build (top-14 1.18%, slice-9 0.18%; 1.69% summed at 1.25
+       times full load). All are estimates on the SRAM's typical-only model.
    * - R11
      - A router queue written from any of four release lanes costs about
        12,800 cells, and the reorder buffer about 10,500, twice their budget.
@@ -142,9 +143,9 @@ None of these is in the repository.
      - medium
      - Merged with R2. The FIFO-occupancy to release path is on the list of
        longest paths.
-     - open for setup: the routed top-9 misses setup by 66.2 ps, and no
-       placed run of the frozen RTL with R19's registers exists yet. The rate
-       passed, as R2.
+     - passed: the routed top-9 missed setup by 66.2 ps; with R19's return
+       lane registers the released top of run top-14 meets setup by +12.4 ps
+       at SS in sign-off and flat timing. The rate passed, as R2.
    * - R13
      - At one entry per 8 cycles a slice's root gate is open about half to
        two thirds of the time, so slices do not sleep at quarter load.
@@ -152,9 +153,10 @@ None of these is in the repository.
      - The quarter-load budget assumes the root gate open about 60% of the
        time and limits each slice's ungated tree to 2.5% of full-load
        standard-cell power.
-     - open: quarter-load power is 44.3% of full load on the routed top-9
-       (``make power-final``) and is listed as a miss. The change of R22 to
-       R24 is not merged or placed.
+     - open: quarter-load power is 40.3% of full load on the released top of
+       run top-14 (``make power-final``; top-9 44.3%, top-13 40.5%) after the
+       per-entry clocking of R22 to R24, and is listed as a miss after three
+       attempts.
    * - R14
      - After a long idle period or a core reset the newest timestamp stands
        still, so live entries are judged late once real time has moved on by
@@ -330,7 +332,8 @@ None of these is in the repository.
        miss there means giving up that queue's gate.
      - covered: sign-off's slack check times every gate enable and meets
        setup at SS (+10.6 ps) and hold at FF (+8.7 ps) on the routed top of
-       run top-13, and flat timing finds no miss into or out of a slice
+       run top-13, and again (+12.4 and +9.8 ps) on the released top of run
+       top-14, where flat timing finds no miss into or out of a slice
    * - R24
      - The per-entry clocking is written on commit 768e643, before the return
        lane registers and the port's capture. Its specification text rewrites

@@ -1,12 +1,13 @@
-Timing and IR reports and hand-off views (top-9, slice-7)
-=========================================================
+Timing and IR reports and hand-off views (release: top-14, slice-9)
+===================================================================
 
-These are the hand-off reports of the routed top of run top-9 (its ``base``
-variant, 954 routing violations left) and of the signed-off slice of run
-slice-7. ``make timing-reports`` and ``make ir-reports`` wrote them, and the
-views were written and read back by the view recipes of ``make views`` on the
-same two databases. The summaries, the worst paths and the IR maps are copied
-into ``runs/reports_top9/``.
+These are the hand-off reports of the release build: the routed top of run
+top-14 and the routed slice of run slice-9, both made by ``make signoff`` from
+a clean checkout of commit 74920f0 (``qsa_release.rst``). ``make ir-reports``
+and ``make timing-reports`` wrote them on that build, and the views were
+written and read back by ``make views`` inside the same run (steps
+``views-slice`` and ``views-top``, both PASS). The summaries, the worst paths
+and the IR maps are copied into ``runs/reports_top14/``.
 
 Where each figure comes from
 ----------------------------
@@ -39,36 +40,34 @@ Timing
 Both levels are timed alone, the top reading each slice by its Liberty view.
 Mode ``bist`` gives the same figures as ``func`` at every corner.
 
-=====  =====  ======================  ======================  ========================
-Mode   Level  Setup SS / TT / FF (ps)  Hold SS / TT / FF (ps)  Setup TNS at SS (ps)
-=====  =====  ======================  ======================  ========================
-func   slice  +15.9 / +87.7 / +122.0   +20.8 / +14.3 / +5.3    0
-func   top    -66.2 / +180.6 / +242.8  -14.1 / -11.3 / -12.4   -1,207.0 (87 endpoints)
-shift  slice  +3,104 / +3,176 / +3,210  +20.8 / +14.3 / +5.3   0
-shift  top    +4,485 / +4,615 / +4,677  -14.1 / -11.3 / -12.4  0
-func   flat   -72.4 / +185.1 / +245.6  -24.0 / -18.2 / -16.2   -1,433.8 (92 endpoints)
-shift  flat   +4,478 / +4,610 / +4,673  -6.1 / -5.2 / -7.8     0
-=====  =====  ======================  ======================  ========================
+=====  =====  ========================  ======================  ========================
+Mode   Level  Setup SS / TT / FF (ps)   Hold SS / TT / FF (ps)  Setup TNS at SS (ps)
+=====  =====  ========================  ======================  ========================
+func   slice  +15.9 / +87.7 / +122.0    +20.8 / +14.3 / +5.3    0
+func   top    +12.4 / +173.1 / +234.6   +10.3 / +14.1 / +9.8    0
+shift  slice  +3,104 / +3,176 / +3,210  +20.8 / +14.3 / +5.3    0
+shift  top    +4,415 / +4,571 / +4,647  +10.3 / +14.1 / +9.8    0
+func   flat   +12.4 / +170.7 / +226.5   +10.3 / +14.1 / +8.2    0
+shift  flat   +4,406 / +4,571 / +4,636  +16.4 / +14.1 / +8.2    0
+=====  =====  ========================  ======================  ========================
 
-The misses are those already on the pending list: the path from slice 7 into
-the reorder buffer at SS, hold on two or three scan inputs, ``vrd_valid``'s
-register 90.9 ps (SS) and 61.4 ps (TT) ahead of the port registers' mean
-against 58.8 ps, clock slew of 77.7 ps at TT on three flops, data slew on 46
-pins at SS (10 at TT, 12 at FF) and one output at 54 fF against 46 fF. Flat
-timing finds every path into a slice met. Paths out of a slice miss setup at
-SS on 35 endpoints. The ten that the report lists start at return registers of
-slices 0, 6 and 7 and end in the reorder buffer or at clock-gate enables, with
-the slice-7 path worst, as the top alone shows it through the slice views. The
-flat TT corner is new in this run. The top's clock check reads 164.4 ps of skew
-across its flops at SS against 150 (125.6 ps at TT and 103.2 ps at FF),
-521.9 ps of insertion against 700, and every slice's registers between
-69.6 ps and 3.8 ps ahead of the top's mean.
+Nothing misses. The top's worst setup path at SS runs inside the merge pool
+and router (``u_dispatch.u_pool.valid[13]`` to ``u_dispatch.route_entry[120]``),
+and its worst hold path at SS starts at a scan input. Flat timing finds every
+path into and out of a slice met: into a slice +309.5 ps of setup at SS and
++21.3 ps of hold at FF, out of a slice +51.2 ps and +29.8 ps. No pin is over
+the slew or capacitance limit at either level, at any corner (the top's worst
+slew 0.3077 ns at SS against 0.32 ns). The top's clock check reads 77.8 ps of
+skew across its flops at SS against 150 (54.1 ps at TT, 48.0 ps at FF),
+527.9 ps of insertion against 700, and clock slew of 47.7 ps at TT against 60;
+sign-off's port skew is 32.7 ps at SS against 58.8 ps.
 
 The port budgets in the constraints are the specification's (the ``sdc``
-check), and every output port group has positive setup and hold slack inside
-at all three corners. At SS in ``func`` the ingress data keep 426.6 ps,
-``ing*_valid`` 269.9 ps and ``vrd_ready`` 50.5 ps after their budgets, and the
-verdict outputs 323.8 ps (``vrd_data``) and 357.8 ps (``vrd_valid``).
+check), and every port group has positive setup and hold slack inside at all
+three corners. At SS in ``func`` the ingress data keep 325.2 ps,
+``ing*_valid`` 120.7 ps and ``vrd_ready`` 51.3 ps after their budgets, and the
+verdict outputs 328.6 ps (``vrd_data``) and 347.3 ps (``vrd_valid``); the
+register port keeps more than 4.7 ns of its 5 ns.
 
 Fanout is not reported, because neither the kit's Liberty nor the constraints
 set a fanout limit, and the sign-off command judges none.
@@ -79,40 +78,37 @@ IR drop
 ========  ====  ====================  ========  =====================
 Level     Rail  Drop at full load     Limit     Worst point
 ========  ====  ====================  ========  =====================
-slice     VDD   0.180% (1.26 mV)      0.4%      SRAM of bank 1
-slice     VSS   0.180% (1.26 mV)      0.4%      SRAM of bank 3
-top       VDD   1.190% (8.33 mV)      2.0%      ``u_slice_0`` pins
-top       VSS   1.080% (7.56 mV)      2.0%      ``u_slice_5`` pins
+slice     VDD   0.178% (1.25 mV)      0.4%      SRAM of bank 1
+slice     VSS   0.178% (1.25 mV)      0.4%      SRAM of bank 3
+top       VDD   1.177% (8.24 mV)      2.0%      ``u_slice_0`` pins
+top       VSS   1.073% (7.51 mV)      2.0%      ``u_slice_5`` pins
 ========  ====  ====================  ========  =====================
 
-Added per rail, VDD drops 1.370% at full load and VSS 1.261%, which makes
-1.713% and 1.576% at 1.25 times full load against the specification's 3%.
+Added per rail, VDD drops 1.355% at full load and VSS 1.251%, which makes
+1.694% and 1.564% at 1.25 times full load against the specification's 3%.
 The sign-off command measures only at the workload's power and has no setting
 that scales it, so the 1.25 factor is applied to the measured drop. That holds
 because the analysis is static and linear in the load current. Every figure
 rests on the specification's 3.0 mW per enabled SRAM and is an estimate. The
-top is fed at the 216 bump points and counts each slice with the 23.08 mW of
-the slice's own run.
+top is fed at the 216 bump points and counts each slice with the 22.8 mW of
+the slice's own run (196.31 mW for the whole block at full load).
 
-The first top run read 0.466% and 0.475%. Its power note said that the slices
-were taken only at what their Liberty states, which is nothing. The top finds
-a slice's power only in a slice run on the same GDS, and the slice's IR-only
-run neither reported power nor read the GDS. The summary failed on it::
+The summary fails when the top's run does not count the slices at the slice
+run's power; it was seen to fail that way on an earlier build, whose slice IR
+run neither reported power nor read the GDS::
 
     the top's run did not count each slice at the slice run's 23.08 mW
     IR REPORTS FAIL: 0 misses, 1 unreadable or missing reports
 
-The slice's IR run now includes ``power`` and ``lvs`` (31 s, 7 of 7 items
-pass), and the top then read 1.190% and 1.080%, the figures of its full
-sign-off.
+The slice's IR run therefore includes ``power`` and ``lvs``.
 
-.. figure:: reports_top9/ir_qsa_top_VDD.png
+.. figure:: reports_top14/ir_qsa_top_VDD.png
 
    Top VDD drop on its cells' supply terminals, blue at none to red at the
    top's 2.0%. Each slice draws its power at three points. VSS is in
    ``ir_qsa_top_VSS.png``.
 
-.. figure:: reports_top9/ir_qsa_slice_VDD.png
+.. figure:: reports_top14/ir_qsa_slice_VDD.png
 
    Slice VDD drop, blue at none to red at the slice's 0.4%. The four SRAMs
    show as blank blocks with one supply point each. VSS is in
@@ -121,9 +117,9 @@ sign-off.
 Hand-off views
 --------------
 
-Each level's views were written by the view recipes (the view sessions were
-started with ``-o final-slice`` and ``-o final-top``, on the existing
-databases) and read back by ``tests/views``.
+Each level's views were written by the view recipes of the release run and
+read back by ``tests/views`` in the same run (``VIEWS CHECK PASS qsa_slice``
+and ``VIEWS CHECK PASS qsa_top``).
 
 =====================  ==============================================================
 View                   Read back
@@ -131,9 +127,10 @@ View                   Read back
 LEF                    OpenROAD: class BLOCK, 91.206 x 109.620 um and 602 x 302 um,
                        242 and 578 signal pins, each with a shape, VDD and VSS
 Liberty, 3 corners     OpenSTA: every LEF pin with its direction and no other,
-                       408 and 861 timing arc sets
+                       408 and 906 timing arc sets
 GDS                    KLayout: one top cell of the LEF's extent, no empty cell but
                        the SRAM, 8 merged copies of ``qsa_slice`` in the top
+                       (1,017,882 shapes in the top cell)
 netlist and SPEF       OpenSTA at SS, TT and FF: links with the kit's cells, ports
                        equal to the LEF's, every loaded driver annotated
 SDC, 3 modes           OpenSTA at SS: the mode's clocks and periods, ``test_scan_en``
@@ -141,11 +138,11 @@ SDC, 3 modes           OpenSTA at SS: the mode's clocks and periods, ``test_scan
 =====================  ==============================================================
 
 The SDC views are written by ``write_sdc`` from the committed constraints. In
-``func`` and ``bist`` they give the sign-off slack exactly (top -66.2 and
--14.1 ps, slice +15.9 and +20.8 ps at SS). In ``shift``, plain OpenSTA passes
+``func`` and ``bist`` they give the sign-off slack exactly (top +12.4 and
++10.3 ps, slice +15.9 and +20.8 ps at SS). In ``shift``, plain OpenSTA passes
 no edge through a clock gate whose test enable is held at 1, so its registers
-behind such gates are untimed there (top setup +4,479 ps and hold +31.6 ps,
-against sign-off's +4,485 and -14.1).
+behind such gates are untimed there (top setup +4,406 ps and hold +46.4 ps,
+against sign-off's +4,415 and +10.3).
 
 The check was seen to fail on a damaged copy of the slice views, with ten
 failures, among them::
@@ -167,20 +164,16 @@ run (``flat timing gave no verdict``, ``missing build/reports/timing/flat/slow.t
 Run times
 ---------
 
-On 3 threads, with other runs on the machine:
+On 2 threads, beside the release run's own checks:
 
 =======================================  ========
 Step                                     Time
 =======================================  ========
-sign-off timing run, slice               4 min
-sign-off timing run, top                 26 min
-flat timing, 9 sessions                  24 min (3.5 GB at most)
-clock check, 3 corners                   2 min
-sign-off power, IR and LVS run, slice    4 min
+sign-off timing run, slice               6 min
+sign-off timing run, top                 34 min
+flat timing, 9 sessions                  about 28 min (3.5 GB at most)
+sign-off power, IR and LVS run, slice    6 min
 sign-off power and IR run, top           13 min
-views of the slice, with their check     2 min
-views of the top                         7 min
-read-back of the top's views             4 min
 =======================================  ========
 
 What was not checked
@@ -192,4 +185,4 @@ What was not checked
   the read-back reads that one file at each corner.
 - The GDS check counts the merged slice copies and their cells; it does not
   compare them shape by shape with the slice's own GDS.
-- The views were not rebuilt from a clean checkout here, and DRC was not run.
+- DRC reads a sample of windows (379 of the top's 1,891), as in sign-off.
