@@ -1,12 +1,16 @@
 # Ports on the L outline; needs the notch corner and the hub edges from floorplan.tcl
 
 # Ports of a group, bit order kept
+# The names are sorted, not the port objects: an object's string is its address, so sorting those gave
+# another pin order in each run (runs up to top-14 placed pins so, and no two clean builds repeated).
 proc ports_of {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend names [get_property $port name]
+    set group {}
+    foreach port [get_ports $pattern] {
+      lappend group [get_property $port name]
     }
+    lappend names {*}[lsort -dictionary $group]
   }
   return $names
 }
