@@ -6,6 +6,8 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+# The SRAM cells are empty here, and their drawn names were clipped at the die edge
+view.set_config("ghost-cells-visible", "false")
 view.load_layout(os.environ["IMAGE_GDS"], True)
 view.max_hier()
 view.add_missing_layers()
