@@ -313,11 +313,18 @@ module qsa_csr_core
   end
 
   // verdict lane counter
+  // The low four bits load only on a delivery and the rest only on their carry, so that both parts
+  // sit behind clock gates.
+  logic [4:0] verdicts_low;
+
+  assign verdicts_low = {1'b0, cnt_verdicts[3:0]} + {2'b00, delivered_lanes};
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cnt_verdicts <= 32'd0;
-    end else begin
-      cnt_verdicts <= cnt_verdicts + 32'(delivered_lanes);
+    if (!rst_n || delivered_lanes != 3'd0) begin
+      cnt_verdicts[3:0] <= rst_n ? verdicts_low[3:0] : '0;
+    end
+    if (!rst_n || verdicts_low[4]) begin
+      cnt_verdicts[31:4] <= rst_n ? cnt_verdicts[31:4] + 28'd1 : '0;
     end
   end
 

@@ -188,11 +188,24 @@ module qsa_release
     end
   end
 
+  // A slice's eight bits can change only when a lane names the slice or one of them is set. That
+  // enable gates them because it does not wait for the release decision.
+  logic [7:0] route_slice_update;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      route_slice_update[s] = !rst_n || (|route_count[8*s +: 8]);
+      for (int r = 0; r < 4; r++) begin
+        route_slice_update[s] = route_slice_update[s] || (lane_valid[r] && lane_slice[3*r +: 3] == 3'(s));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      route_count <= '0;
-    end else begin
-      route_count <= route_count_next;
+    for (int s = 0; s < 8; s++) begin
+      if (route_slice_update[s]) begin
+        route_count[8*s +: 8] <= rst_n ? route_count_next[8*s +: 8] : '0;
+      end
     end
   end
 
@@ -247,13 +260,11 @@ module qsa_release
     end
   end
 
+  // Without a release or a tick both hold their value, so they load only then.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      newest_ts <= '0;
-      newest_valid <= 1'b0;
-    end else begin
-      newest_ts <= newest_base;
-      newest_valid <= (newest_valid | rel_valid[0]) & !idle_expired;
+    if (!rst_n || rel_valid[0] || tick) begin
+      newest_ts <= rst_n ? newest_base : '0;
+      newest_valid <= rst_n && (newest_valid || rel_valid[0]) && !idle_expired;
     end
   end
 
@@ -269,15 +280,34 @@ module qsa_release
     end
   end
 
+  // Each counter is split at bit 4. The low part loads only on a count and the high part only on
+  // the low part's carry, so that each part sits behind a clock gate of its own.
+  logic [4:0] released_low;
+  logic [4:0] expired_low;
+  logic [4:0] disabled_low;
+
+  assign released_low = {1'b0, cnt_released[3:0]} + {2'b00, released_count};
+  assign expired_low = {1'b0, cnt_expired[3:0]} + {2'b00, expired_count};
+  assign disabled_low = {1'b0, cnt_disabled[3:0]} + {2'b00, disabled_count};
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cnt_released <= '0;
-      cnt_expired <= '0;
-      cnt_disabled <= '0;
-    end else begin
-      cnt_released <= cnt_released + {29'd0, released_count};
-      cnt_expired <= cnt_expired + {29'd0, expired_count};
-      cnt_disabled <= cnt_disabled + {29'd0, disabled_count};
+    if (!rst_n || released_count != 3'd0) begin
+      cnt_released[3:0] <= rst_n ? released_low[3:0] : '0;
+    end
+    if (!rst_n || released_low[4]) begin
+      cnt_released[31:4] <= rst_n ? cnt_released[31:4] + 28'd1 : '0;
+    end
+    if (!rst_n || expired_count != 3'd0) begin
+      cnt_expired[3:0] <= rst_n ? expired_low[3:0] : '0;
+    end
+    if (!rst_n || expired_low[4]) begin
+      cnt_expired[31:4] <= rst_n ? cnt_expired[31:4] + 28'd1 : '0;
+    end
+    if (!rst_n || disabled_count != 3'd0) begin
+      cnt_disabled[3:0] <= rst_n ? disabled_low[3:0] : '0;
+    end
+    if (!rst_n || disabled_low[4]) begin
+      cnt_disabled[31:4] <= rst_n ? cnt_disabled[31:4] + 28'd1 : '0;
     end
   end
 

@@ -77,10 +77,8 @@ module qsa_reorder_buffer
   logic [RET_WIDTH-1:0]    return_verdict [RETURN_LANES];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_valid <= '0;
-    end else begin
-      return_valid <= ret_valid;
+    if (!rst_n || (|ret_valid) || (|return_valid)) begin
+      return_valid <= rst_n ? ret_valid : '0;
     end
   end
 
@@ -249,9 +247,22 @@ module qsa_reorder_buffer
     end
   end
 
+  // Lanes 1 to 3 load only to take a verdict or to clear one, and lane_filled says which of them
+  // may hold one. It resets to ones because verdict_word has no reset, so the first word clears them.
+  logic [3:1] lane_filled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || take[0]) begin
+      lane_filled <= rst_n ? take[3:1] : '1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take[0]) begin
-      for (int k = 0; k < 4; k++) begin
+      verdict_word[31:0] <= lane_word[0];
+    end
+    for (int k = 1; k < 4; k++) begin
+      if (take[0] && (take[k] || lane_filled[k])) begin
         verdict_word[32*k +: 32] <= take[k] ? lane_word[k] : 32'd0;
       end
     end

@@ -45,25 +45,70 @@ module qsa_verdict_fifo
     return (pointer == 2'(STORE_DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
   endfunction
 
+  // lanes that carry a verdict
+  // A lane carries a verdict exactly when its code is non-zero, and a lane without one is all zeros.
+  logic [3:0]   push_filled;
+  logic [3:0]   head_filled;
+  logic [3:0]   store_mask [STORE_DEPTH];
+  logic [3:0]   next_filled;
+  logic [127:0] next_data;
+  logic         head_load;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      push_filled[k] = |push_data[32*k +: 3];
+      head_filled[k] = |vrd_data[32*k +: 3];
+    end
+  end
+
+  // The next head word, with lanes that the store did not write read as zeros.
+  always_comb begin
+    next_filled = take_store ? store_mask[read_pointer] : push_filled;
+    for (int k = 0; k < 4; k++) begin
+      if (!next_filled[k]) begin
+        next_data[32*k +: 32] = 32'd0;
+      end else if (take_store) begin
+        next_data[32*k +: 32] = store[read_pointer][32*k +: 32];
+      end else begin
+        next_data[32*k +: 32] = push_data[32*k +: 32];
+      end
+    end
+  end
+
+  assign head_load = head_free && (take_store || push);
+
   // head register
+  // Lanes 1 to 3 load only when the new word or the present one has a verdict in them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vrd_valid <= 1'b0;
-      vrd_data <= '0;
     end else if (head_free) begin
       vrd_valid <= take_store || push;
-      if (take_store) begin
-        vrd_data <= store[read_pointer];
-      end else if (push) begin
-        vrd_data <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || head_load) begin
+      vrd_data[31:0] <= rst_n ? next_data[31:0] : '0;
+    end
+    for (int k = 1; k < 4; k++) begin
+      if (!rst_n || (head_load && (next_filled[k] || head_filled[k]))) begin
+        vrd_data[32*k +: 32] <= rst_n ? next_data[32*k +: 32] : '0;
       end
     end
   end
 
   // store
+  // Lane 0 of a pushed word always carries a verdict, so it loads with the mask on every push.
   always_ff @(posedge clk) begin
     if (store_push) begin
-      store[write_pointer] <= push_data;
+      store_mask[write_pointer] <= push_filled;
+      store[write_pointer][31:0] <= push_data[31:0];
+      for (int k = 1; k < 4; k++) begin
+        if (push_filled[k]) begin
+          store[write_pointer][32*k +: 32] <= push_data[32*k +: 32];
+        end
+      end
     end
   end
 
