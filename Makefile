@@ -124,6 +124,7 @@ early-top: synth-top
 -include tests/bist_final/bist_final.mk
 -include tests/design_checks/design_checks.mk
 -include tests/reports/reports.mk
+-include tests/reports/hold_buffers.mk
 -include tests/views/views.mk
 
 # Continuous integration

@@ -74,6 +74,17 @@ if {[llength $slices] != 8} {
   error "clock_trunk.tcl: expected 8 slices on core_clk, found [llength $slices]"
 }
 
+# Enable slack of the top's clock gates, with ideal clocks, before the tree changes anything
+estimate_parasitics -placement
+set ::gate_slack [dict create]
+foreach iterm $top_sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/ENA]
+    dict set ::gate_slack [$inst getName] [get_property $pin slack_max]
+  }
+}
+
 # Corridor
 # The west corridor lies between the north and south slice rows. East of the clock port it is bounded by
 # the south slices and the notch, whose south edge carries the port.
@@ -153,6 +164,74 @@ dict for {column members} $columns {
   }
 }
 
+# Gates at their taps
+# A gate's clock pin switches in every cycle and its gated tree only when the gate is open, so gates stand
+# in a block beside their tap. The always-on tap net then stays a few microns long, and the wire out to the
+# flops hangs below the gate. Run top-14's tap nets reached 286 gates spread over the hub (43 to 63 um from
+# their tap on the two large taps), and the tree builder's buffers on them took 1.22 mW at every load. A
+# gate whose enable has less than QSA_GATE_MOVE_SLACK ps of setup slack stays where the placer put it,
+# because after the move its enable crosses that distance and its clock arrives earlier than its flops'.
+# The tree builder moves the driver of each net that it builds to the centre of its loads, which put every
+# moved gate of run top-15 back among its flops, so the gates stay FIRM until the tree is built.
+proc move_gates_to_tap {iterms x y} {
+  set block [ord::get_db_block]
+  set site_w [$::trunk_row getWidth]
+  set row_h [$::trunk_row getHeight]
+  set core [$block getCoreArea]
+  set gates {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[dict get $::gate_slack [$inst getName]] >= $::env(QSA_GATE_MOVE_SLACK)} {
+      lappend gates $inst
+    }
+  }
+  set columns 8
+  set index 0
+  foreach inst $gates {
+    set width [expr {[[$inst getMaster] getWidth] + 2 * $site_w}]
+    set column [expr {$index % $columns - $columns / 2}]
+    set row [expr {$index / $columns}]
+    set row [expr {$row % 2 ? -($row + 1) / 2 - 1 : $row / 2 + 1}]
+    set gx [expr {$x + $column * $width}]
+    set gy [expr {$y + $row * $row_h}]
+    set gx [expr {[$core xMin] + round(($gx - [$core xMin]) / double($site_w)) * $site_w}]
+    set gy [expr {[$core yMin] + round(($gy - [$core yMin]) / double($row_h)) * $row_h}]
+    $inst setLocation $gx $gy
+    $inst setPlacementStatus FIRM
+    lappend ::moved_gates [$inst getName]
+    incr index
+  }
+  incr ::gates_moved [llength $gates]
+  incr ::gates_kept [expr {[llength $iterms] - [llength $gates]}]
+}
+set ::gates_moved 0
+set ::gates_kept 0
+set ::moved_gates {}
+
+# Gate whose flops take an ingress port through buffers alone
+proc ingress_gate {gated} {
+  foreach leaf [$gated getITerms] {
+    if {![$leaf isInputSignal]} {
+      continue
+    }
+    set data [[$leaf getInst] findITerm D]
+    set net [expr {$data ne "NULL" ? [$data getNet] : "NULL"}]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[string match ing* [$bterm getName]]} {
+          return 1
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return 0
+}
+
 # Top taps
 # Each top sink joins the station nearest to it. Clock gates and flops get separate tap nets, so that
 # the gated flops, a gate later than the others, can be brought level by padding their tap. The tap
@@ -187,6 +266,9 @@ dict for {key iterms} $groups {
     $iterm disconnect
   }
   set tap_net [trunk_buffer clock_tap BUFx12_ASAP7_75t_L $x $y [dict get $station_net $station]]
+  if {$kind eq "gate"} {
+    move_gates_to_tap $iterms $x $y
+  }
   set leaves {}
   foreach iterm $iterms {
     $iterm connect $tap_net
@@ -203,12 +285,14 @@ dict for {key iterms} $groups {
         }
       }
       lappend leaves {*}$gated_leaves
-      lappend ::clock_gates [list [$gated getName] $gated_leaves [$tap_net getName]]
+      set lead [expr {[ingress_gate $gated] ? $::env(QSA_INGRESS_CLOCK_LEAD) : 0.0}]
+      lappend ::clock_gates [list [$gated getName] $gated_leaves [$tap_net getName] $lead]
     }
   }
   lappend top_taps [list [[$tap_net getFirstOutput] getInst] $leaves [$tap_net getName]]
 }
 puts "clock_trunk: [dict size $station_net] stations, [llength $slice_taps] slice taps, [llength $top_taps] top taps"
+puts "clock_trunk: $::gates_moved gates moved to their taps, $::gates_kept kept in place for their enable slack"
 
 # Tree builder arguments
 # The tree builder buffers only the nets listed, so every clock gate's output is listed with the taps
@@ -314,6 +398,9 @@ proc balance_clock_taps {} {
 # at SS, to within half a buffer. The tap balance then moves each tap as a whole, so any spread left
 # inside a tap stays in the top's skew. Aiming at the mean of all top flops instead left the flops of
 # large gates, whose trees carry an extra split level, up to 80 ps after that mean on the final RTL.
+# The gates of ingress port registers aim QSA_INGRESS_CLOCK_LEAD ps short of that target. An ingress hold
+# path counts from the reference register's early clock and gets no common-path credit, so in run top-14
+# the input port paths took 2,582 hold buffers, about eight a bit, at 20 to 60 ps of offset.
 proc balance_gated_groups {} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
@@ -322,8 +409,8 @@ proc balance_gated_groups {} {
   set groups $::clock_gates
   set targets [dict create]
   foreach gate $groups {
-    lassign $gate name pins tap
-    set arrival [mean_arrival $pins]
+    lassign $gate name pins tap lead
+    set arrival [expr {[mean_arrival $pins] + $lead}]
     if {![dict exists $targets $tap] || $arrival > [dict get $targets $tap]} {
       dict set targets $tap $arrival
     }
@@ -338,8 +425,8 @@ proc balance_gated_groups {} {
     set added 0
     set worst 0.0
     foreach gate $groups {
-      lassign $gate name pins tap
-      set target [dict get $targets $tap]
+      lassign $gate name pins tap lead
+      set target [expr {[dict get $targets $tap] - $lead}]
       set arrival [mean_arrival $pins]
       set worst [expr {max($worst, $target - $arrival)}]
       if {[dict exists $last $name]} {
@@ -375,7 +462,7 @@ proc balance_gated_groups {} {
       }
       dict set last $name [list $arrival $pads]
       if {$pads} {
-        set gate [list $name $pins $tap]
+        set gate [list $name $pins $tap $lead]
       }
       lappend next $gate
       incr added $pads
@@ -498,11 +585,23 @@ proc split_long_clock_nets {limit} {
       }
       set x [expr {$sum_x / [llength $part]}]
       set y [expr {$sum_y / [llength $part]}]
-      set output [trunk_buffer clock_split BUFx4_ASAP7_75t_L $x $y $net]
+      # Below a tree buffer, the buffer is copied for each part, so that every part keeps its level. A BUFx4
+      # hung below it put 20 of the 72 flops of one ingress gate 36 ps behind the other 52 at SS in run top-14.
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match clkbuf* [$driver getName]]} {
+        set output [trunk_buffer clock_split [[$driver getMaster] getName] $x $y [[$driver findITerm A] getNet]]
+      } else {
+        set output [trunk_buffer clock_split BUFx4_ASAP7_75t_L $x $y $net]
+      }
       foreach load $part {
         [lindex $load 0] connect $output
       }
       incr count
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match clkbuf* [$driver getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
     }
   }
   puts "clock_trunk: [llength $long] clock nets over $limit um split with $count buffers"

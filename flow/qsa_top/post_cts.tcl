@@ -1,5 +1,9 @@
 # Tree repairs and trunk taps, then port budgets and repair against the built tree
 
+set block [ord::get_db_block]
+foreach name $::moved_gates {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 remove_dummy_loads
 split_long_clock_nets 60
 balance_gated_groups
