@@ -886,8 +886,32 @@ carry slice-7's parasitics and the top rows no wires and no tree. The tree
 row and the four rows after the RTL change are rough estimates from the top-9
 breakdown. A flop that is clocked in every cycle costs about 1.1 uW, and every
 sink of the top's tree above the gates about 2.1 uW, which is what its buffers
-and dummy loads (1.95 mW for 940 sinks) come to per sink. Those four rows are
-work outside this RTL change and are not yet done.
+and dummy loads (1.95 mW for 940 sinks) come to per sink.
+
+The first three of those four steps are now in the RTL. The release stage's
+event counters are split at bit 4, so that the low part loads only on a count
+and the high part only on its carry, and its route counts load per slice on an
+early enable. ``newest_ts`` loads only on a release or a scrub tick. The
+reorder buffer's ``return_valid`` loads only with a return, the register
+block's verdict counter is split as the release counters, and the verdict
+words clock per 32-bit lane in the reorder buffer and in the verdict FIFO,
+lanes 1 to 3 loading only to take a verdict or to clear one. Synthesis then
+leaves 142 of the top's flops ungated instead of 351, with 34 more gates.
+
+For the fourth step every top gate stands beside its tap, so that the tap nets,
+which switch in every cycle, stay a few microns long, and the wire out to the
+gate's flops switches only when the gate is open. The tree builder places the
+driver of each net that it builds at the centre of that net's loads, so the
+gates are held FIRM until the tree is built. The measured figures of these
+steps, and of the first run in which the tree builder still moved the gates
+back, are in ``runs/qsa_power_1_1.rst``. The budget table above has not yet
+been redone from a breakdown of a design with all four steps in.
+
+The clock-tree step also inserts about ten thousand hold buffers in the top,
+which follow the data and cost area, not power. About 73% sit on scan links,
+where the 20 ps hold margin exceeds the 10 to 16 ps that a link from one flop
+to the next has at FF, and about 24% on the ingress inputs, which count from
+the reference register's clock without common-path credit.
 
 Idle stays far inside its limit (about 8% estimated), and the top's flops
 behind gates rise from 93.3% to 95.8% in synthesis.

@@ -86,3 +86,6 @@ top-14,qsa_top,5_2_route,,,,,0,,,74920f0,detailed route without a cap on 12 thre
 top-14,qsa_top,6_final,12.4,,-9.0,,,,84586,74920f0,finish with the Vt-swap ECO: setup +3.0 ps before and +12.4 ps after 52 swaps to SLVT (none undone for hold); the flow's own hold -9.0 ps (sign-off: +9.8 ps at FF); top flow with views 3 h 2 min
 top-14,qsa_top,signoff release,12.4,0,9.8,,0,10337,61279,74920f0,signoff --release -j 10 in make signoff beside the own checks (40 min): SIGNOFF PASS (29 passed; lock frozen antenna rebuilt faults not applicable; lock passes 2 of 2 in the working tree); DRC 0 markers in the judged rules over 379 of 1891 windows; 928270 um of wire; 196.31 mW at full load with the SRAM estimate; own checks: floorplan design checks (skew 77.8 ps; slices -18.6 to +15.8 ps) scan shift scan capture bist-final flat timing (+12.4 / +8.2 ps) reset-x and bench-seeds (3.977 lowest) pass
 top-14,qsa_top,power-final,,,,,,,,74920f0,make power-final in make signoff (25 min) on top-14 with slice-9: full load 35.343 mW quarter load 14.254 mW (40.3% against 40%: missed and listed) idle 2.626 mW (7.4%); slices alone 36.9% at quarter load; SRAM enable check 32 of 32 banks; make signoff ends 13 passed 1 failed (power-final)
+top-15a,qsa_top,4_cts,20.6,0.0,5.6,,,,,ba5f408,two builds of one commit identical through 3_place (first HPWL 1122615276); release 1.0 tree scripts; 10479 hold buffers by database; power-final at the tree 40.6% quarter / 7.6% idle (estimate)
+top-15b,qsa_top,4_cts,,,,,,,,ba5f408 with gate move,top-15a's placement with gates moved to their taps; the tree builder moved them back; 10250 hold buffers; power-final at the tree 40.6% / 7.7% (estimate)
+top-15,qsa_top,4_cts,0.7,0.0,-2.0,,,,,3c7bc3e and 3a9f4d3 without FIRM,RTL power steps; split buffers copied; ingress gates 20 ps early; gates moved back by the tree builder; 9778 hold buffers; power-final at the tree 39.5% quarter (14.079 of 35.619 mW) / 6.7% idle PASS (estimate); worst setup on u_dispatch.route_count

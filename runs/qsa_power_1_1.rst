@@ -1,0 +1,156 @@
+Toward release 1.1: repeatable top builds, hold buffers and quarter-load power
+=============================================================================
+
+Release 1.0 (slice-9 and top-14, built at commit 74920f0) missed one target,
+quarter-load power at 40.3% of full load against 40%. This record covers the
+work after it, in the order it was done: a top build that repeats, the hold
+buffers that the clock-tree step inserts, and the power steps. Every figure
+below comes from the clock-tree database (``4_cts``) of the run named, with
+the top's parasitics estimated from placement and the slices as routed in
+slice-9. No top of this work has been routed yet, and release 1.1 has not
+been run.
+
+Runs
+----
+
+=========  ================================  ==========================================
+Run        Inputs                            Built to
+=========  ================================  ==========================================
+top-15a    commit ba5f408 (pin order fixed)  clock tree, two builds side by side
+top-15b    top-15a's placement, gates moved  clock tree (the tree builder moved them back)
+top-15     commit 3c7bc3e RTL, 3a9f4d3's     clock tree (gates moved but not FIRM)
+           tree scripts without FIRM
+=========  ================================  ==========================================
+
+The slice is slice-9 throughout. Its RTL and flow did not change.
+
+A top build that repeats
+------------------------
+
+Two clean builds of one commit had given four different first HPWL values
+at global placement (top-13, an earlier rebuild, top-14 and a third clean
+build). We built commit 9ca7e28 twice side by side at 8 threads and compared
+each stage's database as DEF. Synthesis gave identical netlists, and the
+first difference was already in the floorplan: 293 pin positions on the
+notch edges and the south edge. ``flow/qsa_top/pins.tcl`` sorted the objects
+that ``get_ports`` returns, and an object's string is its address, so the
+pins of each interface came out in a different order in every run. The
+cause was in our own script and not in a tool.
+
+With the port names sorted (commit ba5f408) the two builds of top-15a gave
+identical DEF at every stage from ``2_1_floorplan`` to ``3_place``::
+
+    [InitialPlace]  Iter: 1 conjugate gradient residual: 0.00007645 HPWL: 1122615276   (both builds)
+    [INFO DPL-0022] HPWL after           745273.2 u                                   (both builds)
+    COMPONENTS 71296 ;                                                                 (both builds)
+
+The clock-tree step then differs between them only by the tree scripts that
+each was given. The slice already repeated bit for bit.
+
+Hold buffers
+------------
+
+``make hold-buffers`` counts the buffers that repair named ``hold*`` in a
+database after the tree and follows each to its start and end points. The
+repair's own log line undercounts: its counter falls back whenever it
+removes a buffer, so top-14's ``Inserted 7117 hold buffers`` are 10,225 in
+its database, and the 1,581 of the third clean build are no better a count.
+By database, every top built so far carries about ten thousand.
+
+==========================  =======  =======  =======  =======
+Class                       top-14   top-15a  top-15b  top-15
+==========================  =======  =======  =======  =======
+Scan links                  7,281    7,313    7,325    7,165
+From input ports            2,582    2,762    2,364    2,311
+Register to register        362      404      561      301
+Into or out of a slice      0        0        0        1
+Total                       10,225   10,479   10,250   9,778
+==========================  =======  =======  =======  =======
+
+Scan links are the bulk, and their clock offset is 0 to 20 ps for 5,555 of
+the 7,165 on top-15, so they do not come from skew. A link from one flop's
+``QN`` to the next flop's ``SI`` has 10 to 16 ps of hold slack at FF, and the
+flow's 20 ps hold margin puts one buffer on nearly every link. Run top-12
+showed that the margin is needed (repaired to 10 ps, it routed to -2.3 ps at
+FF), and on top-14's routed database the flow's own timing reads -15.1 ps on
+one scan link (``u_reorder_buffer.metadata[2][208]/SI``), so the links are
+no place to take it back. That figure was not compared with sign-off's.
+
+Input port paths count from the reference register that the port budgets
+name, with its early clock and no common-path credit, so 5% of derate on
+each side of a 520 ps tree stands between the two registers even when both
+sit behind one gate. In top-14 the reference ``u_dispatch.entry_qid[29]`` and
+``u_dispatch.entry_slot[43]`` were 96.4 ps apart at SS, of which 29.7 ps is
+real skew and the rest derate. Of the real part, 9.6 ps came from the gate
+balance and 36 ps from a BUFx4 that the long-net split hung below one tree
+buffer, which put 20 of the gate's 72 flops a level deeper. Top-15 copies
+the tree buffer for each part instead, and clocks the ingress gates 20 ps
+ahead of the other gates of their tap, which took the input class from
+2,762 to 2,311 and the register class from 404 to 301 against top-15a.
+
+Power steps
+-----------
+
+The budget in *Carnotite-QSA block specification*, section *The budget*,
+asks for four steps beyond the per-entry clocking: gated release counters
+and route counts, gated reorder-buffer and register-block counters, verdict
+words clocked per 32-bit lane in the reorder buffer and the verdict FIFO,
+and a third less in the top's tap-tree buffers. The first three are in the
+RTL of commit 3c7bc3e, which leaves 142 of the top's flops ungated instead of
+351 (with 34 more gates) and passes the bench as before.
+
+For the tree, each top gate was to stand beside its tap, so that the
+always-on tap nets stay short and the long wire to the flops runs behind
+the gate. Top-15b and top-15 moved the gates there before the tree, but the
+tree builder places the driver of every net that it builds at the centre of
+its loads, and so it put each gate back among its flops (gate ``_107566_``:
+placed at 251.5, 136.1 um, moved to 244.6, 149.6 beside tap 25, and found
+at 276.9, 121.1 after ``clock_tree_synthesis``). The tree therefore did not
+change in these runs. With the gates FIRM through the tree builder (commit
+3a9f4d3) a scratch session kept ``_107566_`` at its tap. The clock-tree run
+with that change was started and is not part of this record.
+
+Standard-cell power at the typical corner (mW, both levels):
+
+====================  =========  ============  ======  =============  ==========
+Run                   Full load  Quarter load  Idle    Quarter/full   Idle/full
+====================  =========  ============  ======  =============  ==========
+top-14, routed        35.345     14.254        2.626   40.3%          7.4%
+top-15a, tree         35.305     14.329        2.700   40.6%          7.6%
+top-15b, tree         35.288     14.313        2.721   40.6%          7.7%
+top-15, tree          35.619     14.079        2.376   39.5%          6.7%
+====================  =========  ============  ======  =============  ==========
+
+The RTL steps alone (top-15, whose tree is top-15a's in effect) take the
+ratio from 40.6% to 39.5% at the same stage, with quarter load 0.25 mW lower
+and idle 0.32 mW lower. Full load rose by 0.31 mW, mostly in the top's
+internal power, which we have not yet broken down. ``power-final`` passes on
+this database (idle 6.7%, every SRAM bank within its enable bound), but only
+as an estimate at the tree: the routed top is still to be measured, and the
+plan's 38% aims at a margin that 39.5% does not yet give.
+
+Top-15a against top-14 shows what the stage costs the estimate: the same
+design reads 0.3 points higher at the tree with placement parasitics than
+routed. The top's tree above its gates is 1.724 mW on top-15a at every
+load (tap-tree buffers 1.289, balance pads 0.223, trunk stations 0.107,
+taps 0.104).
+
+Timing at the tree, both corners, with placement parasitics (ps)::
+
+    top-15a   worst slack max 20.6   tns max 0.0   worst slack min 5.6
+    top-15    worst slack max  0.7   tns max 0.0   worst slack min -2.0
+    top-15    worst setup endpoints u_dispatch.route_count[45], [46], [8] (0.7 to 1.3 ps)
+
+Repair did not reach its 30 ps setup margin on top-15, and hold misses by
+2.0 ps before routing, so top-15 is not a layout to route as it stands.
+
+What is open
+------------
+
+- The FIRM gates have not been through a full clock-tree run, so their
+  saving is not measured.
+- No top of this work is routed, and release 1.1 (``make signoff`` from a
+  clean checkout) has not been run.
+- The scan-link hold buffers stay, for the reason above.
+- The slice's delay buffers on its gated clock (0.461 mW at full load on
+  slice-9, 55.7% of that at quarter load) were not trimmed.

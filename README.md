@@ -30,16 +30,32 @@ the RTL. The project's own checks pass on that build, apart from quarter-load po
 it). `make signoff` ends with `13 passed, 1 failed`, the failed step being
 `power-final` on that listed miss.
 
-Release 1.0 is the commit that records this run (tag `release-1.0`). Its build inputs are those
+Release 1.0 is commit 9ca7e28, which records this run. Its build inputs are those
 of commit 74920f0, at which the run was made: the commits after 74920f0 change only the
 README, `doc/` and `runs/`. Every figure below comes from that run unless its row names
 another.
 
-The top's global placement does not repeat from one clean build to the next at a pinned
-thread count: the first iteration of its initial placement already differs between top-13,
-an earlier clean rebuild and top-14. So a rebuild gives a top layout of its own, which has to
-be signed off again; top-14 is the released layout. The slice repeated bit for bit in the
-earlier clean rebuild, and slice-9 equals slice-8 in every figure recorded for slice-8.
+Top-14's global placement did not repeat in other clean builds of the same inputs, because
+`flow/qsa_top/pins.tcl` sorted port objects by their addresses and so placed the pins of each
+interface in another order in every run. Since commit ba5f408 the names are sorted, and two
+builds of that commit gave identical databases at every stage through placement
+(`runs/qsa_power_1_1.rst`). Top-14 itself cannot be rebuilt bit for bit. The slice repeated
+bit for bit throughout, and slice-9 equals slice-8 in every figure recorded for slice-8.
+
+## Work after release 1.0
+
+The RTL and tree changes toward release 1.1 are in, and none of it has been routed or signed
+off yet. Commit 3c7bc3e puts the top's event counters, route counts, return valids and newest
+timestamp behind clock gates and clocks verdict words per 32-bit lane, which leaves 142 of the
+top's flops ungated instead of 351, with the bench passing as before. Commit 3a9f4d3 moves the
+top's clock gates beside their taps, copies tree buffers where long clock nets are split, clocks
+the ingress registers 20 ps early and adds `make hold-buffers`. At the clock tree (run top-15,
+placement parasitics) quarter-load power reads 39.5% against 40.6% for the same
+placement with the release 1.0 scripts (run top-15a), and the top's hold buffers fall from
+10,479 to 9,778. In top-15 the tree builder still moved each gate back among its flops; the
+gates are now held FIRM through the tree, and that run is not done. `runs/qsa_power_1_1.rst`
+has the figures. Release 1.0 stays the signed-off design until a `make signoff` of the new
+inputs passes.
 
 Since top-12 the top's synthesis maps the router queues and merge pool to flops at their RTL
 shape, so that sign-off's RTL check can pair every register by name, and the release registers
@@ -91,8 +107,15 @@ What is open:
   gates runs every cycle (1.9 mW of the top's 7.67 mW at quarter load on top-12, by
   `make power-breakdown`). It stands in `signoff/pending` with its figure and cause, and it
   is the one failed step of `make signoff`.
-- The top's global placement does not repeat between clean builds (see Status), so the
-  released layout is top-14 and not reproduced bit for bit by another build.
+- Top-14, the released layout, cannot be rebuilt bit for bit, since its pin order came from
+  object addresses; builds since commit ba5f408 repeat.
+- The RTL and tree changes since release 1.0 are measured only at the clock tree, with the
+  gates' FIRM status not yet through a full run; no top with them is routed, and release 1.1
+  has not been run.
+- The clock-gating RTL change of commit 3c7bc3e passes the bench and a fault planted in each
+  of its parts, but its design review (*Carnotite-QSA design review*) is not yet recorded.
+- About ten thousand hold buffers per top build, 73% of them on scan links, where the 20 ps
+  hold margin exceeds the 10 to 16 ps of a link at FF (`make hold-buffers`).
 - The slice's mutants check catches all but mutant 101 (the return verdict register loading
   in cycles without a verdict) and, at the top, mutant 18 (a slice root gate's test enable
   inverted); neither changes anything that the specification defines at a port
@@ -115,6 +138,7 @@ What is open:
 | `make scan-shift` | traces every scan chain in the final netlists and shifts patterns through all of them |
 | `make power-final` | standard-cell power of the final netlists on the three workloads, the power ratios, and the check that each SRAM is enabled only for accesses |
 | `make power-breakdown` | standard-cell power of both levels per workload, split into clock network, registers, logic and leakage per unit (`runs/power_breakdown.rst`) |
+| `make hold-buffers` | counts the hold buffers that repair put into the top after the clock tree (`HOLD_RESULTS`, `HOLD_STAGE`), sorts them by path class (scan links, input ports, output ports, slice paths, register paths) with the clock offset behind each, and fails on a database without any |
 | `make timing-reports` | the sign-off command's timing, clock and electrical reports at both levels for every mode and corner, flat timing at SS, TT and FF and the top's skew and insertion, summarized with the worst path of each |
 | `make ir-reports` | the sign-off command's static drop of slice and top, their sum at 1.25 times full load against 3%, and the drop maps |
 | `make final-top` | the top to GDS; its finish step repairs the last setup misses on the routed layout by Vt swaps in place (`flow/qsa_top/final_eco.tcl`) |
