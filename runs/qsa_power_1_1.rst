@@ -20,6 +20,7 @@ top-15a    commit ba5f408 (pin order fixed)  clock tree, two builds side by side
 top-15b    top-15a's placement, gates moved  clock tree (the tree builder moved them back)
 top-15     commit 3c7bc3e RTL, 3a9f4d3's     clock tree (gates moved but not FIRM)
            tree scripts without FIRM
+top-15c    commit 3a9f4d3                    clock tree (gates FIRM beside their taps)
 =========  ================================  ==========================================
 
 The slice is slice-9 throughout. Its RTL and flow did not change.
@@ -107,8 +108,11 @@ its loads, and so it put each gate back among its flops (gate ``_107566_``:
 placed at 251.5, 136.1 um, moved to 244.6, 149.6 beside tap 25, and found
 at 276.9, 121.1 after ``clock_tree_synthesis``). The tree therefore did not
 change in these runs. With the gates FIRM through the tree builder (commit
-3a9f4d3) a scratch session kept ``_107566_`` at its tap. The clock-tree run
-with that change was started and is not part of this record.
+3a9f4d3) the gates stay beside their taps through the tree (top-15c, built
+from a clean checkout of that commit). Its placement repeated top-15's, with
+the same first HPWL (1,122,666,360). The gates of four of its gate taps stand
+1 to 7 um from their tap on average and those of a fifth 20 um, where
+top-15's stood 33 to 63 um away.
 
 Standard-cell power at the typical corner (mW, both levels):
 
@@ -119,6 +123,7 @@ top-14, routed        35.345     14.254        2.626   40.3%          7.4%
 top-15a, tree         35.305     14.329        2.700   40.6%          7.6%
 top-15b, tree         35.288     14.313        2.721   40.6%          7.7%
 top-15, tree          35.619     14.079        2.376   39.5%          6.7%
+top-15c, tree         36.508     14.381        2.368   39.4%          6.5%
 ====================  =========  ============  ======  =============  ==========
 
 The RTL steps alone (top-15, whose tree is top-15a's in effect) take the
@@ -128,6 +133,13 @@ internal power, which we have not yet broken down. ``power-final`` passes on
 this database (idle 6.7%, every SRAM bank within its enable bound), but only
 as an estimate at the tree: the routed top is still to be measured, and the
 plan's 38% aims at a margin that 39.5% does not yet give.
+
+Top-15c reads 39.4%, but only because full load rose by 0.89 mW: quarter
+load rose by 0.30 mW and idle fell by 0.01 mW against top-15. The always-on
+tree did not shrink, the longer gated trees and their 1,206 gate pads cost
+power at every load with traffic, and the enables miss setup. The move is
+therefore switched off (``QSA_GATE_MOVE_SLACK`` empty), which leaves the
+tree of top-15, and the budget's tap-tree step is not achieved this way.
 
 Top-15a against top-14 shows what the stage costs the estimate: the same
 design reads 0.3 points higher at the tree with placement parasitics than
@@ -141,14 +153,24 @@ Timing at the tree, both corners, with placement parasitics (ps)::
     top-15    worst slack max  0.7   tns max 0.0   worst slack min -2.0
     top-15    worst setup endpoints u_dispatch.route_count[45], [46], [8] (0.7 to 1.3 ps)
 
+    top-15c   worst slack max -34.6  tns max -937.3 worst slack min -5.0
+    top-15c   worst setup endpoints _107914_/ENA, _107966_/ENA, _107878_/ENA (-34.6 to -30.5 ps)
+
 Repair did not reach its 30 ps setup margin on top-15, and hold misses by
 2.0 ps before routing, so top-15 is not a layout to route as it stands.
+With the gates at their taps (top-15c) the worst setup paths are the gates'
+enables, as the move's slack threshold expected, and the tap balance aims
+566.5 ps instead of 520.1 ps because the gated trees now start at the
+corridor. Its hold buffers rise to 11,345 (8,176 on scan links, 2,199 from
+input ports, 951 between registers, 19 into or out of a slice), against
+top-15's 9,778, since the gated flops' clocks now come through longer trees.
 
 What is open
 ------------
 
-- The FIRM gates have not been through a full clock-tree run, so their
-  saving is not measured.
+- Top-15c, with the gates at their taps, misses setup on the gates' enables
+  by up to 34.6 ps at the tree. Either the slack threshold for the move has to
+  rise, or the enables need a register near each gate.
 - No top of this work is routed, and release 1.1 (``make signoff`` from a
   clean checkout) has not been run.
 - The scan-link hold buffers stay, for the reason above.

@@ -89,3 +89,4 @@ top-14,qsa_top,power-final,,,,,,,,74920f0,make power-final in make signoff (25 m
 top-15a,qsa_top,4_cts,20.6,0.0,5.6,,,,,ba5f408,two builds of one commit identical through 3_place (first HPWL 1122615276); release 1.0 tree scripts; 10479 hold buffers by database; power-final at the tree 40.6% quarter / 7.6% idle (estimate)
 top-15b,qsa_top,4_cts,,,,,,,,ba5f408 with gate move,top-15a's placement with gates moved to their taps; the tree builder moved them back; 10250 hold buffers; power-final at the tree 40.6% / 7.7% (estimate)
 top-15,qsa_top,4_cts,0.7,0.0,-2.0,,,,,3c7bc3e and 3a9f4d3 without FIRM,RTL power steps; split buffers copied; ingress gates 20 ps early; gates moved back by the tree builder; 9778 hold buffers; power-final at the tree 39.5% quarter (14.079 of 35.619 mW) / 6.7% idle PASS (estimate); worst setup on u_dispatch.route_count
+top-15c,qsa_top,4_cts,-34.6,-937.3,-5.0,,,,,3a9f4d3,clean checkout; placement repeats top-15 (first HPWL 1122666360); 286 gates FIRM beside their taps through the tree; enables miss setup; 11345 hold buffers; power-final at the tree 39.4% (14.381 of 36.508 mW) / 6.5% idle (estimate): full load up 0.89 mW; move switched off afterwards

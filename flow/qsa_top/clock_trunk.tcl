@@ -172,7 +172,9 @@ dict for {column members} $columns {
 # gate whose enable has less than QSA_GATE_MOVE_SLACK ps of setup slack stays where the placer put it,
 # because after the move its enable crosses that distance and its clock arrives earlier than its flops'.
 # The tree builder moves the driver of each net that it builds to the centre of its loads, which put every
-# moved gate of run top-15 back among its flops, so the gates stay FIRM until the tree is built.
+# moved gate of run top-15 back among its flops, so the gates stay FIRM until the tree is built. In run
+# top-15c the moved gates cost more power than they saved and their enables missed setup, so an empty
+# QSA_GATE_MOVE_SLACK, the default, leaves every gate in place.
 proc move_gates_to_tap {iterms x y} {
   set block [ord::get_db_block]
   set site_w [$::trunk_row getWidth]
@@ -181,7 +183,7 @@ proc move_gates_to_tap {iterms x y} {
   set gates {}
   foreach iterm $iterms {
     set inst [$iterm getInst]
-    if {[dict get $::gate_slack [$inst getName]] >= $::env(QSA_GATE_MOVE_SLACK)} {
+    if {[info exists ::env(QSA_GATE_MOVE_SLACK)] && $::env(QSA_GATE_MOVE_SLACK) ne "" && [dict get $::gate_slack [$inst getName]] >= $::env(QSA_GATE_MOVE_SLACK)} {
       lappend gates $inst
     }
   }

@@ -78,9 +78,9 @@ export MAX_ROUTING_LAYER = M7
 export LAYER_PARASITICS_FILE = $(QSA_ROOT)/flow/common/wire_rc.tcl
 export PRE_CTS_TCL = $(QSA_TOP_DIR)/clock_trunk.tcl
 # Gates move beside their tap when their enable has this much setup slack (ps) at placement, with ideal
-# clocks. After the move the gate's clock arrives up to one gated tree earlier than its flops' and the enable
-# crosses up to 100 um, which run top-14's gated trees and enable nets put at about 150 ps together.
-export QSA_GATE_MOVE_SLACK ?= 250
+# clocks, and an empty value moves none. Run top-15c moved 286 gates at 250 ps. Its enables then missed setup
+# by up to 34.6 ps after the tree, and power rose at full and quarter load while idle stayed level.
+export QSA_GATE_MOVE_SLACK ?=
 # Ingress port registers are clocked this much (ps, SS) ahead of the other gated flops of their tap. The
 # registers on a port path must lie within 5% of the period (59 ps) of the mean arrival, and top-14's
 # ingress registers spread over about 30 ps, which leaves room for 20.

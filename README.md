@@ -52,8 +52,9 @@ top's clock gates beside their taps, copies tree buffers where long clock nets a
 the ingress registers 20 ps early and adds `make hold-buffers`. At the clock tree (run top-15,
 placement parasitics) quarter-load power reads 39.5% against 40.6% for the same
 placement with the release 1.0 scripts (run top-15a), and the top's hold buffers fall from
-10,479 to 9,778. In top-15 the tree builder still moved each gate back among its flops; the
-gates are now held FIRM through the tree, and that run is not done. `runs/qsa_power_1_1.rst`
+10,479 to 9,778. In top-15 the tree builder moved each gate back among its flops. Held FIRM through the tree
+(run top-15c) the gates stayed at their taps, but their enables missed setup by up to 34.6 ps
+and power rose at full and quarter load, so the move is now off by default. `runs/qsa_power_1_1.rst`
 has the figures. Release 1.0 stays the signed-off design until a `make signoff` of the new
 inputs passes.
 
@@ -109,9 +110,9 @@ What is open:
   is the one failed step of `make signoff`.
 - Top-14, the released layout, cannot be rebuilt bit for bit, since its pin order came from
   object addresses; builds since commit ba5f408 repeat.
-- The RTL and tree changes since release 1.0 are measured only at the clock tree, with the
-  gates' FIRM status not yet through a full run; no top with them is routed, and release 1.1
-  has not been run.
+- The RTL and tree changes since release 1.0 are measured only at the clock tree; no top with
+  them is routed, and release 1.1 has not been run. The budget's tap-tree step is not achieved:
+  gates at their taps (run top-15c) did not lower the always-on tree.
 - The clock-gating RTL change of commit 3c7bc3e passes the bench and a fault planted in each
   of its parts, but its design review (*Carnotite-QSA design review*) is not yet recorded.
 - About ten thousand hold buffers per top build, 73% of them on scan links, where the 20 ps
