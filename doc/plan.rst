@@ -898,14 +898,16 @@ words clock per 32-bit lane in the reorder buffer and in the verdict FIFO,
 lanes 1 to 3 loading only to take a verdict or to clear one. Synthesis then
 leaves 142 of the top's flops ungated instead of 351, with 34 more gates.
 
-For the fourth step every top gate stands beside its tap, so that the tap nets,
-which switch in every cycle, stay a few microns long, and the wire out to the
-gate's flops switches only when the gate is open. The tree builder places the
-driver of each net that it builds at the centre of that net's loads, so the
-gates are held FIRM until the tree is built. The measured figures of these
-steps, and of the first run in which the tree builder still moved the gates
-back, are in ``runs/qsa_power_1_1.rst``. The budget table above has not yet
-been redone from a breakdown of a design with all four steps in.
+For the fourth step we tried putting every top gate beside its tap, so that the
+tap nets, which switch in every cycle, stay a few microns long and the wire out
+to the gate's flops switches only when the gate is open. The tree builder places
+the driver of each net that it builds at the centre of that net's loads, so the
+gates have to be held FIRM until the tree is built. With them held there the
+always-on tree did not shrink, the longer gated trees cost power whenever there
+is traffic, and the enables missed setup, so the flow leaves the gates where the
+placer puts them (``QSA_GATE_MOVE_SLACK`` empty). The fourth step is therefore
+still open. The measured figures are in ``runs/qsa_power_1_1.rst``. The budget
+table above has not yet been redone from a breakdown of the present design.
 
 The clock-tree step also inserts about ten thousand hold buffers in the top,
 which follow the data and cost area, not power. About 73% sit on scan links,
