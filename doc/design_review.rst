@@ -13,10 +13,14 @@ not merged at the time. We reviewed its RTL as of commit fd76bc8, which is
 written on commit 768e643, and applied that RTL to commit 831e83a to run it.
 That review gave R19 to R24. The change has since been merged (commit
 136f107), and the runs named for R20 to R22 are those of the bench that added
-their cases, on the RTL of commit ac86450.
+their cases, on the RTL of commit ac86450. The clock-gating change of commit
+3c7bc3e, which puts the top's event counters, route counts, return valids and
+verdict words behind clock gates, got the same review after it landed, with
+rows R25 onward. Its claim is that the ports of ``qsa_top`` behave cycle for
+cycle as at its parent, commit 6035daa.
 
 Each row gives the failing case, its severity, the fix (for R1 to R18 the one
-now in *Carnotite-QSA block specification*, for R19 to R24 the one proposed)
+now in *Carnotite-QSA block specification*, from R19 on the one proposed)
 or the reason for none, and the run that passed it, or says that it is open
 and what is missing. Bench runs are named by their
 ``test=`` argument. The 12 bench runs pass at commit 831e83a (sign-off's
@@ -24,6 +28,11 @@ bench, coverage and mutants checks, and a separate build of the same bench
 at seed 1), and ``make bench-depth`` passes at commit 3020313, whose RTL and
 bench are the same. Figures marked as from a review build come from that
 separate build, from monitors added to it, or from trial copies of the RTL.
+For R25 onward the review build runs the RTL of commit 3c7bc3e and that of
+commit 6035daa side by side on the same inputs, under the bench and under a
+directed testbench of its own, and compares every output port in every
+cycle. It also holds formal equivalence proofs of the changed modules
+(SymbiYosys, k-induction) and copies of the RTL with planted faults.
 None of these is in the repository.
 
 .. list-table::
@@ -351,6 +360,131 @@ None of these is in the repository.
        merged RTL.
      - open: the merged change has no run of its own yet. The figures come
        from a review build.
+   * - R25
+     - No fault found. Verdict words of one to four lanes pass the reorder
+       buffer and the verdict FIFO as at the parent. The buffer writes lanes 1
+       to 3 of ``verdict_word`` only to take a verdict into them or to clear
+       one, and ``lane_filled``, which resets to ones, marks the lanes that may
+       still hold one. The first word after any reset therefore writes all four
+       lanes, although ``verdict_word`` has no reset. The FIFO stores a lane
+       only when its code is non-zero and reads a lane outside the stored mask
+       as zeros. For example, with ``vrd_ready`` low, words of 4, 1 and 2 lanes
+       wait in the store. When the 1-lane word reaches the head, its lanes 1 to
+       3 load zeros because the head had verdicts there, and when the 2-lane
+       word follows, lane 1 loads and lanes 2 and 3 keep their zeros. This
+       rests on two properties that the parent already has: every lane that
+       the buffer takes has a code from 1 to 5, and every lane that it leaves
+       empty is all zeros.
+     - none
+     - No change needed.
+     - passed: the lock-step comparison of every output port in every cycle
+       found no difference, under the 12 bench runs at seeds 1 to 5
+       (1,354,466 ``core_clk`` and 159,269 ``reg_clk`` cycles, all 60 runs
+       with BENCH PASS) and under the review's directed testbench at 8 seeds
+       (2,773,489 and 326,156 cycles). Each seed sends all 256 orders of four
+       words of 1 to 4 lanes with three of them waiting in the store (515
+       stored sequences of 4, 1 and 2 lanes in all), and the first words after
+       392 resets carried 1, 2, 3 and 4 lanes 144, 114, 61 and 73 times. The
+       FIFO is proved equal to the parent's by k-induction for any input that
+       keeps the two properties and never overflows the store. The buffer's
+       verdict word and return valids are proved equal for equal ``take`` and
+       lane words. The whole buffer with its 48 entries is checked only to 3
+       cycles from reset, because its induction did not finish in 40 minutes.
+       A planted fault in either unit fails the comparison. Review build.
+   * - R26
+     - No fault found. ``CNT_RELEASED``, ``CNT_EXPIRED``, ``CNT_DISABLED`` and
+       ``CNT_VERDICTS`` hold the parent's 32-bit value in every cycle, so a
+       read that the core samples in the cycle in which a counter updates
+       returns what it returned before. The low four bits load only on a count
+       and bits 31 to 4 only on the carry, and a count of at most 4 carries at
+       most one. For example, at low bits 14 an increment of 4 gives 18, so the
+       low part loads 2 and the high part adds one.
+     - none
+     - No change needed.
+     - passed: the three release counters and ``cnt_verdicts`` are proved
+       equal to the parent's in every cycle after reset by k-induction with
+       free inputs. The directed testbench sweeps a counter read over a
+       release of four entries at low bits 13, 14 and 15, and over 8 seeds the
+       core sampled the read in the very cycle of that carry 14, 9 and 9 times
+       for ``CNT_RELEASED``, 10, 9 and 6 for ``CNT_EXPIRED``, 5, 3 and 14 for
+       ``CNT_DISABLED`` and 8, 6 and 6 for ``CNT_VERDICTS``, with no difference
+       in ``csr_rdata``. Review build.
+   * - R27
+     - No fault found. After a core reset in mid-traffic every changed
+       register holds what the parent's holds. From the first cycle after the
+       synchronized reset the counters, ``route_count``, ``newest_ts``,
+       ``newest_valid``, ``return_valid``, ``vrd_valid`` and ``vrd_data`` are
+       zero, ``lane_filled`` is all ones and the FIFO's store is empty.
+       ``verdict_word`` and the stored words keep their contents as in the
+       parent, and so do the new lane masks of the store, but no stored word is
+       read before it is written again. A reg reset changes none of these
+       registers, since all of them are in the core domain.
+     - none
+     - No change needed.
+     - passed: the lock-step comparison in ``core_reset`` and ``reg_reset``
+       (seeds 1 to 5) and in the directed testbench. Its 384 core resets (1 to
+       6 cycles at the pin) all fall with counters mid-count, 277 of them with
+       words in the store, 338 with the verdict port held and 64 with route
+       counts set, and each is followed by a counter read raised in the first
+       ``reg_clk`` cycle after the pin rises. Its 192 reg resets fall during
+       counter reads under traffic. A monitor checks the reset values in the
+       first cycle after every core reset. Review build.
+   * - R28
+     - No fault found. A slice's eight ``route_count`` bits load when one of
+       them is set or when a valid pool lane names the slice. They change only
+       through ``release_lane``, which the pool's ``lane_clear`` allows, and
+       the merge pool raises ``lane_clear`` only on a lane whose
+       ``lane_valid`` is high. The count and the enable take the slice from the
+       same ``lane_slice``, so no cycle exists in which a count would change
+       while its enable is off. The enable rests on that property of the pool.
+       Without it the proof fails in the first cycle after reset, on a clear
+       lane that is not valid.
+     - none
+     - No change needed, because the pool derives both flags from its
+       population count. A later change to the pool's lane flags must keep
+       every clear lane valid.
+     - passed: proved by k-induction on the release stage, which is also
+       proved equal to the parent's in every output and register, given that
+       property of the pool. A monitor in the lock-step build checks every
+       slice in every cycle of the runs of R25 and found no such cycle. A
+       planted fault that drops the set bits from the enable fails the
+       comparison. Review build.
+   * - R29
+     - The bench passes on the change, but its runs do not reach some of the
+       cases in which the change could fail. No core reset in ``core_reset``
+       finds a word in the verdict FIFO's store (0 of 62 at seed 1), and in no
+       run at seeds 1 to 5 does the core sample a counter read in the cycle of
+       a carry out of the low bits. Planted faults show the effect at seed 1.
+       A ``lane_filled`` that resets to zeros fails only ``core_reset``, a
+       ``CNT_DISABLED`` that loses its carry whenever four entries are
+       disabled in one cycle fails only ``backpressure``, and FIFO head lanes
+       that ignore the present lane's flag fail 11 of the 12 runs.
+     - low
+     - Add to the bench a core reset with the verdict port held and three
+       words in the store, followed by words of fewer lanes, and counter reads
+       swept over a release of four entries at low bits 13 to 15, as the
+       review's directed testbench does.
+     - open: the bench has no such case yet. The figures come from a review
+       build.
+   * - R30
+     - The change is timed only at the clock tree of run top-15, which has its
+       RTL with the tree scripts of commit 3a9f4d3 and placement parasitics.
+       There the worst setup endpoints are the newly gated
+       ``u_dispatch.route_count[45]``, ``[46]`` and ``[8]``, at +0.7 to +1.3 ps
+       against the 30 ps that repair aims at, where top-15a, with the parent's
+       RTL and the release 1.0 tree scripts, had +20.6 ps at worst. The two
+       runs differ in both RTL and tree, so the share of each is not known.
+       The change also puts ``take[1]`` to ``take[3]``, the end of the reorder
+       buffer's release count, and the FIFO's lane flags behind ``vrd_ready``
+       in front of new gate enables, which must settle before the gate's clock
+       edge. No top with this RTL is routed.
+     - medium
+     - Build the RTL of commit 3c7bc3e with top-15a's tree scripts to separate
+       the two causes, and time every new enable at the next routed top. If
+       the route counts stay critical, their gate can be given up alone, since
+       no other gate of the change sits on the release decision.
+     - open: the figures are those of run top-15 (*Toward release 1.1*,
+       section *Power steps*).
 
 Open points
 ===========

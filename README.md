@@ -113,8 +113,9 @@ What is open:
 - The RTL and tree changes since release 1.0 are measured only at the clock tree; no top with
   them is routed, and release 1.1 has not been run. The budget's tap-tree step is not achieved:
   gates at their taps (run top-15c) did not lower the always-on tree.
-- The clock-gating RTL change of commit 3c7bc3e passes the bench and a fault planted in each
-  of its parts, but its design review (*Carnotite-QSA design review*) is not yet recorded.
+- The clock-gating RTL change of commit 3c7bc3e was reviewed (*Carnotite-QSA design review*,
+  rows R25 to R30) with no port difference found; R29 (bench cases for counter reads in a carry
+  cycle and resets with words in the store) and R30 (its timing, not yet routed) stay open.
 - About ten thousand hold buffers per top build, 73% of them on scan links, where the 20 ps
   hold margin exceeds the 10 to 16 ps of a link at FF (`make hold-buffers`).
 - The slice's mutants check catches all but mutant 101 (the return verdict register loading
