@@ -8,8 +8,8 @@
 #   1. the slice flow (8 threads) beside the RTL-only checks (reset-x, bench-seeds);
 #   2. the top flow (8 threads, 12 in detailed routing) beside the slice's sign-off (3 cores) and the slice's
 #      own floorplan check;
-#   3. the top's sign-off (SIGNOFF_TOP_CORES, 10 by default) beside the own checks on the final netlists, one
-#      after the other (up to 3 threads each).
+#   3. the top's sign-off (SIGNOFF_TOP_CORES, 10 by default) beside the own checks on the final netlists, in two
+#      groups side by side, each one step after the other (up to 3 threads a step).
 # Each group's output goes to build/signoff_steps/GROUP.log and is printed when the group ends.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -77,12 +77,17 @@ slice_checks() {
   step floorplan-check make --no-print-directory floorplan-check
 }
 
+# The two groups take about as long as each other (design and scan checks and BIST about 25 minutes; flat
+# timing and power about 40), so the top's sign-off sets the group's length.
 top_checks() {
-  step floorplan-check-top make --no-print-directory check-floorplan-top
   step design-checks make --no-print-directory design-checks
   step scan-shift make --no-print-directory scan-shift
   step scan-capture make --no-print-directory scan-capture
   step bist-final make --no-print-directory bist-final
+}
+
+top_timing_power() {
+  step floorplan-check-top make --no-print-directory check-floorplan-top
   step flat-timing make --no-print-directory flat-timing
   step power-final make --no-print-directory power-final
 }
@@ -99,6 +104,7 @@ group_wait
 
 # 3. The top's sign-off, with the own checks on the final netlists beside it
 group_bg top_checks
+group_bg top_timing_power
 step signoff-top signoff_step signoff/qsa_top.toml --release -j "$SIGNOFF_TOP_CORES" --out build/signoff/qsa_top
 group_wait
 
