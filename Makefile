@@ -126,6 +126,7 @@ early-top: synth-top
 -include tests/reports/reports.mk
 -include tests/reports/hold_buffers.mk
 -include tests/views/views.mk
+-include tests/directed/directed.mk
 
 # Continuous integration
 # Sources and benches of both levels, the slice through placement with its floorplan and

@@ -464,8 +464,21 @@ None of these is in the repository.
        words in the store, followed by words of fewer lanes, and counter reads
        swept over a release of four entries at low bits 13 to 15, as the
        review's directed testbench does.
-     - open: the bench has no such case yet. The figures come from a review
-       build.
+     - passed: ``make directed`` (``tests/directed``), a self-checking
+       directed test of the top's RTL with its own reference model, passes
+       at seeds 1 to 8 and runs in CI. Each seed makes 32 core resets with
+       the verdict port held and three words in the store, whose first
+       words carry 1, 2, 3 and 4 lanes 8 times each (24 of them fewer lanes
+       than the last word before the reset), and samples each of the four
+       counters in the cycle of a carry at low bits 13, 14 and 15 three
+       times, every verdict word and counter value checked against the
+       model. ``make directed-mutants`` plants the three faults above, a
+       ``CNT_RELEASED`` whose bits 31 to 4 ignore the carry and a route-count
+       enable without its set bits, with the RTL's assertions off, and the
+       test fails on each at all 8 seeds. The bench itself still lacks these
+       cases and gets them when it is next changed. The test predicts how
+       verdicts group into words, which rests on every slice having the same
+       latency, so a legal change of slice timing would also fail it.
    * - R30
      - The change is timed only at the clock tree of run top-15, which has its
        RTL with the tree scripts of commit 3a9f4d3 and placement parasitics.
