@@ -74,6 +74,14 @@ export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Global route by layer resistance
+# Without it the router kept long single-load nets of the south row on M2 and M3, going round the slices
+# (run top-16: u_slice_7's scan output to test_scan_out[14] took 82 ps and 74 ps of wire on two 150 um
+# hops and missed setup by 61 ps after repair, against +66 ps on the same route of top-14). With the
+# router weighing each layer's resistance for critical nets, the same placement and tree start global-route
+# repair at -5.7 ps instead of -111 ps.
+export ENABLE_RESISTANCE_AWARE = 1
+
 # Clock tree
 export LAYER_PARASITICS_FILE = $(QSA_ROOT)/flow/common/wire_rc.tcl
 export PRE_CTS_TCL = $(QSA_TOP_DIR)/clock_trunk.tcl
