@@ -807,30 +807,34 @@ Where the power goes
 
 ``make power-breakdown`` splits the power of the final netlists into the
 clock tree above the local gates, the gate cells, the gated branches,
-registers, logic and leakage, and assigns every cell to a unit. It reads the
-dumps and databases of ``make power-final``, and its parts add up to that
-target's figures. For the routed top-9 and slice-7 (mW at the typical corner,
-both levels, all eight slices):
+registers, logic and leakage, and assigns every cell to a unit. The repair's
+hold buffers (``hold<N>``) form a unit of their own. It reads the dumps and
+databases of ``make power-final``, and its parts add up to that target's
+figures. The table is for run top-16 at its clock tree (the top's
+parasitics estimated from placement, slice-9 as routed; mW at the typical
+corner, both levels, all eight slices). The logic and leakage rows leave the
+hold buffers out.
 
 =================================  =========  ============  =====  ============
 Part                               Full load  Quarter load  Idle   Quarter/full
 =================================  =========  ============  =====  ============
-Top tree above the gates           2.355      2.355         2.355  100%
-Slice trees above the local gates  4.375      3.010         0.030  69%
-Gate cells, both levels            0.652      0.393         0.126  60%
-Gated branches                     4.557      1.301         0.004  29%
-Registers                          7.500      2.966         0.628  40%
-Logic                              14.294     4.706         0.022  33%
-Leakage                            0.356      0.367         0.395  103%
-Total                              34.089     15.098        3.560  44.3%
+Top tree above the gates           1.604      1.604         1.604  100%
+Slice trees above the local gates  4.251      2.369         0.025  55.7%
+Gate cells, both levels            0.609      0.350         0.123  57.6%
+Gated branches                     5.882      1.700         0.012  28.9%
+Registers                          7.347      2.460         0.167  33.5%
+Logic                              14.782     4.849         0.018  32.8%
+Leakage                            0.377      0.388         0.426  103%
+Hold buffers (top 0.161 mW)        0.695      0.320         0.017  46%
+Total                              35.547     14.042        2.394  39.5%
 =================================  =========  ============  =====  ============
 
-The top's tree above its gates never stops. Most of it (1.81 mW) is the tree
-builder's buffers on the tap nets, which reach 355 gates and 577 ungated
-flops spread over the hub. The trunk stations take 0.10 mW, the taps
-0.08 mW, the balance pads 0.22 mW and the dummy loads 0.14 mW. The slices'
-trees run whenever their root gate is open, which was 68.5% of the
-``quarter_load`` cycles. ``runs/power_breakdown.rst`` has the unit tables.
+The top's tree above its gates never stops. The tree builder's buffers on
+the tap nets take 1.165 mW of it, the balance pads 0.231 mW, the trunk
+stations 0.110 mW and the taps 0.098 mW. The slices' trees run whenever their
+root gate is open, which is 54.0% of the ``quarter_load`` cycles, and their
+delay buffers take 0.461 mW at full load. ``runs/power_breakdown.rst`` has the
+unit tables of top-9, and ``runs/qsa_power_1_1.rst`` those of the work since.
 
 The budget
 ~~~~~~~~~~
@@ -842,81 +846,58 @@ the cycles in which the root gates are open, and R falls to a share g, so
 
     Q/F = a + r s + g (1 - a - s),
 
-with a = A/F and s = S/F. Top-9 gives a = 10.4%, s = 13.8%, r = 67.6% and
-g = 32.3%, so Q/F = 10.4 + 9.4 + 24.5 = 44.3%. The first plan assumed
-r = 60% and g = 25%, and the measured g is what broke it. Per entry, some
-register groups clock far more at quarter load than at full load. A
-retirement loads the whole 128-bit verdict word in the reorder buffer and
-again in the verdict FIFO, whether it carries one verdict or four. The
-slices' locally ungated flops and SRAM clock pins run for every open
-root-gate cycle, of which an entry gets 5.5 at quarter load and 2 at full
-load. With g at 32%, coarse gates above busy units change little, because at
-one entry a cycle the pool, router and reorder buffer have work in nearly
-every cycle.
+with a = A/F and s = S/F. Top-9 gave a = 10.4%, s = 13.8%, r = 67.6% and
+g = 32.3%, so Q/F = 44.3%, and the plan's first assumption of g = 25% was what
+broke. Per entry, some register groups clock far more at quarter load than
+at full load, and at one entry a cycle the pool, router and reorder buffer
+have work in nearly every cycle, so coarse gates above busy units change
+little. We keep a margin of 2 points, so the target is Q/F at most 38%.
 
-We keep a margin of 2 points, so the target is Q/F at most 38%. With
-g = 32% that needs a + r s at most 38 - 32 (1 - a - s), that is
-0.68 a + (r - 0.32) s <= 6.0 (in percent). The RTL now opens a slice's root
-gate for exactly the 6 edges that an isolated entry needs (see *Slice clock
-enable*), which brings r to about 54%, gates the router's credit counters and
-the slices' outstanding counts, and clocks the merge pool's order matrix in
-10 blocks rather than with 120 single-flop gates. The estimate below, from the
-synthesized top with the routed slices (``runs/power_breakdown.rst``), still
-leaves Q/F at about 41%. The rest has to come from the always-on part and
-from per-lane clocking of the verdict words:
+Removing P mW from a part whose own quarter/full ratio is rho changes Q/F by
+about (rho - Q/F) P / F. Power that runs at every load is therefore the
+lever (each mW of it is 1.7 points), and a saving in a part that already
+scales better than Q/F raises the ratio. The steps taken so far, with the
+figure that each run measured:
 
-=============================================================  =========  ============  ============
-Step (mW, estimates below the first row)                       Full load  Quarter load  Quarter/full
-=============================================================  =========  ============  ============
-Routed top-9 and slice-7                                       34.09      15.10         44.3%
-Slices: root gate open 54.0% instead of 68.5% at quarter load  -0.15      -0.77
-Top without its tree: gated counters, matrix in blocks         -0.17      -0.19
-Top tree above the gates, scaled by its sinks (940 to 638)     -0.63      -0.63
-After the RTL change                                           33.15      13.52         40.8%
-Release stage: counters and route counts behind gates          -0.43      -0.43
-Reorder buffer and register block: counters behind gates       -0.23      -0.23
-Verdict words clocked per 32-bit lane (buffer and FIFO)        0          -0.30
-Flow: a third less in the top's tap-tree buffers               -0.44      -0.44
-With all of these                                              32.05      12.12         37.8%
-=============================================================  =========  ============  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
-The slice and top rows of the RTL change compare simulations of the
-synthesized top, before and after, with the routed slices, so the slice rows
-carry slice-7's parasitics and the top rows no wires and no tree. The tree
-row and the four rows after the RTL change are rough estimates from the top-9
-breakdown. A flop that is clocked in every cycle costs about 1.1 uW, and every
-sink of the top's tree above the gates about 2.1 uW, which is what its buffers
-and dummy loads (1.95 mW for 940 sinks) come to per sink.
+   * - Step
+     - Quarter/full
+   * - Routed top-9 and slice-7
+     - 44.3%
+   * - Slice root gate open for the 6 edges an entry needs, gated counters,
+       order matrix in blocks
+     - 40.8% (top-12, routed)
+   * - Dummy loads removed, balance pads the smallest buffers
+     - 40.5% (top-13), 40.3% (top-14), routed
+   * - Release counters and route counts gated, ``newest_ts`` and
+       ``return_valid`` gated, verdict words per 32-bit lane in the reorder
+       buffer and the verdict FIFO, register-block verdict counter split
+     - 39.5% against 40.6% on one placement (top-15 and top-15a, at the tree)
+   * - Gates beside their taps (top-15c)
+     - 39.4%, only through 0.89 mW more at full load, so not kept
+   * - Release build: top-16 at the tree, top-17 routed
+     - 39.5% at the tree; the routed figure is in the README
 
-The first three of those four steps are now in the RTL. The release stage's
-event counters are split at bit 4, so that the low part loads only on a count
-and the high part only on its carry, and its route counts load per slice on an
-early enable. ``newest_ts`` loads only on a release or a scrub tick. The
-reorder buffer's ``return_valid`` loads only with a return, the register
-block's verdict counter is split as the release counters, and the verdict
-words clock per 32-bit lane in the reorder buffer and in the verdict FIFO,
-lanes 1 to 3 loading only to take a verdict or to clear one. Synthesis then
-leaves 142 of the top's flops ungated instead of 351, with 34 more gates.
+On top-16 the parts rank as follows by (rho - Q/F) P: the top's tree above
+its gates 0.97 mW, the slice trees 0.69 mW, leakage 0.24 mW, the gate cells
+0.11 mW, the slices' delay buffers 0.07 mW and the hold buffers 0.05 mW,
+while registers, logic and branches already scale better than 39.5%. The
+last 1.5 points to 38% can only come from the top's always-on tree. A third
+less in its tap-tree buffers, the fourth step of the first budget, would give
+about 0.9 points, and every gate would need to sit near its tap for more.
+Moving the gates there failed on their enables' setup (top-15c), so that
+step stays open. It needs either enables registered near each gate or fewer,
+larger gates, both of which change the RTL.
 
-For the fourth step we tried putting every top gate beside its tap, so that the
-tap nets, which switch in every cycle, stay a few microns long and the wire out
-to the gate's flops switches only when the gate is open. The tree builder places
-the driver of each net that it builds at the centre of that net's loads, so the
-gates have to be held FIRM until the tree is built. With them held there the
-always-on tree did not shrink, the longer gated trees cost power whenever there
-is traffic, and the enables missed setup, so the flow leaves the gates where the
-placer puts them (``QSA_GATE_MOVE_SLACK`` empty). The fourth step is therefore
-still open. The measured figures are in ``runs/qsa_power_1_1.rst``. The budget
-table above has not yet been redone from a breakdown of the present design.
-
-The clock-tree step also inserts about ten thousand hold buffers in the top,
-which follow the data and cost area, not power. About 73% sit on scan links,
-where the 20 ps hold margin exceeds the 10 to 16 ps that a link from one flop
-to the next has at FF, and about 24% on the ingress inputs, which count from
-the reference register's clock without common-path credit.
-
-Idle stays far inside its limit (about 8% estimated), and the top's flops
-behind gates rise from 93.3% to 95.8% in synthesis.
+The clock-tree step inserts about nine thousand hold buffers in the top (9,287
+in top-16), which follow the data and cost 0.16 mW at full load. About three
+quarters sit on scan links, where the 20 ps hold margin exceeds the 10 to
+16 ps that a link from one flop to the next has at FF, and about a fifth on
+the ingress inputs, which count from the reference register's clock without
+common-path credit.
 
 Threshold voltage
 -----------------

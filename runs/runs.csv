@@ -90,3 +90,5 @@ top-15a,qsa_top,4_cts,20.6,0.0,5.6,,,,,ba5f408,two builds of one commit identica
 top-15b,qsa_top,4_cts,,,,,,,,ba5f408 with gate move,top-15a's placement with gates moved to their taps; the tree builder moved them back; 10250 hold buffers; power-final at the tree 40.6% / 7.7% (estimate)
 top-15,qsa_top,4_cts,0.7,0.0,-2.0,,,,,3c7bc3e and 3a9f4d3 without FIRM,RTL power steps; split buffers copied; ingress gates 20 ps early; gates moved back by the tree builder; 9778 hold buffers; power-final at the tree 39.5% quarter (14.079 of 35.619 mW) / 6.7% idle PASS (estimate); worst setup on u_dispatch.route_count
 top-15c,qsa_top,4_cts,-34.6,-937.3,-5.0,,,,,3a9f4d3,clean checkout; placement repeats top-15 (first HPWL 1122666360); 286 gates FIRM beside their taps through the tree; enables miss setup; 11345 hold buffers; power-final at the tree 39.4% (14.381 of 36.508 mW) / 6.5% idle (estimate): full load up 0.89 mW; move switched off afterwards
+top-16,qsa_top,4_cts,31.1,0.0,-6.2,,,,,a5deb24,release run 1.1 first attempt (clean checkout; slice stages taken from release 1.0's build with identical inputs); placement identical to top-15 (3_place.odb byte for byte); gate move off; 9287 hold buffers by database (7063 scan links 1930 input ports 293 register); power-final at the tree 39.5% quarter (14.041 of 35.546 mW) / 6.7% idle (estimate)
+top-16,qsa_top,5_1_grt,-61.0,-61.0,20.0,0,,,,a5deb24,no overflow; repair left u_slice_7/test_scan_out[0] to test_scan_out[14] at -61 ps (two 150 um hops on M2 and M3 round the slices: 82 and 74 ps of wire); stopped in detailed routing

@@ -357,6 +357,15 @@ while {$changed} {
   }
 }
 
+# Hold buffers
+# Repair names every hold buffer hold<N>. They follow their data rather than belong to the unit that they
+# feed, so they form a unit of their own.
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    dict set units [$inst getId] hold_buffers
+  }
+}
+
 # Activity
 set vcd $::env(POWER_VCD)
 if {![file exists $vcd] || [file size $vcd] == 0} {
