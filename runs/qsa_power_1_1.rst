@@ -1,5 +1,5 @@
 Toward release 1.1: repeatable top builds, hold buffers and quarter-load power
-=============================================================================
+==============================================================================
 
 Release 1.0 (slice-9 and top-14, built at commit 74920f0) missed one target,
 quarter-load power at 40.3% of full load against 40%. This record covers the
@@ -7,8 +7,8 @@ work after it, in the order it was done: a top build that repeats, the hold
 buffers that the clock-tree step inserts, and the power steps. Every figure
 below comes from the clock-tree database (``4_cts``) of the run named, with
 the top's parasitics estimated from placement and the slices as routed in
-slice-9. No top of this work has been routed yet, and release 1.1 has not
-been run.
+slice-9. The release build of this work (top-16, then top-17) is described
+at the end.
 
 Runs
 ----
@@ -21,6 +21,9 @@ top-15b    top-15a's placement, gates moved  clock tree (the tree builder moved 
 top-15     commit 3c7bc3e RTL, 3a9f4d3's     clock tree (gates moved but not FIRM)
            tree scripts without FIRM
 top-15c    commit 3a9f4d3                    clock tree (gates FIRM beside their taps)
+top-16     commit a5deb24, clean checkout    detailed route, stopped (see below)
+top-17     commit 5eaeed0, top-16 through    routed and signed off as release 1.1
+           the tree
 =========  ================================  ==========================================
 
 The slice is slice-9 throughout. Its RTL and flow did not change.
@@ -164,6 +167,62 @@ enables, as the move's slack threshold expected, and the tap balance aims
 corridor. Its hold buffers rise to 11,345 (8,176 on scan links, 2,199 from
 input ports, 951 between registers, 19 into or out of a slice), against
 top-15's 9,778, since the gated flops' clocks now come through longer trees.
+
+The release build
+-----------------
+
+Top-16 is the first release run of this work: ``make signoff`` in a clean
+checkout of commit a5deb24, with the gate move off. The slice's RTL and flow
+had not changed since release 1.0, so its stages were taken from release
+1.0's build of slice-9 rather than rebuilt. Its views came out byte for byte
+as before (Liberty at each corner, LEF, netlist, SPEF and GDS). Top-16's
+placement is top-15's byte for byte (``2_floorplan.odb`` and ``3_place.odb``
+equal, first HPWL 1,122,666,360 in both), so the build repeats across the
+commits that changed only the tree and the records.
+
+At its clock tree top-16 reads:
+
+=======================  ==============================================
+Figure                   top-16 at the tree
+=======================  ==============================================
+setup after repair       +31.1 ps (margin 30 ps), worst
+                         ``u_dispatch.route_count`` as in top-15
+standard-cell power      35.546 mW full, 14.041 mW quarter, 2.394 mW
+                         idle (estimate)
+quarter/full, idle/full  39.5%, 6.7%
+hold buffers             9,287 (7,063 scan links, 1,930 from input ports,
+                         293 register to register, 1 into a slice)
+=======================  ==============================================
+
+``make hold-buffers`` on top-16 finds 76% of the hold buffers on scan links,
+most with a clock offset of 0 to 20 ps, and 21% on the ingress inputs with
+an offset of 20 to 40 ps, which is the derate between the reference register
+and the port registers. The input class fell from 2,762 (top-15a) to 1,930.
+
+Its global route, with no overflow, kept two long single-load nets of the
+south row on M2 and M3, going round the slices, and repair left one path at
+-61 ps: ``u_slice_7/test_scan_out[0]`` to the port ``test_scan_out[14]``,
+whose wires took 82 ps and 74 ps on two hops of about 150 um. On top-14 the
+same route took 47 ps and 33 ps, with one hop on M5 and M6, and met with
++66 ps at global route. A path that is 61 ps short at global route does not
+close in detailed routing or in the finish step's Vt swaps, so top-16 was
+stopped in detailed routing.
+
+A buffer ECO on the routed database was tried on top-16's global-route
+database first. The legalizer moved the new buffers up to 33 um away from the
+net's span (the south row leaves room only in the channels and above the
+slices) and the path came out worse (-83.5 ps), so it was dropped. The global
+router's resistance-aware mode (``ENABLE_RESISTANCE_AWARE``, commit 5eaeed0)
+weighs each layer's resistance for the critical nets. On top-16's tree it
+starts the global-route repair at -5.7 ps instead of -111 ps, and the repair
+ends at +24.8 ps of setup and +20.0 ps of hold, with no overflow and 1,085,505
+um of global wire (top-16: 1,087,045 um). The same global route at 3 and at 8
+threads gave the same wire length and the same repair figures.
+
+Top-17 is the release build of commit 5eaeed0: top-16's stages through the
+clock tree, whose inputs that commit does not change, followed by the
+resistance-aware global route, detailed route, finish and views, the sign-off
+command at the release bars and the project's own checks.
 
 What is open
 ------------
