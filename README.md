@@ -44,19 +44,24 @@ bit for bit throughout, and slice-9 equals slice-8 in every figure recorded for 
 
 ## Work after release 1.0
 
-The RTL and tree changes toward release 1.1 are in, and none of it has been routed or signed
-off yet. Commit 3c7bc3e puts the top's event counters, route counts, return valids and newest
+Commit 3c7bc3e puts the top's event counters, route counts, return valids and newest
 timestamp behind clock gates and clocks verdict words per 32-bit lane, which leaves 142 of the
-top's flops ungated instead of 351, with the bench passing as before. Commit 3a9f4d3 moves the
-top's clock gates beside their taps, copies tree buffers where long clock nets are split, clocks
-the ingress registers 20 ps early and adds `make hold-buffers`. At the clock tree (run top-15,
-placement parasitics) quarter-load power reads 39.5% against 40.6% for the same
-placement with the release 1.0 scripts (run top-15a), and the top's hold buffers fall from
-10,479 to 9,778. In top-15 the tree builder moved each gate back among its flops. Held FIRM through the tree
-(run top-15c) the gates stayed at their taps, but their enables missed setup by up to 34.6 ps
-and power rose at full and quarter load, so the move is now off by default. `runs/qsa_power_1_1.rst`
-has the figures. Release 1.0 stays the signed-off design until a `make signoff` of the new
-inputs passes.
+top's flops ungated instead of 351. Commit 3a9f4d3 copies tree buffers where long clock nets
+are split, clocks the ingress registers 20 ps early and adds `make hold-buffers`; the gates'
+move to their taps that it also brought is off by default since commit 242493b, because its
+enables missed setup and power rose (run top-15c). At the clock tree (placement parasitics)
+quarter-load power reads 39.5% against 40.6% for the same placement with the release 1.0
+scripts (runs top-15 and top-15a). `make directed` (commit b43f7fc) covers the change's corner
+cases that the held bench does not reach, and catches five planted faults. The power budget
+in `doc/plan.rst` is redone from the breakdown of run top-16 at its clock tree, with the hold
+buffers as a row of their own. `runs/qsa_power_1_1.rst` has the figures.
+
+The first release run of these inputs (run top-16, commit a5deb24) repeated top-15's placement
+byte for byte, but its global route kept `u_slice_7`'s scan output on M2 and M3 round the
+slices and left that path 61 ps short after repair, so it was stopped in detailed routing.
+Since commit 5eaeed0 the global route weighs layer resistance for critical nets, and on the
+same tree its repair ends at +24.8 ps of setup and +20.0 ps of hold. Run top-17 is the release
+build of commit 5eaeed0.
 
 Since top-12 the top's synthesis maps the router queues and merge pool to flops at their RTL
 shape, so that sign-off's RTL check can pair every register by name, and the release registers
@@ -132,14 +137,14 @@ What is open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls after installing what it needs: sign-off of sources, bench, coverage and mutants at both levels, model self-test, four-state reset check, the slice through placement with its floorplan and scan check, the top's synthesis, and early constraint checks on both levels; its last line counts passed and failed steps |
+| `make ci` | the test command, which `.ci/run` calls after installing what it needs: sign-off of sources, bench, coverage and mutants at both levels, model self-test, four-state reset check, the directed test, the slice through placement with its floorplan and scan check, the top's synthesis, and early constraint checks on both levels; its last line counts passed and failed steps |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs the sign-off command on both levels at the release bars (`--release`) and the project's own checks (`tests/signoff.sh`, which runs independent steps side by side on pinned thread counts within 15 cores, keeps each step's verdict in `build/signoff_steps` and counts passed and failed steps on its last line) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) in `build/qsa_slice/views` and `build/qsa_top/views`, each read back by the tool that uses it; `make views-slice` builds the slice's alone |
 | `make design-checks` | utilization, channels, clock-gated share and SLVT share of each level's database, skew and insertion at the top, and the register port's capture behind its request synchronizer |
 | `make flat-timing` | both levels flat in sta with each level's parasitics, every mode at SS and FF, one session each |
 | `make scan-shift` | traces every scan chain in the final netlists and shifts patterns through all of them |
 | `make power-final` | standard-cell power of the final netlists on the three workloads, the power ratios, and the check that each SRAM is enabled only for accesses |
-| `make power-breakdown` | standard-cell power of both levels per workload, split into clock network, registers, logic and leakage per unit (`runs/power_breakdown.rst`) |
+| `make power-breakdown` | standard-cell power of both levels per workload, split into clock network, registers, logic and leakage per unit, with the hold buffers as a unit of their own (`runs/power_breakdown.rst`) |
 | `make hold-buffers` | counts the hold buffers that repair put into the top after the clock tree (`HOLD_RESULTS`, `HOLD_STAGE`), sorts them by path class (scan links, input ports, output ports, slice paths, register paths) with the clock offset behind each, and fails on a database without any |
 | `make timing-reports` | the sign-off command's timing, clock and electrical reports at both levels for every mode and corner, flat timing at SS, TT and FF and the top's skew and insertion, summarized with the worst path of each |
 | `make ir-reports` | the sign-off command's static drop of slice and top, their sum at 1.25 times full load against 3%, and the drop maps |
@@ -150,6 +155,7 @@ What is open:
 | `make scan-capture` | one capture edge in every scan chain of the final netlists, checked flop by flop at the scan outputs |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make reset-x` | the four-state reset simulation in Icarus |
+| `make directed` | a self-checking directed test of the top's RTL: core resets with verdict words waiting in the verdict FIFO, words of one to four lanes, and counter reads in the cycle of a carry, at seeds 1 to 8 (in CI); `make directed-mutants` plants five faults in copies of the RTL and fails unless the test catches each |
 | `make image-slice-route`, `make image-top-route` | the pictures of the routed slice and top in `runs/` |
 
 Build outputs go to `build/`, which is never committed.
