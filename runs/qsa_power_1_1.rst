@@ -230,8 +230,14 @@ What is open
 - Top-15c, with the gates at their taps, misses setup on the gates' enables
   by up to 34.6 ps at the tree. Either the slack threshold for the move has to
   rise, or the enables need a register near each gate.
-- No top of this work is routed, and release 1.1 (``make signoff`` from a
-  clean checkout) has not been run.
+- Top-17 is not a single ``make signoff`` from an empty build folder: its
+  slice and its top through the clock tree come from earlier builds of the
+  same inputs, as described above, and a clean run of commit 5eaeed0 or a
+  later one has not been made.
+- The top's DRC has not been drawn again with other ``--seed`` values on the
+  release build, and ``runs/signoff.csv`` still holds the figures of slice-8
+  and top-13 (a ``--record`` run of the slice on this build wrote the same
+  slice figures).
 - The scan-link hold buffers stay, for the reason above.
 - The slice's delay buffers on its gated clock (0.461 mW at full load on
   slice-9, 55.7% of that at quarter load) were not trimmed.

@@ -92,3 +92,4 @@ top-15,qsa_top,4_cts,0.7,0.0,-2.0,,,,,3c7bc3e and 3a9f4d3 without FIRM,RTL power
 top-15c,qsa_top,4_cts,-34.6,-937.3,-5.0,,,,,3a9f4d3,clean checkout; placement repeats top-15 (first HPWL 1122666360); 286 gates FIRM beside their taps through the tree; enables miss setup; 11345 hold buffers; power-final at the tree 39.4% (14.381 of 36.508 mW) / 6.5% idle (estimate): full load up 0.89 mW; move switched off afterwards
 top-16,qsa_top,4_cts,31.1,0.0,-6.2,,,,,a5deb24,release run 1.1 first attempt (clean checkout; slice stages taken from release 1.0's build with identical inputs); placement identical to top-15 (3_place.odb byte for byte); gate move off; 9287 hold buffers by database (7063 scan links 1930 input ports 293 register); power-final at the tree 39.5% quarter (14.041 of 35.546 mW) / 6.7% idle (estimate)
 top-16,qsa_top,5_1_grt,-61.0,-61.0,20.0,0,,,,a5deb24,no overflow; repair left u_slice_7/test_scan_out[0] to test_scan_out[14] at -61 ps (two 150 um hops on M2 and M3 round the slices: 82 and 74 ps of wire); stopped in detailed routing
+top-17,qsa_top,5_1_grt,24.8,0.0,20.0,0,,,,5eaeed0,top-16 through the clock tree with the resistance-aware global route; repair starts at -5.7 ps (top-16: -111 ps); 715 hold buffers added; 1085505 um of global wire; the same figures at 3 and at 8 threads

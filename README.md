@@ -17,6 +17,10 @@ slice-7, whose layout slice-8 and slice-9 repeat).
 
 ## Status
 
+Release 1.1 is being built as run top-17 at commit 5eaeed0 (slice-9 and the top through its
+clock tree reused from builds of the same inputs; see *Work after release 1.0*). Until it signs
+off, release 1.0 below is the signed-off design.
+
 Release 1.0: signed off at both levels, with one own target missed. One `make signoff` from a
 clean checkout of commit 74920f0, with an empty build folder, rebuilt the slice (run slice-9)
 and the top (run top-14) from the RTL to GDS and their views and gave SIGNOFF PASS at the
