@@ -293,9 +293,11 @@ proc reach {net} {
 }
 
 # The port that drives a pin through buffers and inverters
+# Repair strings test_scan_en through up to 31 buffers in series (top-17), so the walk is bounded only
+# against a loop.
 proc driving_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
