@@ -1,0 +1,122 @@
+Release 1.1 build (slice-9, top-17)
+===================================
+
+Release 1.1 was built at commit 5eaeed0. Its slice is slice-9, whose RTL and
+flow have not changed since release 1.0, and its views were taken from
+release 1.0's build and came out byte for byte equal (Liberty at each
+corner, LEF, netlist, SPEF and GDS). Its top through the clock tree is that
+of run top-16, a clean checkout of commit a5deb24, since commit 5eaeed0
+changes only the global route. From there the top was routed, finished and
+given its views, and the steps of ``tests/signoff.sh`` ran on the build,
+with the slice's view step replaced by its view check. It is therefore not
+one ``make signoff`` from an empty build folder, and that run is still to
+be made. ``runs/qsa_power_1_1.rst`` says why top-16 was stopped.
+
+Steps
+-----
+
+=====  ======================================  =======  =========
+Group  Step                                    Verdict  Time
+=====  ======================================  =======  =========
+1      ``views-check-slice``                   PASS     1 min 4 s
+1      ``reset-x``                             PASS     2 s
+1      ``bench-seeds`` (seeds 1 to 30)         PASS     3 min 14 s
+2      ``views-top`` (route to views)          PASS     2 h 49 min
+2      ``signoff-slice`` (``--release -j 3``)  PASS     20 min 18 s
+2      ``floorplan-check``                     PASS     8 s
+3      ``signoff-top`` (``--release -j 10``)   PASS     48 min 59 s
+3      ``design-checks``                       PASS     2 min 26 s
+3      ``scan-shift``                          PASS     9 min 22 s
+3      ``scan-capture``                        PASS     8 min 43 s
+3      ``bist-final``                          PASS     10 min 29 s
+3      ``floorplan-check-top``                 FAIL     7 s
+3      ``flat-timing``                         PASS     19 min 36 s
+3      ``power-final``                         PASS     28 min 53 s
+=====  ======================================  =======  =========
+
+``floorplan-check-top`` failed on its scan-enable item: repair had put 85 scan
+cells of the verdict FIFO 31 buffers behind ``test_scan_en``, and the check
+followed a scan enable through at most 30. The cells are on the enable. With
+the walk bounded only against a loop (commit 72e604b) the same check passes on
+this build's placed database, with 9,021 of 9,021 flops on 17 chains and none
+off ``test_scan_en``. A chain of 31 buffers on the scan enable is a weakness
+of the repair and is listed in the README.
+
+Top (top-17)
+------------
+
+==========================================  ======================================
+Stage                                       top-17
+==========================================  ======================================
+placement (top-16's, equal to top-15's)     first HPWL 1,122,666,360; 753,669 um
+                                            after detailed placement
+repair after the clock tree (top-16's)      setup +31.1 ps; 9,287 hold buffers
+global route, resistance-aware              no overflow; 1,085,505 um; repair ends
+                                            at +24.8 ps setup and +20.0 ps hold,
+                                            715 hold buffers added
+detailed route, 12 threads                  30,839, 5,319, 3,548, 86, 4, 4 and 0
+                                            violations; 933,462 um; 2 h 23 min
+finish, Vt-swap ECO                         setup +25.8 ps and hold +10.5 ps
+                                            before, no swap needed
+hold buffers in the final database          10,002 (7,214 scan links, 2,374 from
+                                            input ports, 413 register to register,
+                                            1 into a slice)
+==========================================  ======================================
+
+Sign-off of the top at the release bars, ``-j 10``, beside the own checks:
+
+::
+
+    SIGNOFF PASS qsa_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    setup slack +25.8 ps at SS and hold slack +12.2 ps at FF, every mode
+    DRC: no marker in the judged rules over 379 of the die's 1,891 windows
+    196.47 mW at full load with the SRAM estimate; 10,382 um2 of cell area
+
+The slice's sign-off at the release bars gave SIGNOFF PASS with 28 checks.
+``lock`` is not applicable in the build's clone and passes 3 of 3 items at
+both levels in the working tree. The run ended with ``13 passed, 1 failed``,
+the failed step being ``floorplan-check-top`` as described above.
+
+Own checks on the same build
+----------------------------
+
+==========================  ==========================================================
+Check                       Result on slice-9 and top-17
+==========================  ==========================================================
+design checks               pass: top 67.2% of the L core, 98.4% of 9,021 flops
+                            gated, 2.8% SLVT (1.6% over the whole design); skew
+                            70.8 ps across the top's flops at SS, insertion
+                            528.1 ps, slices within 100 ps of the top flops' mean
+                            of 487.3 ps; slice 98.2% gated, 1.0% SLVT
+scan shift                  pass: 17 top chains and 2 slice chains
+scan capture                pass
+memory BIST, final netlist  pass: every run as expected, planted stuck cells fail
+flat timing, SS and FF      pass: setup +25.8 ps and hold +28.9 ps at SS, setup
+                            +244.1 ps and hold +8.2 ps at FF; into a slice
+                            +225.0 / +24.3 ps, out of a slice +89.3 / +24.8 ps
+                            (setup at SS / hold at FF)
+four-state reset            pass
+bench, seeds 1 to 30        pass
+power                       pass: quarter load 39.5% (14.037 of 35.563 mW), idle
+                            6.6% (2.337 mW); SRAM enable check passes on all 32
+                            banks
+==========================  ==========================================================
+
+What changed from release 1.0
+-----------------------------
+
+==============================  ===================  ===================
+Figure                          1.0 (top-14)         1.1 (top-17)
+==============================  ===================  ===================
+quarter/full, standard cells    40.3%                39.5%
+idle/full                       7.4%                 6.6%
+full load, standard cells       35.345 mW            35.563 mW
+top flops behind gates          96.3% of 8,990       98.4% of 9,021
+top cell area                   10,337 um2           10,382 um2
+top placed cells                74,910            74,955
+wire                            928,270 um           933,462 um
+setup at SS, sign-off           +12.4 ps             +25.8 ps
+hold at FF, sign-off            +9.8 ps              +12.2 ps
+hold buffers in the database    10,225               10,002
+skew across top flops, SS       77.8 ps              70.8 ps
+==============================  ===================  ===================

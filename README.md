@@ -11,15 +11,22 @@ and is built in two levels: `qsa_slice` (hardened once, placed eight times, 4 SR
 
 ![routed top, M4 to M7](runs/qsa_top_route.png)
 
-The picture shows the routed top of run top-14 (M4 to M7, from its GDS with the eight slices
-merged), the layout of the release run. The routed slice is in `runs/qsa_slice_route.png` (run
+The picture shows the routed top of run top-17 (M4 to M7, from its GDS with the eight slices
+merged), the layout of release 1.1. The routed slice is in `runs/qsa_slice_route.png` (run
 slice-7, whose layout slice-8 and slice-9 repeat).
 
 ## Status
 
-Release 1.1 is being built as run top-17 at commit 5eaeed0 (slice-9 and the top through its
-clock tree reused from builds of the same inputs; see *Work after release 1.0*). Until it signs
-off, release 1.0 below is the signed-off design.
+Release 1.1 (commit 5eaeed0, runs slice-9 and top-17): SIGNOFF PASS at the release bars at
+both levels (slice 28 checks, top 29), setup +25.8 ps at SS and hold +12.2 ps at FF in every
+mode, and quarter-load power 39.5% of full load (14.037 of 35.563 mW), which meets the 40%
+target for the first time but not the plan's 38% aim; idle 6.6%, top flops gated 98.4%,
+10,002 hold buffers. The run's own checks pass apart from `floorplan-check-top`, which stopped
+at 30 buffers on the scan enable and passes since commit 72e604b on the same database. Slice-9
+and the top through its clock tree were reused from builds of the same inputs, so a single
+clean `make signoff` of these inputs, two extra DRC `--seed` draws and a renewed
+`runs/signoff.csv` are still open. `runs/qsa_release_1_1.rst` has the run and the changes
+from 1.0; the picture above is top-17.
 
 Release 1.0: signed off at both levels, with one own target missed. One `make signoff` from a
 clean checkout of commit 74920f0, with an empty build folder, rebuilt the slice (run slice-9)
