@@ -119,11 +119,11 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 
 What is open:
 
-- Quarter-load power is 40.3% of full load against 40% on top-14 (40.5% on top-13), after three attempts (per-entry
-  clocking, then the top's dummy loads and balance pads). The top's clock tree above its local
-  gates runs every cycle (1.9 mW of the top's 7.67 mW at quarter load on top-12, by
-  `make power-breakdown`). It stands in `signoff/pending` with its figure and cause, and it
-  is the one failed step of `make signoff`.
+- Quarter-load power is 39.5% on release 1.1 (top-17), within the 40% target but short of
+  the plan's 38% aim; the top's always-on clock tree is the lever left (`doc/plan.rst`).
+- The table below still gives release 1.0's figures (top-14); release 1.1's are in
+  `runs/qsa_release_1_1.rst`, and `doc/integration.rst` also still quotes top-14.
+- Repair strings `test_scan_en` through up to 31 buffers in series on top-17.
 - Top-14, the released layout, cannot be rebuilt bit for bit, since its pin order came from
   object addresses; builds since commit ba5f408 repeat.
 - The RTL and tree changes since release 1.0 are measured only at the clock tree; no top with
