@@ -9,8 +9,8 @@ plan got the same review, which gave R14 to R18. After the RTL freeze three
 more changes got the same review: the reorder buffer's registered return
 lanes, the register port's capture of the access on ``reg_clk``, and the
 per-entry clocking with a shorter slice root-gate window. The last one was
-not merged at the time. We reviewed its RTL as of commit fd76bc8, which is
-written on commit 768e643, and applied that RTL to commit 831e83a to run it.
+not merged at the time. Its RTL was reviewed as of commit fd76bc8, which is
+written on commit 768e643, and run on commit 831e83a with that RTL applied.
 That review gave R19 to R24. The change has since been merged (commit
 136f107), and the runs named for R20 to R22 are those of the bench that added
 their cases, on the RTL of commit ac86450. The clock-gating change of commit
@@ -525,8 +525,8 @@ At commit 694aaa3 the top's mutants check catches 28 of 30 mutants over all
 modules and 19 of 20 in control logic. Three survive there. Mutant 15 changes
 what the ports show, and the bench of commit 83725d3 catches it. With both
 benches merged (commit c949792 and the ``wrap`` checks), 29 of 30 are caught
-and only mutant 18 survives, because we found no behavior in the
-specification by which a test could tell it from the design.
+and only mutant 18 survives, because no behavior in the specification was
+found by which a test could tell it from the design.
 
 * Mutant 18 inverts ``test_mode`` at the test enable of slice 1's root clock
   gate, so in functional mode that gate is always open and the slice sees

@@ -72,8 +72,8 @@ The checks are these:
 Decisions
 ---------
 
-We had to decide the following to keep the model small and still exact where
-it matters.
+The following choices keep the model small and still exact where it
+matters.
 
 * The merge pool holds no timestamps. The release stage takes the pool's
   entries in either order, which covers every order that the merge rule can
@@ -128,13 +128,13 @@ else a drain, else a scrub read. The compare-and-swap selects its own last
 result, then the youngest write-buffer entry, then the SRAM data. Idle fields
 are left undefined.
 
-We read "registers the result, the write and the verdict" as: the write
+The model reads "registers the result, the write and the verdict" as: the write
 enters the write buffer from the result register in the next cycle, which is
 why the own-result path exists. If the RTL loads the buffer in the compare
 cycle itself, the drain timing differs and the model must be changed to
 match.
 
-We store in every copy of a word the number of the write that produced it
+Every copy of a word stores the number of the write that produced it
 (modulo five, one more than the four copies that can be live at once) rather
 than its contents. The compare-and-swap is a pure function of the selected
 word and the entry, so if the selected copy is always the newest write, every

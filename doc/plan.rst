@@ -393,7 +393,7 @@ Serial-number windows
 
 Timestamps and quote IDs are compared as serial numbers, which is only valid
 within half their range. Stored state must therefore expire well before it
-gets there. We use four rules.
+gets there. Four rules apply.
 
 Release window
 --------------
@@ -609,7 +609,7 @@ with the tree built, so the port budgets refer to the built clock.
 
 A trunk keeps the insertion short, which limits what the 5% OCV derate costs
 on paths that leave the common part of the tree, and keeps the slices close
-to the top registers that talk to them. We hold the tree to these targets at
+to the top registers that talk to them. The tree is held to these targets at
 the slow corner, measured on the routed top with nominal delays:
 
 =====================================================  ===========
@@ -637,8 +637,8 @@ The slice outline is derived from its synthesized area at 54% starting
 utilization. The first synthesis at ``INGRESS_DEPTH`` = 16 gives 16,723
 standard cells of 2,357 um2, and the four SRAMs (``fakeram_256x64``,
 16.72 x 42 um) take 2,809 um2, so the core needs (2,357 + 2,809)/0.54 =
-9,567 um2. We fix the core height at 398 rows of 0.27 um (107.46 um, an even
-count, so the mirrored copies keep their rails) and take the width from the
+9,567 um2. The core height is fixed at 398 rows of 0.27 um (107.46 um, an even
+count, so the mirrored copies keep their rails) and the width follows from the
 area, 89.046 um. The die is 91.206 x 109.620 um (9,998 um2). The outline
 was frozen at the RTL freeze: the floorplan script now sets these figures
 directly instead of deriving the width from the netlist, and the
@@ -719,8 +719,8 @@ the verdict bus (128 data bits plus valid and credits), about
 5 x 233 + 8 + 132 = 1,305 wires. Under the notch it carries three slices,
 about 707 wires. The wires run east-west on M4 (48 nm pitch, 20.8 tracks per
 um) and M6 (64 nm pitch, 15.6 tracks per um), 36.4 tracks per um together.
-If we allow half the tracks for the bus, leaving the rest for repeaters'
-pins, vias and local routing, we get 18.2 wires per um:
+Half the tracks for the bus, leaving the rest for repeaters' pins, vias and
+local routing, give 18.2 wires per um:
 
 * west half: 1,305/18.2 = 72 um needed, 80.46 um built,
 * under the notch: 707/18.2 = 39 um needed, 40.30 um built.
@@ -776,7 +776,7 @@ footprint on wide M9 and M8 straps. The slice's straps are on M5 and M6, with
 M5 straps over the SRAMs' M4 rails and the slice's supply pins on M6.
 
 The specification allows 3.0% static drop at 1.25 times full-load power,
-which is 2.4% at full load. We split it as 2.0% for the top and 0.4% for the
+which is 2.4% at full load. It is split as 2.0% for the top and 0.4% for the
 slice, because the drops of the two levels add. The top takes the larger share
 because each rail has only one bump per 5,000 um2, while the SRAMs alone put
 12 mW on 9,828 um2 (about 1.2 W/mm2) in every slice. At 0.63 V the shares are
@@ -839,7 +839,7 @@ unit tables of top-9, and ``runs/qsa_power_1_1.rst`` those of the work since.
 The budget
 ~~~~~~~~~~
 
-We write full-load power F as three parts: the power that also runs at idle
+Full-load power F is written as three parts: the power that also runs at idle
 (A), the slices' root-gated trees and local gate cells less their idle share
 (S), and the rest (R). At quarter load A stays, S runs for the fraction r of
 the cycles in which the root gates are open, and R falls to a share g, so
@@ -851,7 +851,7 @@ g = 32.3%, so Q/F = 44.3%, and the plan's first assumption of g = 25% was what
 broke. Per entry, some register groups clock far more at quarter load than
 at full load, and at one entry a cycle the pool, router and reorder buffer
 have work in nearly every cycle, so coarse gates above busy units change
-little. We keep a margin of 2 points, so the target is Q/F at most 38%.
+little. A margin of 2 points is kept, so the target is Q/F at most 38%.
 
 Removing P mW from a part whose own quarter/full ratio is rho changes Q/F by
 about (rho - Q/F) P / F. Power that runs at every load is therefore the

@@ -3,7 +3,7 @@ Power breakdown of top-9 and slice-7, and the quarter-load RTL change
 
 ``make power-final`` on the routed top-9 and slice-7 gave a quarter-load
 ratio of 44.3% against the specification's 40%. To find out where the power
-goes we split it, with ``make power-breakdown``, into the clock tree above the
+goes, ``make power-breakdown`` splits it into the clock tree above the
 local gates, the gate cells, the gated branches, registers, logic and leakage,
 for every unit of both levels.
 
@@ -142,10 +142,10 @@ lock,design,bench,coverage,mutants``).
 Estimate after
 --------------
 
-There is no layout of the new RTL. We synthesized the top from the frozen
-RTL and from the new one with the flow's script, simulated each with the
+There is no layout of the new RTL. The top was synthesized from the frozen
+RTL and from the new one with the flow's script, each was simulated with the
 routed slice-7 netlist on the three workloads (``power-final`` with
-``POWER_TOP_STAGE=1_synth``) and ran the breakdown on both. The slices
+``POWER_TOP_STAGE=1_synth``), and the breakdown ran on both. The slices
 therefore carry their real netlist and parasitics and only their activity
 changes, while the top has neither wires nor a clock tree. The old
 synthesized top reproduces the routed slices' figures exactly (18.956,
@@ -200,7 +200,7 @@ Not checked
   row is a scaling guess. Only a routed run of this RTL gives the final ratio.
 - The dump of the new netlist had a real-valued signal of the dump module
   whose identifier began with '#', and ``read_vcd`` stopped on it with
-  "stoll". For the estimate we removed the two real signals from copies of
+  "stoll". For the estimate the two real signals were removed from copies of
   the dumps. ``tests/power/qsa_power_final.vlt`` now leaves the dump module
   out of the trace (an RTL build with it dumps no real signal), but
   ``power-final`` has not been rerun with it.

@@ -1,8 +1,8 @@
 Early slice power on the clock-tree database
 =============================================
 
-The slice dominates the block's power, since it is placed eight times, so we
-measured it first, on the slice's clock-tree database (``4_cts.odb``) with the
+The slice dominates the block's power, since it is placed eight times, so it
+was measured first, on the slice's clock-tree database (``4_cts.odb``) with the
 activity of the bench's three power workloads. The run is ``make power-early``
 (``tests/power/power.mk``). All figures are for one slice at the kit's typical
 corner.
@@ -13,7 +13,7 @@ Method
 The top bench runs with all eight slices replaced by the clock-tree netlist
 written from the database, so the dump carries the database's instance and pin
 names. Cell models are derived by Yosys from the typical Liberty files at run
-time, and the clock gates and the tap cell have small models of our own
+time, and the clock gates and the tap cell have small models of the project's own
 (``tests/power/qsa_power_cells.v``). The SRAM is the bench's own model. Every
 workload first runs in full, where it must end with ``BENCH PASS`` on the
 netlist and prints its window (``FIGURE power_window_start_ns`` and

@@ -33,13 +33,13 @@ A top build that repeats
 
 Two clean builds of one commit had given four different first HPWL values
 at global placement (top-13, an earlier rebuild, top-14 and a third clean
-build). We built commit 9ca7e28 twice side by side at 8 threads and compared
-each stage's database as DEF. Synthesis gave identical netlists, and the
+build). Commit 9ca7e28 was built twice side by side at 8 threads and each
+stage's database compared as DEF. Synthesis gave identical netlists, and the
 first difference was already in the floorplan: 293 pin positions on the
 notch edges and the south edge. ``flow/qsa_top/pins.tcl`` sorted the objects
 that ``get_ports`` returns, and an object's string is its address, so the
 pins of each interface came out in a different order in every run. The
-cause was in our own script and not in a tool.
+cause was in the project's own script and not in a tool.
 
 With the port names sorted (commit ba5f408) the two builds of top-15a gave
 identical DEF at every stage from ``2_1_floorplan`` to ``3_place``::
@@ -132,7 +132,7 @@ top-15c, tree         36.508     14.381        2.368   39.4%          6.5%
 The RTL steps alone (top-15, whose tree is top-15a's in effect) take the
 ratio from 40.6% to 39.5% at the same stage, with quarter load 0.25 mW lower
 and idle 0.32 mW lower. Full load rose by 0.31 mW, mostly in the top's
-internal power, which we have not yet broken down. ``power-final`` passes on
+internal power, which is not yet broken down. ``power-final`` passes on
 this database (idle 6.7%, every SRAM bank within its enable bound), but only
 as an estimate at the tree: the routed top is still to be measured, and the
 plan's 38% aims at a margin that 39.5% does not yet give.

@@ -9,7 +9,7 @@ builder delays the top flops to meet the slices' registers, which lie about
 250 ps behind the slice pins, and it drove the slice pins late as well
 (316 to 423 ps).
 
-We then built the trunk of the plan (``flow/qsa_top/clock_trunk.tcl``): a
+The next run built the trunk of the plan (``flow/qsa_top/clock_trunk.tcl``): a
 BUFx16f root under the ``core_clk`` pin feeding BUFx12 stations along the
 corridor, one for each column of slice pins, with a tap for each slice and
 tap nets for the top's flops and clock gates near the top logic. The tree

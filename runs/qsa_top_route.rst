@@ -1,7 +1,7 @@
 Top routing
 ===========
 
-The first routing attempts of the top taught us three things about its
+The first routing attempts of the top showed three faults in its
 floorplan, and each became a fix in the floorplan scripts before the next run.
 
 Slice pins off the M5 tracks (top-3, commit ef79842)

@@ -4,7 +4,7 @@ Top cell count against the size check
 The top's own logic synthesizes to 51,143 logic cells (run top-3), and the
 sign-off size check allows 48,000 (one and a half times the specification's
 32,000). The merge pool and the three-deep router queues that answer the
-second review are the large units. We made three attempts to bring the count
+second review are the large units. Three attempts were made to bring the count
 under the limit without giving up throughput or function. Each was measured
 with the flow's own synthesis of the whole top and counted by
 ``signoff run signoff/qsa_top.toml --only size``. The bench ran all twelve
@@ -62,7 +62,7 @@ same floorplan::
 Its throughput margin over the 3.96 goal also shrinks to about 0.01 entries a
 cycle. Two faster offer rules (a registered choice, and a choice taken
 straight from the valid flops) lost throughput down to 3.956. Two-deep
-queues fail the throughput goal under other seeds. We did not adopt attempt 3,
+queues fail the throughput goal under other seeds. Attempt 3 was not adopted,
 because timing is a hard target and the placed top has little margin, so the
 size check stays open with 51,651 cells (top-5) and is listed in ``signoff/pending``.
 The unit figures that guide any later attempt are in the specification
