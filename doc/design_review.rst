@@ -496,8 +496,17 @@ None of these is in the repository.
        the two causes, and time every new enable at the next routed top. If
        the route counts stay critical, their gate can be given up alone, since
        no other gate of the change sits on the release decision.
-     - open: the figures are those of run top-15 (*Toward release 1.1*,
-       section *Power steps*).
+     - passed on the routed top of run top-17 (release 1.1 build, commit
+       5eaeed0), which carries this RTL: sign-off's worst setup endpoints at
+       SS are still the gated route counts (``u_dispatch.route_count[47]``
+       at +25.8 ps from ``u_dispatch.g_slice[7].u_ctrl.send_enable_flop``,
+       then ``[25]``, ``[45]`` and ``[46]`` at +27.8 to +31.3 ps), and the
+       worst new gate enable is ``_107971_/ENA`` at +37.0 ps from
+       ``u_dispatch.u_pool.valid[12]``, with ``vrd_ready`` to ``_107947_/ENA``
+       at +46.8 ps; hold at FF is +12.2 ps in every mode (*Release 1.1
+       build*, section *Top*). The split between the RTL's and the tree's
+       share was not measured, and the route counts' gate stays the first
+       to give up if setup is short in a later layout.
 
 Open points
 ===========

@@ -78,7 +78,11 @@ flow's 20 ps hold margin puts one buffer on nearly every link. Run top-12
 showed that the margin is needed (repaired to 10 ps, it routed to -2.3 ps at
 FF), and on top-14's routed database the flow's own timing reads -15.1 ps on
 one scan link (``u_reorder_buffer.metadata[2][208]/SI``), so the links are
-no place to take it back. That figure was not compared with sign-off's.
+no place to take it back. Sign-off of the routed top-17 (release 1.1 build)
+confirms it: its worst hold at FF is a scan link, ``rob_word[47]/SI`` at
++12.2 ps, 5 of its 8 worst hold endpoints are scan links, and 137 of the
+9,021 links read under 20 ps (6 under 16 ps) after being repaired to 20 ps
+at the clock tree, so a link loses up to 8 ps between the tree and sign-off.
 
 Input port paths count from the reference register that the port budgets
 name, with its early clock and no common-path credit, so 5% of derate on

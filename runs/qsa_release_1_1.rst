@@ -42,6 +42,20 @@ this build's placed database, with 9,021 of 9,021 flops on 17 chains and none
 off ``test_scan_en``. A chain of 31 buffers on the scan enable is a weakness
 of the repair and is listed in the README.
 
+In the final database the enable's tree is 32 buffers deep from the port to
+the farthest 85 flops (the check's walk counts from the first buffer). It is
+the placement-stage repair's fanout buffering: 231 of its 252 buffers are
+named ``place*``, mostly BUFx5, with 12 ``load_slew*``, 8 ``wire*`` and the
+port's ``input*`` buffer, and the deepest branch runs from the port at the
+south edge (254.5, 1.4 um) to the west end of the hub (8.9, 148.0 um) with a
+buffer every 5 to 30 um. The flow leaves the enable free, so the repair builds
+the tree for slew and capacitance only, and sign-off holds the enable by case
+analysis in every mode, so no timing check reads its delay. At the 10 ns test
+clock a 32-buffer path is far inside the time that a tester gives the enable
+between the last shift and the capture edge, but it was not measured; a
+buffer tree with a depth bound (or a timed enable in a capture mode) is the
+fix, and it needs a new top build.
+
 Top (top-17)
 ------------
 

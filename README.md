@@ -43,8 +43,9 @@ it). `make signoff` ends with `13 passed, 1 failed`, the failed step being
 
 Release 1.0 is commit 9ca7e28, which records this run. Its build inputs are those
 of commit 74920f0, at which the run was made: the commits after 74920f0 change only the
-README, `doc/` and `runs/`. Every figure below comes from that run unless its row names
-another.
+README, `doc/` and `runs/`. Its figures are in `runs/qsa_release.rst`; the table below gives
+release 1.1's, each row naming its run, where "the release 1.1 build" is slice-9 and top-17
+with the project's own checks run on them.
 
 Top-14's global placement did not repeat in other clean builds of the same inputs, because
 `flow/qsa_top/pins.tcl` sorted port objects by their addresses and so placed the pins of each
@@ -86,60 +87,66 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 13 of 14 steps pass, `power-final` fails on the listed quarter-load miss | slice-9 and top-14, 74920f0 |
-| slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`lock` 2 of 2 in the working tree) | slice-9, 74920f0 |
-| top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lock` 2 of 2 in the working tree) | top-14, 74920f0 |
-| sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | release run, 74920f0 |
+| `make signoff` steps on the release build | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 13 of 14 steps pass, `floorplan-check-top` failed on its walk limit (passes since 72e604b on the same database) | slice-9 and top-17, 5eaeed0 |
+| slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`lock` 3 of 3 in the working tree) | slice-9, release 1.1 build |
+| top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lock` 3 of 3 in the working tree) | top-17, 5eaeed0 |
+| sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | release 1.1 build, 5eaeed0 |
 | throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices | 18 of 18 pass (3.989 to 3.994) | `make bench-depth`, f846f8d; again in CI at 1218188 |
-| latency from idle | at most 16 cycles | 11 | bench `idle_latency`; top-14 and slice-9 sign-off |
-| bench, coverage, mutants (RTL) | all pass | pass at both levels; mutants: slice survivor 101, top survivor 18 (see below) | top-14 and slice-9 sign-off |
+| latency from idle | at most 16 cycles | 11 | bench `idle_latency`; top-17 and slice-9 sign-off |
+| bench, coverage, mutants (RTL) | all pass | pass at both levels; mutants: slice survivor 101, top survivor 18 (see below) | top-17 and slice-9 sign-off |
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-9 sign-off (equal to slice-8) |
 | slice DRC, LVS, routing | clean | clean | slice-9 sign-off |
-| top detailed route | no violation | 0 after seven passes (30,114, 4,935, 3,176, 68, 10, 2, 0); no antenna violation | top-14 |
-| top setup SS / hold FF, routed | no violation | +12.4 ps / +9.8 ps (top-13: +10.6 / +8.7) | top-14 sign-off |
-| top slew, capacitance | within the limits | none over | top-14 sign-off |
-| top DRC, LVS, routing | clean | no marker in the judged rules over 379 of 1,891 windows; LVS and routing pass | top-14 sign-off |
-| flat timing, both levels | no violation | setup +12.4 ps SS, hold +8.2 ps FF; into a slice +309.5 / +21.3 ps, out of a slice +51.2 / +29.8 ps | `make flat-timing`, release run |
-| top clock: skew across top flops | at most 150 ps | 77.8 ps at SS (48.0 ps at FF) | design checks, release run |
-| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 528.2 ps; slices -18.6 to +15.8 ps from the top flops' mean | design checks, release run |
-| top static IR drop | at most 2.0% | 1.18% (8.24 mV) VDD, 1.07% VSS, fed from the 216 bump points (estimate: each slice counts with its own run's power) | top-14 sign-off; `make ir-reports` |
-| IR drop, both levels at 1.25 times full load | at most 3% | VDD 1.694%, VSS 1.564% (estimate) | `make ir-reports`, top-14 and slice-9 |
-| scan shift, every chain | every bit through | 17 top chains and 2 slice chains, 17,605 cycles: pass | `make scan-shift`, release run |
-| scan capture | each chain observes its logic | pass (17 chains, 40,174 flops, 32 patterns) | `make scan-capture`, release run |
-| memory BIST on the final netlists | done, no fail; a planted stuck cell fails | done after 2,573 cycles with `test_bist_fail` low; every planted stuck cell raises it | `make bist-final`, release run |
-| four-state reset simulation | no X after reset | pass | `make reset-x`, release run |
-| idle power, standard cells | at most 15% of full load | 7.4% (2.63 of 35.34 mW) | `make power-final`, release run |
-| quarter-load power, standard cells | at most 40% of full load | 40.3% (14.25 of 35.34 mW, missed after three attempts; top-13: 40.5%, top-12: 40.8%, top-9: 44.3%) | `make power-final`, release run |
-| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final`, release run |
-| top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 61,279 counted by the size check: pass | top-14 sign-off |
-| flops behind clock gates | at least 92% at each level | slice 98.2%, top 96.3% | design checks, release run |
-| SLVT share | at most 35% of instances | top 1.9%, whole design 1.3% | design checks, release run |
-| slice utilization at start | 54% | 54.0% | design checks, release run |
-| channel width between slices | at most 12 um | 10.75 um | design checks, release run |
+| top detailed route | no violation | 0 after seven passes (30,839, 5,319, 3,548, 86, 4, 4, 0); no antenna violation | top-17 |
+| top setup SS / hold FF, routed | no violation | +25.8 ps / +12.2 ps (release 1.0, top-14: +12.4 / +9.8) | top-17 sign-off |
+| top slew, capacitance | within the limits | none over (worst slew 307 ps of 320, capacitance 14.4 of 23.0 fF) | top-17 sign-off |
+| top DRC, LVS, routing | clean | no marker in the judged rules over 379 of 1,891 windows; LVS and routing pass | top-17 sign-off |
+| flat timing, both levels | no violation | setup +25.8 ps SS, hold +8.2 ps FF; into a slice +225.0 / +24.3 ps, out of a slice +89.3 / +24.8 ps | `make flat-timing`, release 1.1 build |
+| top clock: skew across top flops | at most 150 ps | 70.8 ps at SS (32.2 ps at FF) | design checks, release 1.1 build |
+| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 528.1 ps; slices -29.4 to +17.4 ps from the top flops' mean | design checks, release 1.1 build |
+| top static IR drop | at most 2.0% | 1.18% (8.24 mV) VDD, 1.07% VSS, fed from the 216 bump points (estimate: each slice counts with its own run's power) | top-17 sign-off |
+| IR drop, both levels at 1.25 times full load | at most 3% | VDD 1.694%, VSS 1.564% (estimate) | `make ir-reports`, top-14 and slice-9 (release 1.0) |
+| scan shift, every chain | every bit through | 17 top chains and 2 slice chains, 17,619 cycles: pass | `make scan-shift`, release 1.1 build |
+| scan capture | each chain observes its logic | pass (17 chains, 40,205 flops, 32 patterns) | `make scan-capture`, release 1.1 build |
+| memory BIST on the final netlists | done, no fail; a planted stuck cell fails | done after 2,573 cycles with `test_bist_fail` low; every planted stuck cell raises it | `make bist-final`, release 1.1 build |
+| four-state reset simulation | no X after reset | pass | `make reset-x`, release 1.1 build |
+| idle power, standard cells | at most 15% of full load | 6.6% (2.337 of 35.563 mW) | `make power-final`, release 1.1 build |
+| quarter-load power, standard cells | at most 40% of full load | 39.5% (14.037 of 35.563 mW); the plan aims at 38%; release 1.0 (top-14): 40.3% | `make power-final`, release 1.1 build |
+| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final`, release 1.1 build |
+| top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 53,011 counted by the size check, buffers and ties aside (61,496 cells from synthesis): pass | top-17 sign-off |
+| flops behind clock gates | at least 92% at each level | slice 98.2%, top 98.4% of 9,021 | design checks, release 1.1 build |
+| SLVT share | at most 35% of instances | top 2.8%, whole design 1.6% | design checks, release 1.1 build |
+| slice utilization at start | 54% | 54.0% | design checks, release 1.1 build |
+| channel width between slices | at most 12 um | 10.75 um | design checks, release 1.1 build |
 
 What is open:
 
 - Quarter-load power is 39.5% on release 1.1 (top-17), within the 40% target but short of
-  the plan's 38% aim; the top's always-on clock tree is the lever left (`doc/plan.rst`).
-- The table below still gives release 1.0's figures (top-14); release 1.1's are in
-  `runs/qsa_release_1_1.rst`, and `doc/integration.rst` also still quotes top-14.
-- Repair strings `test_scan_en` through up to 31 buffers in series on top-17.
-- Top-14, the released layout, cannot be rebuilt bit for bit, since its pin order came from
-  object addresses; builds since commit ba5f408 repeat.
-- The RTL and tree changes since release 1.0 are measured only at the clock tree; no top with
-  them is routed, and release 1.1 has not been run. The budget's tap-tree step is not achieved:
-  gates at their taps (run top-15c) did not lower the always-on tree.
+  the plan's 38% aim; the top's always-on clock tree is the lever left (`doc/plan.rst`). The
+  budget's tap-tree step is not achieved: gates at their taps (run top-15c) did not lower the
+  always-on tree.
+- The IR drop at 1.25 times full load is release 1.0's (top-14 and slice-9); the top's own
+  drop on top-17 equals top-14's to the reported digits.
+- The scan enable's buffer tree is 32 buffers deep from `test_scan_en` to the farthest 85
+  flops on top-17: the placement repair buffers the free enable for slew and load only, and
+  no timing check reads its delay, since every mode holds it by case analysis
+  (`runs/qsa_release_1_1.rst`).
+- Top-14, the layout of release 1.0, cannot be rebuilt bit for bit, since its pin order came
+  from object addresses; builds since commit ba5f408 repeat.
 - The clock-gating RTL change of commit 3c7bc3e was reviewed (*Carnotite-QSA design review*,
-  rows R25 to R30) with no port difference found; R29 (bench cases for counter reads in a carry
-  cycle and resets with words in the store) and R30 (its timing, not yet routed) stay open.
-- About ten thousand hold buffers per top build, 73% of them on scan links, where the 20 ps
-  hold margin exceeds the 10 to 16 ps of a link at FF (`make hold-buffers`).
+  rows R25 to R30) with no port difference found; R29 passed with `make directed`, and R30
+  (its timing) passed on routed top-17, where the gated route counts are still the worst setup
+  endpoints at +25.8 ps.
+- About ten thousand hold buffers per top build (10,002 on top-17), 72% of them on scan links,
+  where the 20 ps hold margin exceeds the 10 to 16 ps of a link at FF. The margin stays: on
+  top-17 the worst hold at FF in sign-off is a scan link at +12.2 ps, so links lose up to 8 ps
+  between the tree and sign-off (`runs/qsa_power_1_1.rst`).
 - The slice's mutants check catches all but mutant 101 (the return verdict register loading
   in cycles without a verdict) and, at the top, mutant 18 (a slice root gate's test enable
   inverted); neither changes anything that the specification defines at a port
-  (*Carnotite-QSA design review*, section *Mutants that no port shows*).
+  (*Carnotite-QSA design review*, section *Mutants that no port shows*). Their better tests
+  wait until the bench may change again.
 - The sign-off command's DRC reads 379 of the top's 1,891 windows and 36 of the slice's 110
-  in a run; the release run read the same windows as the earlier runs, and other windows
+  in a run; the release runs read the same windows as the earlier runs, and other windows
   need another `--seed`.
 - The drop at 1.25 times full load is scaled from the measured drop, and every power and IR
   figure rests on the specification's SRAM estimate.
