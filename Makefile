@@ -127,6 +127,7 @@ early-top: synth-top
 -include tests/reports/hold_buffers.mk
 -include tests/views/views.mk
 -include tests/directed/directed.mk
+-include tests/scan_enable/scan_enable.mk
 
 # Continuous integration
 # Sources and benches of both levels, the slice through placement with its floorplan and

@@ -159,11 +159,11 @@ whose access and read data are held steady behind two-flop synchronizers, and
 check (``test_bist_run`` is held high in mode ``bist``). No chain mixes the
 clocks, so scan shift needs no phase relation either. There are no divided or
 generated clocks. The timing uses 35 ps of setup and 8 ps of hold uncertainty,
-with setup judged at SS and hold at SS and FF. On the routed top of the
-release (run top-14) the insertion delay from the ``core_clk`` pin to the
-latest top register is 528.2 ps at SS, the skew across the top's registers is
-77.8 ps, and each slice's registers are clocked within 19 ps of the top
-registers' mean.
+with setup judged at SS and hold at SS and FF. On the routed top of
+release 1.1 (run top-17) the insertion delay from the ``core_clk`` pin to the
+latest top register is 528.1 ps at SS, the skew across the top's registers is
+70.8 ps, and each slice's registers are clocked within 30 ps of the top
+registers' mean (-29.4 to +17.4 ps).
 
 Resets
 ======
@@ -228,23 +228,25 @@ VSS     1.080%     0.180%       1.261%       1.576%, limit 3%
 Power
 =====
 
-Standard-cell power of the routed top of run top-14 with eight slices of run
-slice-9, the release (``make power-final``, typical corner):
+Standard-cell power of the routed top of run top-17 with eight slices of run
+slice-9, release 1.1 (``make power-final``, typical corner):
 
 ================  ================================  =========  =============  ===========
 Workload          Traffic                           Power      Share of full  Limit
 ================  ================================  =========  =============  ===========
-``full_load``     four entries a cycle, every bank  35.34 mW   reference
-``quarter_load``  one entry a cycle                 14.25 mW   40.3%          40%, missed
-``idle``          no entries, scrub visits only     2.63 mW    7.4%           15%
+``full_load``     four entries a cycle, every bank  35.56 mW   reference
+``quarter_load``  one entry a cycle                 14.04 mW   39.5%          40%
+``idle``          no entries, scrub visits only     2.34 mW    6.6%           15%
 ================  ================================  =========  =============  ===========
 
 Each slice's root clock gate opens only for the edges that an entry needs, so
 the slices alone come to 36.9% at quarter load (6.94 of 18.81 mW). The top's
-clock tree above its local gates runs every cycle and keeps the whole above
-40% (the top alone: 7.32 of 16.53 mW). The power reports also give SRAM power,
-from the memory's typical-only Liberty view, as an estimate (75.1 mW at full
-load, 43.6 mW at quarter load and 4.5 mW at idle).
+clock tree above its local gates runs every cycle and keeps the whole near
+40% (the top alone: 7.10 of 16.75 mW, 42.4%). Release 1.0 (run top-14) read
+40.3% before the top's counters, route counts and verdict lanes were put
+behind gates. The power reports also give SRAM power, from the memory's
+typical-only Liberty view, as an estimate (75.1 mW at full load, 43.6 mW at
+quarter load and 4.5 mW at idle).
 
 Test port
 =========
@@ -287,18 +289,18 @@ Scan chains
 -----------
 
 =============  =========================================  ==================================
-Chains         Contents                                   Flops (top-9, ``make scan-shift``)
+Chains         Contents                                   Flops (top-17, ``make scan-shift``)
 =============  =========================================  ==================================
-0 to 15        a top segment, then one slice chain        2,486 to 2,489
-16             the ``reg_clk`` flops                      42
+0 to 15        a top segment, then one slice chain        2,506 to 2,509
+16             the ``reg_clk`` flops                      85
 =============  =========================================  ==================================
 
 Chain ``i`` below 16 runs through slice ``i/2`` and is shifted on
 ``core_clk``, and chain 16 is shifted on ``reg_clk``. Every chain is
 non-inverting from pin to pin. ``make scan-shift`` shifts patterns through
 every chain of the final netlists, and ``make scan-capture`` checks one
-capture edge flop by flop, which passed on all 17 chains of the released top
-(run top-14) and both of the released slice (run slice-9).
+capture edge flop by flop, which passed on all 17 chains of the top of
+release 1.1 (run top-17) and both of its slice (run slice-9).
 
 Memory BIST
 -----------
@@ -313,8 +315,8 @@ Memory BIST
    on the ingress ports after about 256 cycles.
 
 ``STATUS[2]`` and ``STATUS[3]`` show the same results over the register port.
-``make bist-final`` runs this sequence on the final netlists of the release
-(runs top-14 and slice-9). There ``test_bist_done`` rose 2,573 cycles after ``test_bist_run``
+``make bist-final`` runs this sequence on the final netlists of release 1.1
+(runs top-17 and slice-9). There ``test_bist_done`` rose 2,573 cycles after ``test_bist_run``
 with ``test_bist_fail`` low, and each planted stuck cell raised the fail of
 its own slice only.
 
@@ -389,14 +391,19 @@ These figures are estimates, for the reasons given:
 What stays open
 ===============
 
-Release 1.0 is signed off at both levels: one ``make signoff`` from a clean
-checkout of commit 74920f0 gave SIGNOFF PASS at the release bars for the
-slice (run slice-9) and the top (run top-14), and the project's own checks
-pass on that build apart from the one listed miss. What is open:
+Release 1.1 is signed off at both levels: commit 5eaeed0, built as runs
+slice-9 and top-17, gave SIGNOFF PASS at the release bars for the slice and
+the top, and the project's own checks pass on that build (*Release 1.1
+build*). What is open:
 
-* Quarter-load power is 40.3% of full load against 40% on top-14, after three
-  attempts.
-* The top's global placement does not repeat between clean builds, so another
-  build of the same commit gives a top layout of its own, which needs its own
-  sign-off; top-14 is the released layout.
+* Quarter-load power is 39.5% of full load, within the 40% limit but short of
+  the 38% that the specification's budget aims at; the top's always-on clock
+  tree is what remains of it.
+* The scan enable reaches its farthest flops through 32 buffers, 3.52 ns
+  after the pin at SS on top-17 (``make scan-enable-delay``). Sign-off holds
+  ``test_scan_en`` by case analysis in every mode, so this path is timed only
+  by that report: the tester should change the enable at least 3.6 ns before
+  the next ``core_clk`` edge, which the 10 ns scan clock allows.
+* Top builds since commit ba5f408 repeat bit for bit through placement;
+  top-14, the layout of release 1.0, cannot be rebuilt.
 * The reset cases R20 and R21 are specified and covered by the bench.

@@ -50,11 +50,17 @@ port's ``input*`` buffer, and the deepest branch runs from the port at the
 south edge (254.5, 1.4 um) to the west end of the hub (8.9, 148.0 um) with a
 buffer every 5 to 30 um. The flow leaves the enable free, so the repair builds
 the tree for slew and capacitance only, and sign-off holds the enable by case
-analysis in every mode, so no timing check reads its delay. At the 10 ns test
-clock a 32-buffer path is far inside the time that a tester gives the enable
-between the last shift and the capture edge, but it was not measured; a
-buffer tree with a depth bound (or a timed enable in a capture mode) is the
-fix, and it needs a new top build.
+analysis in every mode, so no sign-off timing check reads its delay.
+``make scan-enable-delay`` times it in a session of its own, with the enable
+switching at the port against both clocks at the 10 ns test period, at SS on
+the flow's routed parasitics. On this build the enable reaches all 9,353 of
+its pins (scan flops, clock gates' test enables and the eight slices'
+``test_scan_en``), the last one, ``vrd_data[43]/SE``, 3,522.6 ps after the
+port, 35% of the period, with 6,854.2 ps of setup slack; the tree has 252
+buffers. The check fails at a 3 ns period (-145.8 ps). So scan runs at its
+10 ns clock, but the enable takes a third of a cycle to settle; a buffer tree
+built for delay (or a timed enable in the flow) would shorten it, and needs
+a new top build.
 
 Top (top-17)
 ------------

@@ -128,8 +128,9 @@ What is open:
   drop on top-17 equals top-14's to the reported digits.
 - The scan enable's buffer tree is 32 buffers deep from `test_scan_en` to the farthest 85
   flops on top-17: the placement repair buffers the free enable for slew and load only, and
-  no timing check reads its delay, since every mode holds it by case analysis
-  (`runs/qsa_release_1_1.rst`).
+  sign-off reads no delay on it, since every mode holds it by case analysis. Timed on its own
+  (`make scan-enable-delay`), it reaches its last pin 3.52 ns after the port at SS, 35% of the
+  10 ns test period, with 6.85 ns of slack (`runs/qsa_release_1_1.rst`).
 - Top-14, the layout of release 1.0, cannot be rebuilt bit for bit, since its pin order came
   from object addresses; builds since commit ba5f408 repeat.
 - The clock-gating RTL change of commit 3c7bc3e was reviewed (*Carnotite-QSA design review*,
@@ -174,6 +175,7 @@ What is open:
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make reset-x` | the four-state reset simulation in Icarus |
 | `make directed` | a self-checking directed test of the top's RTL: core resets with verdict words waiting in the verdict FIFO, words of one to four lanes, and counter reads in the cycle of a carry, at seeds 1 to 8 (in CI); `make directed-mutants` plants five faults in copies of the RTL and fails unless the test catches each |
+| `make scan-enable-delay` | times `test_scan_en` as a switching input on the routed top at SS against the 10 ns test clock (`SE_PERIOD`), which sign-off holds by case analysis, and reports the enable's buffer tree, its latest arrival and its slack; fails on a negative slack or an unreached pin |
 | `make image-slice-route`, `make image-top-route` | the pictures of the routed slice and top in `runs/` |
 
 Build outputs go to `build/`, which is never committed.
