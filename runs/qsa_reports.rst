@@ -1,13 +1,14 @@
-Timing and IR reports and hand-off views (release: top-14, slice-9)
-===================================================================
+Timing and IR reports and hand-off views (release 1.1: top-17, slice-9)
+=======================================================================
 
-These are the hand-off reports of the release build: the routed top of run
-top-14 and the routed slice of run slice-9, both made by ``make signoff`` from
-a clean checkout of commit 74920f0 (``qsa_release.rst``). ``make ir-reports``
-and ``make timing-reports`` wrote them on that build, and the views were
-written and read back by ``make views`` inside the same run (steps
-``views-slice`` and ``views-top``, both PASS). The summaries, the worst paths
-and the IR maps are copied into ``runs/reports_top14/``.
+These are the hand-off reports of the release 1.1 build: the routed top of
+run top-17 and the routed slice of run slice-9, commit 5eaeed0
+(``qsa_release_1_1.rst``). ``make ir-reports`` and ``make timing-reports``
+wrote them on that build at 3 threads, and the views were written and read
+back by ``make views`` in the build (steps ``views-check-slice`` and
+``views-top``, both PASS). The summaries, the worst paths and the IR maps are
+copied into ``runs/reports_top17/``. Release 1.0's (top-14) are in the
+history of this file.
 
 Where each figure comes from
 ----------------------------
@@ -44,29 +45,33 @@ Mode ``bist`` gives the same figures as ``func`` at every corner.
 Mode   Level  Setup SS / TT / FF (ps)   Hold SS / TT / FF (ps)  Setup TNS at SS (ps)
 =====  =====  ========================  ======================  ========================
 func   slice  +15.9 / +87.7 / +122.0    +20.8 / +14.3 / +5.3    0
-func   top    +12.4 / +173.1 / +234.6   +10.3 / +14.1 / +9.8    0
+func   top    +25.8 / +186.3 / +250.6   +33.7 / +22.9 / +12.2   0
 shift  slice  +3,104 / +3,176 / +3,210  +20.8 / +14.3 / +5.3    0
-shift  top    +4,415 / +4,571 / +4,647  +10.3 / +14.1 / +9.8    0
-func   flat   +12.4 / +170.7 / +226.5   +10.3 / +14.1 / +8.2    0
-shift  flat   +4,406 / +4,571 / +4,636  +16.4 / +14.1 / +8.2    0
+shift  top    +4,481 / +4,605 / +4,663  +33.7 / +22.9 / +12.2   0
+func   flat   +25.8 / +186.3 / +244.1   +28.9 / +16.9 / +8.2    0
+shift  flat   +4,475 / +4,600 / +4,653  +28.9 / +16.9 / +8.2    0
 =====  =====  ========================  ======================  ========================
 
-Nothing misses. The top's worst setup path at SS runs inside the merge pool
-and router (``u_dispatch.u_pool.valid[13]`` to ``u_dispatch.route_entry[120]``),
-and its worst hold path at SS starts at a scan input. Flat timing finds every
-path into and out of a slice met: into a slice +309.5 ps of setup at SS and
-+21.3 ps of hold at FF, out of a slice +51.2 ps and +29.8 ps. No pin is over
+Nothing misses. The top's worst setup path at SS ends at the gated route
+counts (``u_dispatch.g_slice[7].u_ctrl.send_enable_flop`` to
+``u_dispatch.route_count[47]``), its worst hold path at SS starts at a scan
+input (``test_scan_in[2]``), and at FF it is a scan link
+(``slice_lane_entry[464]`` to ``rob_word[47]/SI``). Flat timing finds every
+path into and out of a slice met: into a slice +225.0 ps of setup at SS and
++24.3 ps of hold at FF, out of a slice +89.3 ps and +24.8 ps. No pin is over
 the slew or capacitance limit at either level, at any corner (the top's worst
-slew 0.3077 ns at SS against 0.32 ns). The top's clock check reads 77.8 ps of
-skew across its flops at SS against 150 (54.1 ps at TT, 48.0 ps at FF),
-527.9 ps of insertion against 700, and clock slew of 47.7 ps at TT against 60;
-sign-off's port skew is 32.7 ps at SS against 58.8 ps.
+slew 0.3073 ns at SS against 0.32 ns). The top's clock check reads 70.8 ps of
+skew across its flops at SS against 150 (46.7 ps at TT, 32.2 ps at FF),
+525.2 ps of insertion against 700 on the flow's parasitics, and clock slew
+of 56.8 ps at TT against 60; sign-off's port skew is 30.8 ps at SS against
+58.8 ps. The slices' registers sit -33.2 to +13.6 ps from the top flops'
+mean at SS.
 
 The port budgets in the constraints are the specification's (the ``sdc``
 check), and every port group has positive setup and hold slack inside at all
-three corners. At SS in ``func`` the ingress data keep 325.2 ps,
-``ing*_valid`` 120.7 ps and ``vrd_ready`` 51.3 ps after their budgets, and the
-verdict outputs 328.6 ps (``vrd_data``) and 347.3 ps (``vrd_valid``); the
+three corners. At SS in ``func`` the ingress data keep 360.7 ps,
+``ing*_valid`` 187.5 ps and ``vrd_ready`` 46.8 ps after their budgets, and the
+verdict outputs 382.5 ps (``vrd_data``) and 341.7 ps (``vrd_valid``); the
 register port keeps more than 4.7 ns of its 5 ns.
 
 Fanout is not reported, because neither the kit's Liberty nor the constraints
@@ -84,14 +89,15 @@ top       VDD   1.177% (8.24 mV)      2.0%      ``u_slice_0`` pins
 top       VSS   1.073% (7.51 mV)      2.0%      ``u_slice_5`` pins
 ========  ====  ====================  ========  =====================
 
-Added per rail, VDD drops 1.355% at full load and VSS 1.251%, which makes
+Added per rail, VDD drops 1.356% at full load and VSS 1.251%, which makes
 1.694% and 1.564% at 1.25 times full load against the specification's 3%.
 The sign-off command measures only at the workload's power and has no setting
 that scales it, so the 1.25 factor is applied to the measured drop. That holds
 because the analysis is static and linear in the load current. Every figure
 rests on the specification's 3.0 mW per enabled SRAM and is an estimate. The
 top is fed at the 216 bump points and counts each slice with the 22.8 mW of
-the slice's own run (196.31 mW for the whole block at full load).
+the slice's own run (196.47 mW for the whole block at full load). The drop
+equals release 1.0's (top-14) to the digits shown.
 
 The summary fails when the top's run does not count the slices at the slice
 run's power; it was seen to fail that way on an earlier build, whose slice IR
@@ -102,13 +108,13 @@ run neither reported power nor read the GDS::
 
 The slice's IR run therefore includes ``power`` and ``lvs``.
 
-.. figure:: reports_top14/ir_qsa_top_VDD.png
+.. figure:: reports_top17/ir_qsa_top_VDD.png
 
    Top VDD drop on its cells' supply terminals, blue at none to red at the
    top's 2.0%. Each slice draws its power at three points. VSS is in
    ``ir_qsa_top_VSS.png``.
 
-.. figure:: reports_top14/ir_qsa_slice_VDD.png
+.. figure:: reports_top17/ir_qsa_slice_VDD.png
 
    Slice VDD drop, blue at none to red at the slice's 0.4%. The four SRAMs
    show as blank blocks with one supply point each. VSS is in
@@ -117,9 +123,10 @@ The slice's IR run therefore includes ``power`` and ``lvs``.
 Hand-off views
 --------------
 
-Each level's views were written by the view recipes of the release run and
-read back by ``tests/views`` in the same run (``VIEWS CHECK PASS qsa_slice``
-and ``VIEWS CHECK PASS qsa_top``).
+Each level's views were written by the view recipes and read back by
+``tests/views`` in the same build (``VIEWS CHECK PASS qsa_slice`` and
+``VIEWS CHECK PASS qsa_top``). The slice's views are release 1.0's, byte for
+byte.
 
 =====================  ==============================================================
 View                   Read back
@@ -130,7 +137,7 @@ Liberty, 3 corners     OpenSTA: every LEF pin with its direction and no other,
                        408 and 906 timing arc sets
 GDS                    KLayout: one top cell of the LEF's extent, no empty cell but
                        the SRAM, 8 merged copies of ``qsa_slice`` in the top
-                       (1,017,882 shapes in the top cell)
+                       (1,064,118 shapes in the top cell)
 netlist and SPEF       OpenSTA at SS, TT and FF: links with the kit's cells, ports
                        equal to the LEF's, every loaded driver annotated
 SDC, 3 modes           OpenSTA at SS: the mode's clocks and periods, ``test_scan_en``
@@ -138,11 +145,11 @@ SDC, 3 modes           OpenSTA at SS: the mode's clocks and periods, ``test_scan
 =====================  ==============================================================
 
 The SDC views are written by ``write_sdc`` from the committed constraints. In
-``func`` and ``bist`` they give the sign-off slack exactly (top +12.4 and
-+10.3 ps, slice +15.9 and +20.8 ps at SS). In ``shift``, plain OpenSTA passes
+``func`` and ``bist`` they give the sign-off slack exactly (top +25.8 and
++33.7 ps, slice +15.9 and +20.8 ps at SS). In ``shift``, plain OpenSTA passes
 no edge through a clock gate whose test enable is held at 1, so its registers
-behind such gates are untimed there (top setup +4,406 ps and hold +46.4 ps,
-against sign-off's +4,415 and +10.3).
+behind such gates are untimed there (top setup +4,474.8 ps and hold +41.5 ps,
+against sign-off's +4,480.8 and +33.7).
 
 The check was seen to fail on a damaged copy of the slice views, with ten
 failures, among them::
@@ -164,15 +171,15 @@ run (``flat timing gave no verdict``, ``missing build/reports/timing/flat/slow.t
 Run times
 ---------
 
-On 2 threads, beside the release run's own checks:
+On 3 threads, beside the release build's first sign-off record run:
 
 =======================================  ========
 Step                                     Time
 =======================================  ========
-sign-off timing run, slice               6 min
+sign-off timing run, slice               5 min
 sign-off timing run, top                 34 min
-flat timing, 9 sessions                  about 28 min (3.5 GB at most)
-sign-off power, IR and LVS run, slice    6 min
+flat timing, 9 sessions                  25 min
+sign-off power, IR and LVS run, slice    4 min
 sign-off power and IR run, top           13 min
 =======================================  ========
 
