@@ -879,7 +879,7 @@ figure that each run measured:
    * - Gates beside their taps (top-15c)
      - 39.4%, only through 0.89 mW more at full load, so not kept
    * - Release build: top-16 at the tree, top-17 routed
-     - 39.5% at the tree; the routed figure is in the README
+     - 39.5% at the tree, 39.5% routed (14.037 of 35.563 mW)
 
 On top-16 the parts rank as follows by (rho - Q/F) P: the top's tree above
 its gates 0.97 mW, the slice trees 0.69 mW, leakage 0.24 mW, the gate cells
@@ -897,7 +897,8 @@ in top-16), which follow the data and cost 0.16 mW at full load. About three
 quarters sit on scan links, where the 20 ps hold margin exceeds the 10 to
 16 ps that a link from one flop to the next has at FF, and about a fifth on
 the ingress inputs, which count from the reference register's clock without
-common-path credit.
+common-path credit. The margin is kept on the links too: on the routed
+top-17 sign-off's worst hold at FF is a scan link at +12.2 ps.
 
 Threshold voltage
 -----------------
