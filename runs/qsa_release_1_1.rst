@@ -122,6 +122,32 @@ power                       pass: quarter load 39.5% (14.037 of 35.563 mW), idle
                             banks
 ==========================  ==========================================================
 
+Two more DRC draws
+------------------
+
+The sign-off command's DRC reads 379 of the die's 1,891 windows in a run.
+On the same build it ran twice more, alone and at 3 cores each
+(``signoff run signoff/qsa_top.toml --only drc --seed N``, N = 2 and 3), and
+``make drc-windows`` names each run's windows by the box of their shapes
+(``runs/reports_top17/drc/``):
+
+================  =======  ==========================  =================  ========
+Run               Windows  Judged markers              Stock markers      Time
+================  =======  ==========================  =================  ========
+release run       379      0 (gds/wires, gds/cells     482,165 in 19      49 min
+                           and deck pass)              rules              (10 cores)
+``--seed 2``      379      0 (same three items pass)   487,348            2 h 12 min
+``--seed 3``      379      0 (same three items pass)   497,749            2 h 13 min
+================  =======  ==========================  =================  ========
+
+The draws share most of their windows: the release run and seed 2 have 283 in
+common, the release run and seed 3 288, and the two seeds 279, so the three
+runs together read 521 distinct windows, 28% of the die (a lower bound, since
+two windows with equal boxes count once). Each draw spans the whole L, with
+152 to 161 of its windows in the hub band between the slice rows. No judged
+rule fires in any of them; the stock markers are those of the rules that the
+kit's own blocks break too, which the command lists and does not judge.
+
 What changed from release 1.0
 -----------------------------
 

@@ -96,3 +96,12 @@ REPORT_IR_PARTS = $(REPORTS_BUILD)/ir/signoff/qsa_slice.status $(REPORTS_BUILD)/
 
 ir-reports: $(REPORT_IR_PARTS)
 	$(PYTHON_EXE) tests/reports/ir_summary.py $(REPORTS_BUILD)/ir "$(REPORT_LABEL)"
+
+# DRC windows
+# Which windows each sign-off DRC run read (the release run's and any --seed draws), and how many they share.
+# DRC_RUNS lists NAME=FOLDER pairs, each FOLDER a run's drc/ folder.
+DRC_RUNS ?= release=build/signoff/qsa_top/drc
+.PHONY: drc-windows
+drc-windows:
+	mkdir -p $(REPORTS_BUILD)/drc
+	set -o pipefail; $(PYTHON_EXE) tests/reports/drc_windows.py $(REPORTS_BUILD)/drc $(DRC_RUNS) | tee $(REPORTS_BUILD)/drc/summary.txt

@@ -99,7 +99,7 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 | top detailed route | no violation | 0 after seven passes (30,839, 5,319, 3,548, 86, 4, 4, 0); no antenna violation | top-17 |
 | top setup SS / hold FF, routed | no violation | +25.8 ps / +12.2 ps (release 1.0, top-14: +12.4 / +9.8) | top-17 sign-off |
 | top slew, capacitance | within the limits | none over (worst slew 307 ps of 320, capacitance 14.4 of 23.0 fF) | top-17 sign-off |
-| top DRC, LVS, routing | clean | no marker in the judged rules over 379 of 1,891 windows; LVS and routing pass | top-17 sign-off |
+| top DRC, LVS, routing | clean | no marker in the judged rules over 379 of 1,891 windows, nor in the draws `--seed 2` and `--seed 3` (521 distinct windows in all); LVS and routing pass | top-17 sign-off and its two draws |
 | flat timing, both levels | no violation | setup +25.8 ps SS, hold +8.2 ps FF; into a slice +225.0 / +24.3 ps, out of a slice +89.3 / +24.8 ps | `make flat-timing`, release 1.1 build |
 | top clock: skew across top flops | at most 150 ps | 70.8 ps at SS (32.2 ps at FF) | design checks, release 1.1 build |
 | top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 528.1 ps; slices -29.4 to +17.4 ps from the top flops' mean | design checks, release 1.1 build |
@@ -145,8 +145,10 @@ What is open:
   (*Carnotite-QSA design review*, section *Mutants that no port shows*). Their better tests
   wait until the bench may change again.
 - The sign-off command's DRC reads 379 of the top's 1,891 windows and 36 of the slice's 110
-  in a run; the release runs read the same windows as the earlier runs, and other windows
-  need another `--seed`.
+  in a run. Two more draws on the release 1.1 build (`--seed 2` and `--seed 3`) found no
+  judged marker; with the release run they read 521 distinct top windows, since the draws
+  share most of theirs (`make drc-windows`, `runs/qsa_release_1_1.rst`). The rest of the die
+  is not read.
 - The drop at 1.25 times full load is scaled from the measured drop, and every power and IR
   figure rests on the specification's SRAM estimate.
 
@@ -173,6 +175,7 @@ What is open:
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make reset-x` | the four-state reset simulation in Icarus |
 | `make directed` | a self-checking directed test of the top's RTL: core resets with verdict words waiting in the verdict FIFO, words of one to four lanes, and counter reads in the cycle of a carry, at seeds 1 to 8 (in CI); `make directed-mutants` plants five faults in copies of the RTL and fails unless the test catches each |
+| `make drc-windows` | names the windows that sign-off DRC runs read (`DRC_RUNS`: the release run and any `--seed` draws) and counts those they share |
 | `make scan-enable-delay` | times `test_scan_en` as a switching input on the routed top at SS against the 10 ns test clock (`SE_PERIOD`), which sign-off holds by case analysis, and reports the enable's buffer tree, its latest arrival and its slack; fails on a negative slack or an unreached pin |
 | `make image-slice-route`, `make image-top-route` | the pictures of the routed slice and top in `runs/` |
 
