@@ -393,8 +393,10 @@ What stays open
 
 Release 1.1 is signed off at both levels: commit 5eaeed0, built as runs
 slice-9 and top-17, gave SIGNOFF PASS at the release bars for the slice and
-the top, and the project's own checks pass on that build (*Release 1.1
-build*). What is open:
+the top, and the project's own checks pass on that build. One ``make
+signoff`` from a clean checkout with the same build inputs rebuilt that
+layout byte for byte and passed every step (*Release 1.1 build*). What is
+open:
 
 * Quarter-load power is 39.5% of full load, within the 40% limit but short of
   the 38% that the specification's budget aims at; the top's always-on clock
@@ -404,6 +406,6 @@ build*). What is open:
   ``test_scan_en`` by case analysis in every mode, so this path is timed only
   by that report: the tester should change the enable at least 3.6 ns before
   the next ``core_clk`` edge, which the 10 ns scan clock allows.
-* Top builds since commit ba5f408 repeat bit for bit through placement;
-  top-14, the layout of release 1.0, cannot be rebuilt.
+* Top builds since commit ba5f408 repeat bit for bit; top-14, the layout of
+  release 1.0, cannot be rebuilt.
 * The reset cases R20 and R21 are specified and covered by the bench.

@@ -8,9 +8,84 @@ corner, LEF, netlist, SPEF and GDS). Its top through the clock tree is that
 of run top-16, a clean checkout of commit a5deb24, since commit 5eaeed0
 changes only the global route. From there the top was routed, finished and
 given its views, and the steps of ``tests/signoff.sh`` ran on the build,
-with the slice's view step replaced by its view check. It is therefore not
-one ``make signoff`` from an empty build folder, and that run is still to
-be made. ``runs/qsa_power_1_1.rst`` says why top-16 was stopped.
+with the slice's view step replaced by its view check, so that build was
+not one ``make signoff`` from an empty build folder. That run was made
+afterwards, and rebuilt the same layout byte for byte (below).
+``runs/qsa_power_1_1.rst`` says why top-16 was stopped.
+
+One ``make signoff`` from an empty build (slice-10, top-18)
+-------------------------------------------------------------
+
+``make signoff`` ran once more from a clean checkout of commit 60271aa, whose
+build inputs are those of commit 5eaeed0 apart from the top floorplan check's
+walk limit (commit 72e604b), in an empty build folder, at the pinned thread
+counts of ``tests/signoff.sh``. It rebuilt both levels from the RTL as runs
+slice-10 and top-18 and repeated slice-9 and top-17:
+
+==========================================  ==========================================
+Stage                                       slice-10 and top-18 against slice-9 and
+                                            top-17
+==========================================  ==========================================
+slice placement, tree                       ``3_place.odb`` and ``4_cts.odb`` equal
+                                            byte for byte
+slice route                                 ``5_route.odb`` and ``6_final.odb`` of
+                                            equal size, differing in some bytes; the
+                                            same detailed-route figures
+slice views                                 Liberty at each corner, LEF and netlist
+                                            equal byte for byte; SPEF equal but for
+                                            its date line; GDS geometry equal (its
+                                            header dates differ)
+top synthesis, floorplan, placement         ``1_synth.odb``, ``2_floorplan.odb`` and
+                                            ``3_place.odb`` equal byte for byte;
+                                            first HPWL 1,122,666,360
+top clock tree                              ``4_cts.odb`` equal byte for byte
+top global route                            database 8 bytes shorter, DEF equal;
+                                            1,085,505 um, repair ends at
+                                            +24.761 ps setup and +20.002 ps hold with
+                                            715 hold buffers, as in top-17
+top detailed route                          30,839, 5,319, 3,548, 86, 4, 4 and 0
+                                            violations, as in top-17, in 2 h 8 min;
+                                            ``5_route.odb`` equal byte for byte
+top finish                                  no swap needed (+25.8 / +10.5 ps);
+                                            ``6_final.odb`` and ``6_final.v`` equal
+                                            byte for byte, SPEF equal but for its date
+==========================================  ==========================================
+
+Its steps, and their times at the pinned thread counts:
+
+=====  ======================================  =======  ===========
+Group  Step                                    Verdict  Time
+=====  ======================================  =======  ===========
+1      ``views-slice`` (RTL to views)          PASS     51 min
+1      ``reset-x``                             PASS     1 s
+1      ``bench-seeds`` (seeds 1 to 30)         PASS     2 min 44 s
+2      ``views-top`` (RTL to views)            PASS     4 h 1 min
+2      ``signoff-slice`` (``--release -j 3``)  PASS     18 min 55 s
+2      ``floorplan-check``                     PASS     7 s
+3      ``signoff-top`` (``--release -j 10``)   PASS     41 min 31 s
+3      ``design-checks``                       PASS     2 min 2 s
+3      ``scan-shift``                          PASS     8 min 1 s
+3      ``scan-capture``                        PASS     7 min 18 s
+3      ``bist-final``                          PASS     10 min 44 s
+3      ``floorplan-check-top``                 PASS     8 s
+3      ``flat-timing``                         PASS     17 min 10 s
+3      ``power-final``                         PASS     24 min 50 s
+=====  ======================================  =======  ===========
+
+It ended with ``14 passed, 0 failed`` after 5 h 35 min. The clone sat beside
+the lock of the specification's limits, so ``lock`` ran there:
+
+::
+
+    SIGNOFF PASS qsa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qsa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Sign-off and the own checks read the same figures as on top-17: setup
++25.8 ps at SS and hold +12.2 ps at FF, 196.47 mW, 10,382 um2 of cell area,
+74,955 placed cells, 933,462 um of wire, no DRC marker over the 379 windows,
+1.18% VDD drop; quarter load 39.5% (14.037 of 35.563 mW) and idle 6.6%
+(2.337 mW). So top builds now repeat from an empty folder through routing,
+and the release 1.1 layout can be rebuilt bit for bit from its commit.
 
 Steps
 -----

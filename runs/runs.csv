@@ -94,3 +94,5 @@ top-16,qsa_top,4_cts,31.1,0.0,-6.2,,,,,a5deb24,release run 1.1 first attempt (cl
 top-16,qsa_top,5_1_grt,-61.0,-61.0,20.0,0,,,,a5deb24,no overflow; repair left u_slice_7/test_scan_out[0] to test_scan_out[14] at -61 ps (two 150 um hops on M2 and M3 round the slices: 82 and 74 ps of wire); stopped in detailed routing
 top-17,qsa_top,5_1_grt,24.8,0.0,20.0,0,,,,5eaeed0,top-16 through the clock tree with the resistance-aware global route; repair starts at -5.7 ps (top-16: -111 ps); 715 hold buffers added; 1085505 um of global wire; the same figures at 3 and at 8 threads
 top-17,qsa_top,signoff release,25.8,0,12.2,0,0,10382,74955,5eaeed0,release 1.1: SIGNOFF PASS at the release bars (29 checks; slice-9 28); detailed route 7 passes to 0; 933462 um of wire; DRC 0 markers over 379 of 1891 windows; power-final PASS 39.5% quarter (14.037 of 35.563 mW) 6.6% idle; flat timing +25.8 / +8.2 ps; 10002 hold buffers; floorplan-check-top failed on its 30-buffer walk (fixed in 72e604b)
+slice-10,qsa_slice,signoff release,15.9,0,5.3,0,0,2826,,60271aa,clean make signoff of the build inputs of 5eaeed0: SIGNOFF PASS (29 checks with lock); placement and tree databases and views equal to slice-9's
+top-18,qsa_top,signoff release,25.8,0,12.2,0,0,10382,74955,60271aa,clean make signoff of the build inputs of 5eaeed0: SIGNOFF PASS (30 checks with lock); 14 of 14 steps pass; every stage's database equal to top-17's (global route as DEF); quarter load 39.5% idle 6.6%

@@ -17,16 +17,22 @@ slice-7, whose layout slice-8 and slice-9 repeat).
 
 ## Status
 
-Release 1.1 (commit 5eaeed0, runs slice-9 and top-17): SIGNOFF PASS at the release bars at
-both levels (slice 28 checks, top 29), setup +25.8 ps at SS and hold +12.2 ps at FF in every
-mode, and quarter-load power 39.5% of full load (14.037 of 35.563 mW), which meets the 40%
-target for the first time but not the plan's 38% aim; idle 6.6%, top flops gated 98.4%,
-10,002 hold buffers. The run's own checks pass apart from `floorplan-check-top`, which stopped
-at 30 buffers on the scan enable and passes since commit 72e604b on the same database. Slice-9
-and the top through its clock tree were reused from builds of the same inputs, so a single
-clean `make signoff` of these inputs, two extra DRC `--seed` draws and a renewed
-`runs/signoff.csv` are still open. `runs/qsa_release_1_1.rst` has the run and the changes
-from 1.0; the picture above is top-17.
+Release 1.1 is commit 5eaeed0, whose layout is runs slice-9 and top-17: SIGNOFF PASS at the
+release bars at both levels (slice 28 checks, top 29), setup +25.8 ps at SS and hold +12.2 ps
+at FF in every mode, and quarter-load power 39.5% of full load (14.037 of 35.563 mW), which
+meets the 40% target but not the plan's 38% aim; idle 6.6%, top flops gated 98.4%, 10,002 hold
+buffers. One `make signoff` from a clean checkout of commit 60271aa (the same build inputs
+and the top floorplan check's fix of commit 72e604b), with an empty build folder, rebuilt the
+same layout as runs slice-10 and top-18. The top's databases came out byte for byte equal to
+top-17's at every stage to `6_final.odb`, but for the global-route database, which differs in
+8 bytes and is equal as DEF; the slice's placement and tree databases and its views are equal
+to slice-9's (SPEF and GDS but for their date stamps), while its routed databases differ in
+bytes of equal size. The run ended with `14 passed, 0 failed`: SIGNOFF PASS at the release
+bars on both levels (slice 29 checks and top 30, `lock` included) and every own check
+passing, `power-final` and `floorplan-check-top` among them. Two more DRC draws
+(`--seed 2` and `--seed 3`) found no judged marker, and `runs/signoff.csv` holds the figures
+of top-17 and slice-9. `runs/qsa_release_1_1.rst` has both runs and the changes from 1.0; the
+picture above is top-17.
 
 Release 1.0: signed off at both levels, with one own target missed. One `make signoff` from a
 clean checkout of commit 74920f0, with an empty build folder, rebuilt the slice (run slice-9)
@@ -87,6 +93,7 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 14 of 14 steps pass; every database equal to slice-9's and top-17's | slice-10 and top-18, 60271aa (build inputs of 5eaeed0) |
 | `make signoff` steps on the release build | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 13 of 14 steps pass, `floorplan-check-top` failed on its walk limit (passes since 72e604b on the same database) | slice-9 and top-17, 5eaeed0 |
 | slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`lock` 3 of 3 in the working tree) | slice-9, release 1.1 build |
 | top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lock` 3 of 3 in the working tree) | top-17, 5eaeed0 |
@@ -130,7 +137,8 @@ What is open:
   (`make scan-enable-delay`), it reaches its last pin 3.52 ns after the port at SS, 35% of the
   10 ns test period, with 6.85 ns of slack (`runs/qsa_release_1_1.rst`).
 - Top-14, the layout of release 1.0, cannot be rebuilt bit for bit, since its pin order came
-  from object addresses; builds since commit ba5f408 repeat.
+  from object addresses; builds since commit ba5f408 repeat, and the clean run of release 1.1
+  rebuilt top-17 byte for byte.
 - The clock-gating RTL change of commit 3c7bc3e was reviewed (*Carnotite-QSA design review*,
   rows R25 to R30) with no port difference found; R29 passed with `make directed`, and R30
   (its timing) passed on routed top-17, where the gated route counts are still the worst setup
