@@ -138,8 +138,8 @@ ratio from 40.6% to 39.5% at the same stage, with quarter load 0.25 mW lower
 and idle 0.32 mW lower. Full load rose by 0.31 mW, mostly in the top's
 internal power, which is not yet broken down. ``power-final`` passes on
 this database (idle 6.7%, every SRAM bank within its enable bound), but only
-as an estimate at the tree: the routed top is still to be measured, and the
-plan's 38% aims at a margin that 39.5% does not yet give.
+as an estimate at the tree; the routed top-17 reads 39.5% as well, and the
+plan's 38% aims at a margin that 39.5% does not give.
 
 Top-15c reads 39.4%, but only because full load rose by 0.89 mW: quarter
 load rose by 0.30 mW and idle fell by 0.01 mW against top-15. The always-on
@@ -234,14 +234,10 @@ What is open
 - Top-15c, with the gates at their taps, misses setup on the gates' enables
   by up to 34.6 ps at the tree. Either the slack threshold for the move has to
   rise, or the enables need a register near each gate.
-- Top-17 is not a single ``make signoff`` from an empty build folder: its
-  slice and its top through the clock tree come from earlier builds of the
-  same inputs, as described above, and a clean run of commit 5eaeed0 or a
-  later one has not been made.
-- The top's DRC has not been drawn again with other ``--seed`` values on the
-  release build, and ``runs/signoff.csv`` still holds the figures of slice-8
-  and top-13 (a ``--record`` run of the slice on this build wrote the same
-  slice figures).
+- Top-17 was not a single ``make signoff`` from an empty build folder; that
+  run was made afterwards at commit 60271aa (runs slice-10 and top-18) and
+  rebuilt the same layout (*Release 1.1 build*). The two extra DRC draws and
+  the renewed ``runs/signoff.csv`` were made on top-17.
 - The scan-link hold buffers stay, for the reason above.
 - The slice's delay buffers on its gated clock (0.461 mW at full load on
   slice-9, 55.7% of that at quarter load) were not trimmed.
