@@ -118,7 +118,9 @@ if {$qsa_mode ne "bist"} {
 # Register port crossings
 # The request and response pass through two-flop synchronizers. The access registers on reg_clk load in the
 # cycle in which the request rises, the read data on core_clk before the response rises, and both hold until
-# the request falls, so each crossing is bounded to one core period and its hold check dropped.
+# the request falls. After a core reset the core takes no access for 31 cycles, longer than the port needs to
+# load a response that the reset cleared, so the read data also holds while the port can still sample it.
+# Each crossing is therefore bounded to one core period and its hold check dropped.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]

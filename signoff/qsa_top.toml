@@ -67,7 +67,7 @@ reason = "request and response are levels that each side holds until the other h
 [[crossing]]
 scheme = "qualified"
 from = ["csr_request_we", "csr_request_addr", "csr_request_data", "csr_read_data"]
-reason = "the port registers the access on reg_clk in the cycle in which csr_request rises, and the core registers the read data before csr_response rises. Both hold until the request falls, and each side samples them only behind its synchronizer of the other side's level."
+reason = "the port registers the access on reg_clk in the cycle in which csr_request rises, and the core registers the read data before csr_response rises. Both hold until the request falls, and each side samples them only behind its synchronizer of the other side's level. After a core reset the core takes no access for 31 cycles, longer than the port needs to load a response that the reset cleared, so the read data also holds while the port can still sample it."
 
 # Asynchronous inputs
 [[crossing]]

@@ -1,6 +1,7 @@
 // One state bank: an SRAM, its compare-and-swap stage and a two-entry write buffer.
 // Each cycle the bank does one SRAM access, chosen in the order entry read, buffer drain,
-// sweep write, scrub read; a full buffer drains before the next entry is read. The compare
+// sweep write, scrub read; a full buffer drains before the next entry is read. Scrub requests
+// are counted, and a bank with two of them pending takes no entry until it has read one. The compare
 // stage takes the word read in the cycle before, replaced by the newest pending write to the
 // same word (its own last result, then the buffer), and registers the new word and verdict.
 module qsa_bank_unit
@@ -76,7 +77,9 @@ module qsa_bank_unit
   logic load_buffer0;
   logic load_buffer1;
 
+  logic [1:0] scrub_count;
   logic scrub_pending;
+  logic scrub_overdue;
   logic [7:0] scrub_ptr;
 
   logic [3:0] sweep_rows;
@@ -86,7 +89,11 @@ module qsa_bank_unit
   logic row_end;
 
   // access choice
-  assign entry_ready = !buffer_valid[1] && !bist_run;
+  // A scrub still pending at the next tick stops the entry reads until it has been read, so that
+  // every tick gives every bank one scrub read even when entries keep the bank busy in every cycle.
+  assign scrub_pending = scrub_count != 2'd0;
+  assign scrub_overdue = scrub_count[1];
+  assign entry_ready = !buffer_valid[1] && !bist_run && !scrub_overdue;
   assign drain = buffer_valid[0] && !entry_valid && !bist_run;
   assign sweep_write = sweeping && !entry_valid && !buffer_valid[0] && !bist_run;
 
@@ -240,12 +247,15 @@ module qsa_bank_unit
     end
   end
 
-  // scrub pointer
+  // scrub requests and pointer
+  // The count saturates at 3, which only BIST reaches, and BIST ends with an init sweep that clears every word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scrub_pending <= 1'b0;
-    end else begin
-      scrub_pending <= scrub_req || (scrub_pending && !issue_scrub);
+      scrub_count <= 2'd0;
+    end else if (scrub_req && !issue_scrub && scrub_count != 2'd3) begin
+      scrub_count <= scrub_count + 2'd1;
+    end else if (!scrub_req && issue_scrub) begin
+      scrub_count <= scrub_count - 2'd1;
     end
   end
 

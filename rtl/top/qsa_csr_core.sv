@@ -75,6 +75,7 @@ module qsa_csr_core
   } state_t;
 
   state_t      state;
+  logic [4:0]  restart_wait;
   logic        request_sync;
   logic        dropped;
   logic [2:0]  wait_count;
@@ -138,6 +139,16 @@ module qsa_csr_core
     endcase
   end
 
+  // restart wait
+  // After a core reset the sequencer takes no access for 31 cycles. A response that the reset cleared may
+  // already be in the port's synchronizer, and the port loads csr_rdata from read_data up to two reg_clk
+  // edges later, so read_data must not be reloaded by a retaken access before then.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_wait != 5'd0) begin
+      restart_wait <= rst_n ? restart_wait - 5'd1 : 5'd31;
+    end
+  end
+
   // access sequencer
   logic access_is_counter;
   logic [2:0] counter_slice;
@@ -165,7 +176,7 @@ module qsa_csr_core
 
       case (state)
         IDLE: begin
-          if (request_sync) begin
+          if (request_sync && restart_wait == 5'd0) begin
             dropped <= 1'b0;
             state <= EXECUTE;
           end
@@ -267,7 +278,7 @@ module qsa_csr_core
       access_we <= 1'b0;
       access_addr <= '0;
       access_data <= '0;
-    end else if (state == IDLE && request_sync) begin
+    end else if (state == IDLE && request_sync && restart_wait == 5'd0) begin
       access_we <= request_we;
       access_addr <= request_addr;
       access_data <= request_data;
