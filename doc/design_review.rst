@@ -63,7 +63,7 @@ None of these is in the repository.
      - The router sits beside the release stage (1-cycle loop), and
        point-to-point links feed lane queues of depth ``INGRESS_DEPTH`` (at
        least 4) that cover the 4-cycle link loop.
-     - passed: ``peak`` (at least 3.9 entries a cycle into two slices, 4.000
+     - passed: ``peak`` (at least 3.96 entries a cycle into two slices, 4.000
        at depths 4 and 8 in ``make bench-depth``) and ``full_load``
    * - R3
      - A 2-entry verdict skid buffer with a 3-cycle loop gives 2.67 verdict

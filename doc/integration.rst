@@ -168,10 +168,11 @@ registers' mean (-29.4 to +17.4 ps).
 Resets
 ======
 
-Both resets are active low, asynchronous, of any length and in any order.
-Each is synchronized in its own domain and takes effect from the fourth edge
-of its clock after the fall. The synchronized core reset lasts at least four
-cycles, and each slice's reset is released only while its clock is forced on.
+Both resets are active low and asynchronous, and they may come in any order.
+Each must stay low for at least two periods of its own clock, and each is
+synchronized in its own domain and takes effect from the fourth edge of its
+clock after the fall. The synchronized core reset lasts at least four cycles,
+and each slice's reset is released only while its clock is forced on.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +185,9 @@ cycles, and each slice's reset is released only while its clock is forced on.
        ``TS_RATE``, ``NEWEST_TS`` and the counters. Drops the entries in
        flight and the verdicts not yet delivered, without verdicts. Runs the
        256-cycle init sweep of every bank with every ``ingN_ready`` low, then
-       opens the ports. A register request raised meanwhile waits without an
-       acknowledge and is carried out once the reset has ended.
+       opens the ports. A register request raised during the reset waits
+       without an acknowledge and is carried out 31 core cycles after the
+       reset has ended.
    * - ``reg_rst_n``
      - Clears the ``reg_clk`` side of the handshake (``csr_ack`` low,
        ``csr_rdata`` zero). Traffic and register contents are unaffected. An
@@ -306,8 +308,8 @@ Memory BIST
 -----------
 
 #. Raise ``test_bist_run`` with ``test_mode`` at 0. Ingress stops and the
-   block drains, which takes as long as the verdict port needs to deliver what
-   is in flight.
+   block drains. BIST starts with verdicts still held in the reorder buffer,
+   and waits for the verdict port only if the tickets have run out.
 #. Wait for ``test_bist_done``. March C- takes about 2,560 core cycles.
 #. Read ``test_bist_fail``. It is 1 if any of the 32 SRAMs failed. Per-slice
    results are not visible at the pins.
@@ -325,9 +327,10 @@ Register programming
 
 The register port takes ``csr_we``, ``csr_addr`` and ``csr_wdata`` into
 ``reg_clk`` registers at the edge at which it raises its request to the core,
-normally the first edge that sees ``csr_req`` high. They must therefore be
-valid with the request, within the port's 5 ns budget, and later changes are
-ignored until the next access.
+normally the first edge that sees ``csr_req`` high, but later while the core
+still finishes or releases an earlier access. They must therefore be valid
+with the request, within the port's 5 ns budget, and held until ``csr_ack``
+rises.
 
 After reset
 -----------
@@ -346,8 +349,9 @@ Slot-map commit
 #. Read ``SHADOW_MAP`` back if desired.
 #. Write 1 to ``MAP_COMMIT``. The acknowledge comes when the commit has
    finished. Ingress is held for the drain, a 32-cycle scan of the map for
-   moved groups and the 64-cycle clear, a little over 100 core cycles under
-   full load, and the acknowledge then crosses to ``reg_clk``.
+   moved groups and 64 cycles for each row that the busiest slice clears,
+   from a little over 100 to about 300 core cycles, and the acknowledge then
+   crosses to ``reg_clk``.
 #. Read ``ACTIVE_MAP`` to confirm.
 
 Every moved group starts as never written, so its first entry for each slot
@@ -367,7 +371,10 @@ During idle periods the block's newest timestamp lags the true time by the
 rate error, 0.39% with 1200. Software needs no action for this. Once the timer
 alone has moved the newest timestamp by 2^31 units, the block drops it, and
 the first entry after the idle period sets it afresh. ``TS_RATE`` must stay
-below 2^20, so that the scrub clears every stored word first.
+below 2^20, so that the scrub clears every stored word first. The entries'
+own timestamps must also advance by less than 1,044,000 units per 1,024 core
+cycles, which keeps the advance between two scrub visits of a word (at most
+263,173 core cycles apart) below 2^28 units.
 
 A small lead of ``NEWEST_TS`` over the true time is harmless, because entries
 are judged late only when they trail it by 2^30 units. ``TS_RATE`` = 0 leaves

@@ -45,21 +45,24 @@ Ingress ports
 -------------
 
 An entry is transferred on a ``core_clk`` edge at which ``ingN_valid`` and
-``ingN_ready`` are both high. ``ingN_ready`` may be high without valid, and the
-sender must not wait for ready before raising valid. Ready falls when the
+``ingN_ready`` are both high. ``ingN_ready`` may be high without valid, and
+the sender must not wait for ready before raising valid. Ready falls when the
 port's share of the merge pool is nearly full, and also during a core reset,
-the init sweep, a slot-map commit and BIST. Every entry that is transferred
-gets exactly one verdict, unless a core reset drops it.
+the init sweep, a slot-map commit and BIST. The sender may drop ``ingN_valid``
+or change ``ingN_data`` before the transfer, and only a transferred entry
+counts. Every entry that is transferred gets exactly one verdict, unless a
+core reset drops it.
 
 Verdict port
 ------------
 
 A verdict word is transferred on a ``core_clk`` edge at which ``vrd_valid``
-and ``vrd_ready`` are both high. While ``vrd_valid`` is high and
-``vrd_ready`` is low, ``vrd_data`` holds. Verdicts leave in ticket order, one
-to four per word, lane 0 first, and the unused lanes are all zero. A held
-verdict port fills the reorder buffer, then the tickets run out, release
-stops and the ingress ports drop ready. Nothing is lost.
+and ``vrd_ready`` are both high. While ``vrd_valid`` is high and ``vrd_ready``
+is low, ``vrd_data`` holds. Verdicts leave in ticket order, one to four per
+word, lane 0 first, and the unused lanes are all zero. After a core reset the
+first verdict carries ticket 0. A held verdict port fills the reorder buffer,
+then the tickets run out, release stops and the ingress ports drop ready.
+Nothing is lost.
 
 Register port
 -------------
@@ -67,7 +70,7 @@ Register port
 The register port uses a four-phase handshake on ``reg_clk``:
 
 #. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
-   ``csr_wdata`` stable.
+   ``csr_wdata`` stable and holds them until ``csr_ack`` rises.
 #. The block raises ``csr_ack`` once the access is done. For a read,
    ``csr_rdata`` is valid with it.
 #. The host drops ``csr_req``.
@@ -86,15 +89,15 @@ Registers
 ``csr_addr`` is a word address. All registers are 32 bits and live in the
 core domain, so a reg reset alone changes none of them.
 
-==============  ===============  ======  ==========  ================================================================
+==============  ===============  ======  ==========  ======================================================================================================
 Address         Name             Access  Reset       Meaning
-==============  ===============  ======  ==========  ================================================================
+==============  ===============  ======  ==========  ======================================================================================================
 0x000           ID               RO      0x05A00001  identification
 0x001           STATUS           RO                  see below
-0x002           SLICE_EN         RW      0x000000FF  [7:0] enable of slice s, a disabled slice keeps its state
+0x002           SLICE_EN         RW      0x000000FF  [7:0] enable of slice s, a disabled slice keeps its state and the scrub still clears its expired words
 0x003           TS_RATE          RW      1200        timestamp units added to newest_ts every 1,024 core cycles
 0x004           MAP_COMMIT       WO                  wdata[0] = 1 starts a commit, 0 has no effect
-0x005           NEWEST_TS        RO      0           newest_ts
+0x005           NEWEST_TS        RO      0           newest_ts, which keeps its last value while newest_valid is 0 until the next release sets it
 0x008           CNT_RELEASED     RO      0           entries released
 0x009           CNT_EXPIRED      RO      0           entries judged late at release
 0x00A           CNT_DISABLED     RO      0           entries given code 5
@@ -102,24 +105,27 @@ Address         Name             Access  Reset       Meaning
 0x020 + g       SHADOW_MAP[g]    RW      reset map   [4:0] {slice, row} for group g = 0..31
 0x040 + g       ACTIVE_MAP[g]    RO      reset map   [4:0] the map in use
 0x100 + 4s + c  SLICE_CNT[s][c]  RO      0           slice s = 0..7, counter c = 0 accepted, 1 late, 2 duplicate, 3 reordered
-==============  ===============  ======  ==========  ================================================================
+==============  ===============  ======  ==========  ======================================================================================================
 
 The reset map sends group ``g`` to slice ``g[2:0]``, row ``g[4:3]``, so
-``SHADOW_MAP[g]`` and ``ACTIVE_MAP[g]`` reset to ``{g[2:0], g[4:3]}``. Every
-counter is 32 bits and wraps. The slice counters count the verdicts that the
-slice itself produces, so codes 2 and 5 given at release are not in them.
+``SHADOW_MAP[g]`` and ``ACTIVE_MAP[g]`` reset to ``{g[2:0], g[4:3]}``. Bits
+outside a register's fields read as 0 and writes to them are ignored (for
+example ``SLICE_EN`` [31:8] and ``SHADOW_MAP`` [31:5]), and a read of
+``MAP_COMMIT`` returns 0 and starts nothing. Every counter is 32 bits and
+wraps. The slice counters count the verdicts that the slice itself produces,
+so codes 2 and 5 given at release are not in them.
 
-=======  ==============================================================================
+=======  ==================================================================================
 STATUS   Meaning
-=======  ==============================================================================
-[0]      init done: every slice has finished its init or clear sweep
+=======  ==================================================================================
+[0]      init done: every slice has finished its init or clear sweep and no slice runs BIST
 [1]      commit in progress (a host never sees it set, since the commit holds the port)
 [2]      BIST done
 [3]      BIST fail
 [4]      newest_valid
 [15:8]   slice clock enables
 [31:16]  zero
-=======  ==============================================================================
+=======  ==================================================================================
 
 A ``STATUS`` read returns every field as of one cycle during the access. The
 slice clock enables show which root gates pass the next edge. An isolated
@@ -260,21 +266,24 @@ that slice's clock on for the read.
 A register request during either reset
 --------------------------------------
 
-A request raised during a core reset waits without an acknowledge until the
-core reset has ended, and is then carried out. Requests during the init sweep
-that follows are served normally. A reg reset acknowledges nothing from its
-fourth ``reg_clk`` edge until it ends, as *Resets* below describes. A request
-that is high when the reg reset ends is taken as a new access.
+A request that is high when a core reset ends, including one raised during the
+reset, waits without an acknowledge and is taken 31 core cycles after the
+reset ends. Requests raised later, during the init sweep, are served normally
+from then on. A reg reset acknowledges nothing from its fourth ``reg_clk``
+edge until it ends, as *Resets* below describes. A request that is high when
+the reg reset ends is taken as a new access.
 
 An access that the core has already taken when ``core_rst_n`` falls has one of
 two outcomes, and which one is free. Either it is acknowledged with its effect
 cleared, because the reset returns every register to its reset value, or the
-core takes it again once the reset has ended and carries it out. An access
-acknowledged before the reset acts is cleared with the rest. The host must
-therefore rewrite its registers after any core reset.
+core takes it again after the reset and carries it out. A read met by a core
+reset returns either the word read before the reset or the word of the retaken
+read, never a mix of the two. An access acknowledged before the reset acts is
+cleared with the rest. The host must therefore rewrite its registers after any
+core reset.
 
 *Example.* A host writes 2000 to ``TS_RATE``, and ``core_rst_n`` pulses low
-for one cycle d core cycles after ``csr_req`` rises. For d up to 22 the write
+for two cycles, d core cycles after ``csr_req`` rises. For d up to 22 the write
 waits out the reset and ``TS_RATE`` then reads 2000. From d = 23 on, the write
 is acknowledged and ``TS_RATE`` reads 1200, the reset value.
 
@@ -291,8 +300,9 @@ Both reset inputs are asynchronous and are synchronized before use, so each
 domain sees its reset pin fall two to three edges of its own clock late. From
 the fourth ``core_clk`` edge after ``core_rst_n`` falls, every ``ingN_ready``
 and ``vrd_valid`` is low. An entry transferred in those cycles is dropped with the
-rest of the traffic in flight. The synchronized core reset lasts at least four
-cycles, however short the pulse at the pin.
+rest of the traffic in flight. Each reset pin must stay low for at least two
+periods of its own clock, because a shorter pulse can fall between two edges
+and be missed. The synchronized core reset then lasts at least four cycles.
 
 A core reset alone:
 
@@ -331,7 +341,7 @@ fall and is low from the fourth. If the reset falls in the same cycle as the
 request rises and the host drops the request with it, no edge sees the request
 and nothing is written. In every other case the write takes effect.
 
-*Example.* ``core_rst_n`` pulses low for one ``core_clk`` cycle while all
+*Example.* ``core_rst_n`` pulses low for two ``core_clk`` cycles while all
 slices sleep. The synchronized reset lasts four cycles and every slice is
 reset with its clock forced on. ``STATUS[0]`` reads 0 until the init sweep has
 ended, and ready then rises on every port. An entry offered from the fourth
@@ -348,8 +358,12 @@ when all slices are done and ``test_bist_fail`` is set if any bank failed.
 Both hold while ``test_bist_run`` stays high. When it falls,
 ``test_bist_done`` falls, ``test_bist_fail`` holds until the next start, the
 init sweep writes zeros to every word, and ready rises again. Every slot then
-starts as never written. Register accesses are served during BIST, and BIST
-changes no counter.
+starts as never written. Register accesses are served during BIST, except a
+``MAP_COMMIT``, which completes after ``test_bist_run`` falls and the init
+sweep ends, holding the port until then. A commit that is waiting when BIST
+starts also completes only then. A core reset while ``test_bist_run`` stays
+high ends the run, and BIST runs again once the reset has ended. BIST changes
+no counter.
 
 Slice ports
 ===========
@@ -392,11 +406,15 @@ The slice obeys these rules at its ports:
   lanes are independent, and ``retL`` keeps the order of lane ``L``'s entries.
 * After ``rst_n`` and after ``bist_run`` falls, the init sweep writes zeros to
   all 256 words of every bank. ``clear_req`` sweeps only the rows in
-  ``clear_rows`` (64 cycles for any mask). ``init_done`` is low meanwhile, and
-  the top sends no entries until it is high.
-* On ``scrub_req`` each bank marks a scrub as pending and reads its next word
-  in a cycle without an entry read. The scrub rule is the one in *Carnotite-QSA
-  block specification*, section *Scrub rule*. A scrub produces no verdict.
+  ``clear_rows`` (64 cycles for each row in the mask). ``init_done`` is low
+  meanwhile, and the top sends no entries until it is high.
+* Each bank counts the ``scrub_req`` pulses and, for each one, reads its next
+  word in a cycle with no entry read, write-buffer drain or sweep write. A
+  scrub still pending at the next pulse stops the bank's entry reads until it
+  is done, so while no sweep or BIST runs every pulse gives every bank one
+  scrub read within 1,024 + 5 cycles of the pulse. The scrub rule is the one
+  in *Carnotite-QSA block specification*, section *Scrub rule*. A scrub
+  produces no verdict.
 * ``busy`` is high whenever an output could still change without a new input,
   so stopping the clock while ``busy`` is low loses nothing.
 * While ``bist_run`` is high the slice runs March C- on its four banks with

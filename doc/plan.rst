@@ -141,7 +141,7 @@ Pipeline
    * - Bank unit (x4)
      - slice
      - SRAM wrapper, compare-and-swap stage, 2-entry write buffer, scrub
-       pointer, init and clear sweep
+       request count and pointer, init and clear sweep
    * - Return and counters
      - slice
      - registered ``ret0``/``ret1``, four 32-bit wrapping counters
@@ -261,14 +261,18 @@ the lane holding priority goes first and priority then passes to the other
 lane. Two lanes never address the same word, because the lane is ``slot[2]``.
 
 A bank does one SRAM access a cycle, in this priority: entry read, write-buffer
-drain, scrub read, init or clear write. A full write buffer drains first, and
-the entry read waits that cycle. The compare-and-swap stage takes the SRAM
-data in the cycle after the read. In that one cycle it picks the youngest
-matching state among its own result of the previous cycle (same word), the
-write buffer and the SRAM data, compares, and registers the result, the write
-and the verdict. This loop is fixed at one cycle. No retiming or pipelining
-may split it, because an entry for the same slot can follow in the next
-cycle.
+drain, init or clear write, scrub read. A full write buffer drains first, and
+the entry read waits that cycle. A scrub that is overdue also stops the entry
+reads (see *Scrub rule*). An accepted entry takes its bank for a read and a
+write, so a bank sustains half an accepted entry a cycle, and a slice keeps up
+its peak of two a cycle only when its four banks are used evenly.
+
+The compare-and-swap stage takes the SRAM data in the cycle after the read. In
+that one cycle it picks the youngest matching state among its own result of
+the previous cycle (same word), the write buffer and the SRAM data, compares,
+and registers the result, the write and the verdict. This loop is fixed at one
+cycle. No retiming or pipelining may split it, because an entry for the same
+slot can follow in the next cycle.
 
 The scrub read also passes through the compare-and-swap stage with
 forwarding, so a scrub and an entry on one word act in the order they pass
@@ -438,9 +442,10 @@ Scrub rule
 
 Every 1,024 cycles the scrub timer pulses ``scrub_req``. The timer restarts
 from zero with every core reset, so the ticks keep a fixed phase to the end of
-the reset, the first one 1,025 cycles after the timer leaves reset. Each bank then reads
-its next word (the pointer runs 0 to 255 and wraps) in a cycle without an
-entry read, and clears the word's version when
+the reset, the first one 1,025 cycles after the timer leaves reset. Each bank
+counts the ticks, and for each one it reads its next word (the pointer runs 0
+to 255 and wraps) in a cycle with no entry read, no write-buffer drain and no
+sweep write. It clears the word's version when
 
     d = (epoch - word.ts[31:28]) mod 16 is in 5..14.
 
@@ -453,16 +458,28 @@ lies strictly between (d - 1) x 2^28 and (d + 1) x 2^28, so:
   With d = 4 the age could be as low as 3 x 2^28 and a duplicate inside the
   window would then be accepted.
 * d = 15 is excluded because such a word is newer than ``epoch``. That
-  happens when a word was just written and the slice's ``epoch`` copy lags
-  the release stage by a few cycles.
+  happens when a word was just written and the slice's copy of ``epoch``,
+  taken at the tick, lags the release stage.
 * A word of age 6 x 2^28 or more always has d of at least 5, so it is cleared
   at its next visit.
 
-A full pass visits each word once every 256 x 1,024 = 262,144 cycles
-(0.31 ms). A word passes through d = 5 to 14 while ``newest_ts`` advances by
-10 x 2^28 units (2.7 s of nanosecond time), so the rule holds as long as
-``newest_ts`` advances by less than that in one pass, a margin of about
-8,700 at the reset ``TS_RATE``.
+A scrub that is still pending when the next tick comes is overdue, and it
+stops the bank's entry reads (``entry_ready`` low) until the bank has read it.
+The bank drains its write buffer first, so that read comes within 5 cycles of
+the next tick. While no sweep or BIST runs, every tick therefore gives every
+bank one scrub read, within 1,024 + 5 cycles of the tick. A sweep in progress
+delays the read to the sweep's end. During BIST the count saturates at 3, and
+the init sweep that ends BIST clears every word. A bank that is busy in every
+cycle loses one entry-read cycle plus its drain per tick, well under 1% of its
+throughput.
+
+Every word is visited once in every 256 ticks, so two visits of one word are
+256 x 1,024 = 262,144 cycles (0.31 ms) apart, give or take one tick and 5
+cycles. A word visited at d = 4 is kept, and entries are compared with it
+until its next visit. Rule 3 stays right only while the word's age is below
+6 x 2^28 (see *Entry lead*), so ``newest_ts`` must advance by less than 2^28
+units between two visits of one word. At the reset ``TS_RATE`` of 1200 units
+a tick the margin is about 870 (2^28 / (257 x 1,200)).
 
 Entry lead
 ----------
@@ -471,16 +488,18 @@ A stored word can still be compared while its age is just under 6 x 2^28
 units. The signed compare of rule 3 is right while ``E.ts - S.ts`` stays
 below 2^31, so an entry must not lead ``newest_ts`` by 2^29 units or more. In
 nanoseconds that is 0.54 s, far beyond any skew between gateways. The bench
-draws timestamps inside this bound.
+draws timestamps inside this bound. An entry that becomes the newest timestamp
+moves ``newest_ts`` by its whole lead at once, so a lead of 2^28 units or more
+also uses up the advance that *Scrub rule* allows between two visits of a word.
 
 Quote-ID rule
 -------------
 
 The 24-bit quote-ID compare is valid within 2^23. Because a stored word can be
-compared until it is 1.5 x 2^30 units old (plus one scrub pass), a maker must
-issue fewer than 2^23 quote IDs within any 1.5 x 2^30 timestamp units
-(about 1.6 s of nanosecond time). One window alone would not be enough for
-words near the end of their life.
+compared until it is 1.5 x 2^30 units old, a maker must issue fewer than 2^23
+quote IDs within any 1.5 x 2^30 timestamp units (about 1.6 s of nanosecond
+time). One window alone would not be enough for words near the end of their
+life.
 
 Slot map commit
 ===============
@@ -495,14 +514,16 @@ Writes to ``SHADOW_MAP[g]`` change only the shadow copy. A write of 1 to
    groups, one a cycle, and the active map then takes the whole shadow map in
    one cycle.
 #. Every group whose ``{slice, row}`` changed has its new row cleared in its
-   slice. A slice sweeps only the rows named in ``clear_rows``, 64 words per
-   row in each bank, 64 cycles for any mask.
+   slice. A slice sweeps only the rows named in ``clear_rows``, one row of
+   64 words after another in each bank, so it takes 64 cycles for each row
+   in the mask.
 #. Ready rises and the register access is acknowledged.
 
 A moved group therefore starts as never written. The whole commit takes the
-drain (about 12 cycles under full load), the 32-cycle scan, 64 cycles of
-clearing and the register crossing. A permutation is the software's job. If
-two groups are committed to one place they share state words.
+drain (about 12 cycles under full load), the 32-cycle scan, 64 cycles for each
+row that the busiest slice clears and the register crossing. A permutation is
+the software's job. If two groups are committed to one place they share state
+words.
 
 Clocks, resets and modes
 ========================
@@ -527,29 +548,34 @@ sleeping slice sees its reset with the clock running.
 
 The only crossings are the register handshake and ``test_bist_run``. The
 host's pins (``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``) go only
-into ``reg_clk`` flops and are timed against their 5 ns input budget. The
-port registers the access (``csr_request_we``, ``csr_request_addr``,
-``csr_request_data``) in the ``reg_clk`` cycle in which it raises its
-request, and those registers hold until the next access. The core takes them
-into its own access registers only after its synchronized copy of the request
-rises, which is a qualified crossing behind the request synchronizer. The
-read data goes the other way in the same manner. The core loads it before it
-raises the response and holds it until the request falls, and the port
-samples it behind its response synchronizer. Every path between the two
-clocks is therefore constrained by a maximum data-path delay of one
-``core_clk`` period rather than timed as a same-clock path. There are no
-divided or generated clocks.
+into ``reg_clk`` flops and are timed against their 5 ns input budget. The port
+registers the access (``csr_request_we``, ``csr_request_addr``,
+``csr_request_data``) in the ``reg_clk`` cycle in which it raises its request,
+and those registers hold until the next access. The core takes them into its
+own access registers only after its synchronized copy of the request rises,
+which is a qualified crossing behind the request synchronizer. The read data
+goes the other way in the same manner. The core loads it before it raises the
+response and holds it until the request falls, and the port samples it behind
+its response synchronizer, up to two ``reg_clk`` edges after the response has
+entered that synchronizer. A core reset can drop a response whose rise is
+already in the synchronizer, so after a core reset the core takes no access
+for 31 cycles. The read data then holds for at least 35 core cycles after the
+response fell, which covers the port's two edges for ``reg_clk`` periods up to
+about 17 core periods (``reg_clk`` above about 50 MHz at 850 MHz, against its
+100 MHz). Every path between the two clocks is therefore constrained by a
+maximum data-path delay of one ``core_clk`` period rather than timed as a
+same-clock path. There are no divided or generated clocks.
 
 .. table:: Register-port crossings
 
-   ========================================  ====  ======================================
+   ========================================  ====  =====================================================================
    Signals                                   Bits  Scheme
-   ========================================  ====  ======================================
+   ========================================  ====  =====================================================================
    ``csr_request`` to the core               1     two-flop synchronizer
    ``csr_response`` to the port              1     two-flop synchronizer
    ``csr_request_*`` to ``access_*``         43    qualified by the request synchronizer
-   ``csr_read_data`` to ``csr_rdata``        32    qualified by the response synchronizer
-   ========================================  ====  ======================================
+   ``csr_read_data`` to ``csr_rdata``        32    qualified by the response synchronizer and the wait after a core reset
+   ========================================  ====  =====================================================================
 
 For example, a write of 0x0000_0514 to ``TS_RATE`` is taken into the port's
 access registers at the ``reg_clk`` edge at which ``csr_request`` rises. Two

@@ -98,7 +98,7 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 | slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`lock` 3 of 3 in the working tree) | slice-9, release 1.1 build |
 | top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lock` 3 of 3 in the working tree) | top-17, 5eaeed0 |
 | sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | release 1.1 build, 5eaeed0 |
-| throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices | 18 of 18 pass (3.989 to 3.994) | `make bench-depth`, f846f8d; again in CI at 1218188 |
+| throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices with their banks used evenly | 18 of 18 pass (3.989 to 3.994) | `make bench-depth`, f846f8d; again in CI at 1218188 |
 | latency from idle | at most 16 cycles | 11 | bench `idle_latency`; top-17 and slice-9 sign-off |
 | bench, coverage, mutants (RTL) | all pass | pass at both levels; mutants: slice survivor 101, top survivor 18 (see below) | top-17 and slice-9 sign-off |
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-9 sign-off (equal to slice-8) |
@@ -167,7 +167,7 @@ What is open:
 | `make ci` | the test command, which `.ci/run` calls after installing what it needs: sign-off of sources, bench, coverage and mutants at both levels, model self-test, four-state reset check, the directed test, the slice through placement with its floorplan and scan check, the top's synthesis, and early constraint checks on both levels; its last line counts passed and failed steps |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs the sign-off command on both levels at the release bars (`--release`) and the project's own checks (`tests/signoff.sh`, which runs independent steps side by side on pinned thread counts within 15 cores, keeps each step's verdict in `build/signoff_steps` and counts passed and failed steps on its last line) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) in `build/qsa_slice/views` and `build/qsa_top/views`, each read back by the tool that uses it; `make views-slice` builds the slice's alone |
-| `make design-checks` | utilization, channels, clock-gated share and SLVT share of each level's database, skew and insertion at the top, and the register port's capture behind its request synchronizer |
+| `make design-checks` | utilization, channels, clock-gated share and SLVT share of each level's database, and at the top every flop traced to `core_clk` or `reg_clk`, skew across the top flops, slice registers against the top flops' mean and insertion of both clocks at SS, and the same figures at FF, reported without a limit |
 | `make flat-timing` | both levels flat in sta with each level's parasitics, every mode at SS and FF, one session each |
 | `make scan-shift` | traces every scan chain in the final netlists and shifts patterns through all of them |
 | `make power-final` | standard-cell power of the final netlists on the three workloads, the power ratios, and the check that each SRAM is enabled only for accesses |
