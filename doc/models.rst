@@ -121,12 +121,21 @@ Slice-pipeline model
 ``model/qsa_slice_pipeline.m`` is one bank unit, one rule firing per
 ``core_clk`` cycle. It holds two lane heads with alternating bank priority,
 the SRAM read, the compare-and-swap stage with its result register, the
-2-entry write buffer, the scrub pending flag and pointer, and three words in
-one bank (two on lane 0 and one on lane 1). Each cycle does exactly one bank
-access in the stated priority: a full write buffer drains, else an entry read,
-else a drain, else a scrub read. The compare-and-swap selects its own last
-result, then the youngest write-buffer entry, then the SRAM data. Idle fields
-are left undefined.
+2-entry write buffer, the scrub request count (0 to 3, saturating as in the
+bank) and the scrub pointer, and three words in one bank (two on lane 0 and
+one on lane 1). Each cycle does exactly one bank access in the stated
+priority: a full write buffer drains, else an entry read, else a drain, else a
+scrub read. While two scrub requests are pending, the bank takes no entry
+read, so it drains its writes and then reads a scrub. The compare-and-swap
+selects its own last result, then the youngest write-buffer entry, then the
+SRAM data. Idle fields are left undefined.
+
+A scrub request can arrive at any time while fewer than two are pending,
+which covers every spacing of the ticks. The ticks are 1,024 cycles apart, so
+a request can find two pending only after they have waited a whole tick. The
+model counts the cycles that two pending requests wait, and lets a request
+arrive then only once that count has passed the bound of the wait check
+below, which stands for the tick period.
 
 The model reads "registers the result, the write and the verdict" as: the write
 enters the write buffer from the result register in the next cycle, which is
@@ -147,31 +156,44 @@ checks are these:
 * No write is lost: after every cycle the newest pending copy of each word
   (result register, then write buffer, then SRAM) is its newest write.
 * The write buffer never overflows.
-* Liveness: the lanes, the read and compare stages and the write buffer can
-  always drain.
+* Two pending scrub requests wait at most four cycles (``SCRUB_WAIT``), so the
+  bank reads one of them by the fifth cycle after the tick that made them two.
+  In the worst case the two buffered writes, the write in the result register
+  and the entry still being read all drain first. A bound of three fails.
+* No scrub request is lost, because the count never reaches 3. In this model
+  the check follows from the wait check, since a request can find two pending
+  only after the wait has passed its bound.
+* Liveness: the lanes, the read and compare stages, the write buffer and the
+  pending scrubs can always drain.
+
+Without the stall on entry reads, entries keep two scrub requests pending
+past the bound, and the wait check fails. With the wait check also removed,
+the next request saturates the count. Neither copy is among the broken copies
+of ``make model-broken``, and neither has a bench case.
 
 The compare rules and the scrub distance rule are left out of this model.
 The reference model's self-test covers them, and the bench checks them on the
 RTL. The lane queues behind the heads, the return registers, the init and
-clear sweeps and BIST are also left out.
+clear sweeps and BIST are also left out. A scrub that waits for the end of a
+sweep and the saturated count under BIST are therefore not checked.
 
 Results
 =======
 
-The figures below come from ``make -f model/model.mk model`` on the
-15-core development machine with 4 checker threads.
+The figures below come from ``make -f model/model.mk model MODEL_THREADS=3``
+on the 15-core development machine.
 
 .. table:: Model results
 
    ======================  ==========  ===========  ======  ========
    Model                   States      Rules fired  Time    Result
    ======================  ==========  ===========  ======  ========
-   ``qsa_messages``        2,452,896   12,747,552   114 s   no error
-   ``qsa_slice_pipeline``  3,528,000   12,117,000   27 s    no error
+   ``qsa_messages``        2,452,896   12,747,552   147 s   no error
+   ``qsa_slice_pipeline``  5,782,500   20,120,250   63 s    no error
    ======================  ==========  ===========  ======  ========
 
-Most of the message model's time goes to the liveness proof, which rumur runs
-on one thread after the search.
+Most of each model's time goes to the liveness proof, which rumur runs on one
+thread after the search (the pipeline model's search takes 20 s).
 
 Findings
 --------
@@ -318,10 +340,15 @@ register port's capture, which only moves the cycle in which a register write
 applies, change nothing in it.
 
 The model treats a scrub as taking place at its tick. In the block the scrub
-read comes a few cycles later and its order against an entry on the same word
-is free, so the bench must accept both outcomes for such an entry. A bank that
-has an entry read in every cycle of a 1,024-cycle period misses a scrub
-request, and the model does not follow that lag.
+read waits for a cycle without an entry read, and its order against an entry
+on the same word is free, so the bench must accept both outcomes for such an
+entry. A bank that has an entry read in every cycle keeps its request pending
+until the next tick. It then takes no entry until it has read the older
+scrub, within the wait that the slice-pipeline model bounds, and the newer
+request waits in turn. The model follows neither that lag nor the later epoch
+that the bank then compares with, so outside sweeps and BIST a scrub can reach
+its word up to one tick period plus that wait after the tick that the model
+gives it.
 
 The self-test has 28 hand-worked checks: the compare rules in order, the
 24-bit quote ID, the version wrap from 255 to 1, lane packing and the sequence

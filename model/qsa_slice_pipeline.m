@@ -6,6 +6,10 @@ const
   -- Write numbers count modulo five, one more than the copies of a word that can be live at once
   -- (SRAM, two write-buffer entries, result register), so an old copy never aliases the newest.
   WRITE_NUMBERS: 5;
+  SCRUB_LIMIT: 3;
+  -- Two pending scrubs wait at most four cycles for their read, while the two buffered writes, the
+  -- write in the result register and the entry still being read drain.
+  SCRUB_WAIT: 4;
 
 type
   lane_t: 0..1;
@@ -43,8 +47,9 @@ var
   result: result_t;
   buffer_count: 0..BUFFER_DEPTH;
   buffer: array [0..BUFFER_DEPTH-1] of buffer_entry_t;
-  scrub_pending: boolean;
+  scrub_count: 0..SCRUB_LIMIT;
   scrub_pointer: word_t;
+  overdue_cycles: 0..SCRUB_WAIT+1;
 
   newest: array [word_t] of write_t;
 
@@ -108,11 +113,16 @@ ruleset l: lane_t; w: word_t do
   end;
 end;
 
+-- Ticks are 1,024 cycles apart, so a request can find two already pending only after they have
+-- waited a whole tick. The model stands for that wait by an overdue count past SCRUB_WAIT.
+
 rule "scrub request"
-  !scrub_pending
+  scrub_count < 2 | overdue_cycles > SCRUB_WAIT
 ==>
 begin
-  scrub_pending := true;
+  if scrub_count < SCRUB_LIMIT then
+    scrub_count := scrub_count + 1;
+  end;
 end;
 
 -- One clock cycle. An accepted entry or a scrub that clears the version writes the word; the
@@ -150,7 +160,7 @@ ruleset changes: boolean do
     undefine read.word;
     if buffer_count = BUFFER_DEPTH then
       drain();
-    elsif head[0].valid | head[1].valid then
+    elsif scrub_count < 2 & (head[0].valid | head[1].valid) then
       if head[0].valid & head[1].valid then
         winner := priority;
         priority := 1 - priority;
@@ -166,12 +176,19 @@ ruleset changes: boolean do
       undefine head[winner].word;
     elsif buffer_count > 0 then
       drain();
-    elsif scrub_pending then
+    elsif scrub_count > 0 then
       read.valid := true;
       read.scrub := true;
       read.word := scrub_pointer;
       scrub_pointer := (scrub_pointer + 1) % WORDS;
-      scrub_pending := false;
+      scrub_count := scrub_count - 1;
+    end;
+
+    -- overdue wait
+    if scrub_count < 2 then
+      overdue_cycles := 0;
+    elsif overdue_cycles <= SCRUB_WAIT then
+      overdue_cycles := overdue_cycles + 1;
     end;
 
     -- last cycle's result enters the write buffer
@@ -208,8 +225,9 @@ begin
   undefine result.data;
   buffer_count := 0;
   undefine buffer;
-  scrub_pending := false;
+  scrub_count := 0;
   scrub_pointer := 0;
+  overdue_cycles := 0;
 end;
 
 invariant "no write is lost"
@@ -217,5 +235,11 @@ invariant "no write is lost"
     view(w) = newest[w]
   end;
 
+invariant "two pending scrubs are read in time"
+  overdue_cycles <= SCRUB_WAIT;
+
+invariant "no scrub request is lost"
+  scrub_count < SCRUB_LIMIT;
+
 liveness "lanes and write buffer drain"
-  !head[0].valid & !head[1].valid & !read.valid & !result.valid & buffer_count = 0 & !scrub_pending;
+  !head[0].valid & !head[1].valid & !read.valid & !result.valid & buffer_count = 0 & scrub_count = 0;
