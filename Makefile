@@ -128,6 +128,7 @@ early-top: synth-top
 -include tests/views/views.mk
 -include tests/directed/directed.mk
 -include tests/scan_enable/scan_enable.mk
+-include tests/csr_reset/csr_reset.mk
 
 # Continuous integration
 # Sources and benches of both levels, the slice through placement with its floorplan and

@@ -292,9 +292,10 @@ None of these is in the repository.
        and that the host rewrites its registers after any core reset.
      - passed: ``core_reset``, which sweeps a one-cycle ``core_rst_n`` pulse
        from 0 to 59 core cycles after a ``TS_RATE`` write is raised. The
-       write is carried out after the reset for d up to 22, acknowledged
-       after the reset with ``TS_RATE`` at 1200 for d from 23 to 30, and
-       acknowledged before the reset and then cleared from d = 31 (seed 1).
+       write is carried out after the reset for d up to 9, acknowledged
+       after the reset with ``TS_RATE`` at 1200 for d from 10 to 30, and
+       acknowledged before the reset and then cleared from d = 31 (seed 1,
+       with the core's 31-cycle wait after a core reset).
        The run fails if an acknowledged write survives the reset or
        ``TS_RATE`` reads any other value, and RTL copies with either fault
        fail it.

@@ -282,10 +282,15 @@ read, never a mix of the two. An access acknowledged before the reset acts is
 cleared with the rest. The host must therefore rewrite its registers after any
 core reset.
 
-*Example.* A host writes 2000 to ``TS_RATE``, and ``core_rst_n`` pulses low
-for two cycles, d core cycles after ``csr_req`` rises. For d up to 22 the write
-waits out the reset and ``TS_RATE`` then reads 2000. From d = 23 on, the write
-is acknowledged and ``TS_RATE`` reads 1200, the reset value.
+*Example.* A host writes 2000 to ``TS_RATE`` at 850 MHz and 100 MHz, and
+``core_rst_n`` pulses low for two cycles, d core cycles after ``csr_req``
+rises. The boundary depends on the phase of ``csr_req`` to ``reg_clk``. When
+``csr_req`` rises just after a ``reg_clk`` edge, the write waits out the reset
+for d up to 13 and ``TS_RATE`` then reads 2000. From d = 14 on, the write is
+acknowledged and ``TS_RATE`` reads 1200, the reset value. The last d at which
+the write waits out the reset is 8 or 9 when ``csr_req`` rises at mid-cycle
+and 4 or 5 when it rises just before an edge, depending on the phase of
+``core_clk``.
 
 Resets
 ======

@@ -43,6 +43,7 @@ step bench-depth make --no-print-directory bench-depth
 step model-selftest make --no-print-directory model-selftest
 step reset-x make --no-print-directory reset-x
 step directed make --no-print-directory directed
+step csr-reset make --no-print-directory csr-reset
 
 # Slice through placement, its floorplan and scan targets, constraints before routing
 step place-slice make --no-print-directory place-slice

@@ -5,7 +5,7 @@
 #
 # Steps that do not depend on each other run side by side, on pinned thread counts that together stay within
 # the machine's 15 cores:
-#   1. the slice flow (8 threads) beside the RTL-only checks (reset-x, bench-seeds);
+#   1. the slice flow (8 threads) beside the RTL-only checks (reset-x, bench-seeds, csr-reset);
 #   2. the top flow (8 threads, 12 in detailed routing) beside the slice's sign-off (3 cores) and the slice's
 #      own floorplan check;
 #   3. the top's sign-off (SIGNOFF_TOP_CORES, 10 by default) beside the own checks on the final netlists, in two
@@ -69,6 +69,7 @@ group_wait() {
 rtl_checks() {
   step reset-x make --no-print-directory reset-x
   step bench-seeds make --no-print-directory bench-seeds
+  step csr-reset make --no-print-directory csr-reset
 }
 
 slice_checks() {
