@@ -230,6 +230,7 @@ module qsa_tb;
   int slot_latency [bit [12:0]];
   longint slot_accepted [bit [12:0]];
   int slot_code [bit [12:0]];
+  int slot_version [bit [12:0]];
 
   // scrub tick probes
   longint probe_ts = -1;
@@ -707,6 +708,7 @@ module qsa_tb;
     slot_latency[slot] = int'(appear - entry.accepted);
     slot_accepted[slot] = entry.accepted;
     slot_code[slot] = code;
+    slot_version[slot] = version;
     // A probe judged late at release carries version 0, and one that reached a slice never does.
     if (entry.ts == probe_ts) begin
       if (code == 2 && version == 0 && (probe_first_late < 0 || entry.accepted < probe_first_late)) begin
@@ -1878,6 +1880,12 @@ module qsa_tb;
              code_seen[1], code_seen[2], code_seen[3], code_seen[4], version_wraps);
     check_top_counters();
     check_slice_counters();
+
+    // scrubs of a bank kept busy, after a fresh reset
+    start_block();
+    busy_bank_scrubs();
+    check_top_counters();
+    check_slice_counters();
   endtask
 
   // Each port sends to one lane of one of two slices, lane 0 alternating between banks 0 and 1 and lane 1
@@ -1953,8 +1961,8 @@ module qsa_tb;
       rate = real'(accepted_total - first) / real'(window);
       $display("peak: slices %0d and %0d at two lanes each, equal timestamps: %.3f entries per cycle",
                peak_slices[0], peak_slices[1], rate);
-      if (rate < 3.9) begin
-        fail($sformatf("peak rate %.3f entries per cycle is below 3.9", rate));
+      if (rate < 3.96) begin
+        fail($sformatf("peak rate %.3f entries per cycle is below 3.96", rate));
       end
 
       peak_repeat = 1'b1;
@@ -2943,6 +2951,176 @@ module qsa_tb;
     write_slice_enable(8'hFF);
     check_top_counters();
     check_slice_counters();
+  endtask
+
+  // ingress backlog while one bank is kept busy
+  bit backlog_watch = 1'b0;
+  longint backlog_cycles = 0;
+  longint backlog_held = 0;
+  longint backlog_taken = 0;
+  longint backlog_gap = 0;
+  longint backlog_gap_max = 0;
+
+  always @(posedge core_clk) begin
+    bit held;
+    int taken;
+    if (backlog_watch) begin
+      held = 1'b0;
+      taken = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (ing_valid[p] && !ing_ready[p]) begin
+          held = 1'b1;
+        end
+        if (ing_valid[p] && ing_ready[p]) begin
+          taken++;
+        end
+      end
+      backlog_cycles++;
+      if (held) begin
+        backlog_held++;
+      end
+      backlog_taken += taken;
+      backlog_gap = (taken == 0) ? backlog_gap + 1 : 0;
+      if (backlog_gap > backlog_gap_max) begin
+        backlog_gap_max = backlog_gap;
+      end
+    end
+  end
+
+  // Scrub ticks 3 to 6 after a core reset visit words 2 to 5. Those words of every bank of slice 3 are
+  // written 2^30 - 2^19 behind newest_ts (d = 4), and one entry then moves newest_ts over the next epoch
+  // boundary, so that each of them must be cleared at its visit. All four ports keep bank 0 of slice 3
+  // reading or draining its write buffer in every cycle across those ticks, and the bank must still take
+  // one scrub per tick. The check entries carry the stored quote IDs, so a word that was not cleared
+  // gives a duplicate.
+  task automatic busy_bank_scrubs();
+    localparam int FIRST_TICK = 3;
+    localparam int LAST_TICK = 6;
+    localparam int WORDS = LAST_TICK - FIRST_TICK + 1;
+    localparam int BUSY_SLICE = 3;
+    localparam int BUSY_BANK = 0;
+    localparam real LEAST_RATE = 0.49;
+    localparam longint LONGEST_GAP = 10;
+    longint tick;
+    longint phase;
+    longint boundary;
+    longint stale_ts;
+    longint ts;
+    longint window_start;
+    longint window_end;
+    bit [31:0] stale_qid [4][WORDS];
+    bit [12:0] slot;
+    int word;
+    int sent;
+    int cleared;
+    real rate;
+
+    cycle_limit = core_release + 1024 * (LAST_TICK + 1) + 3000;
+
+    // tick phase, then the timer stopped
+    find_scrub_tick(cycle + 2, 1100, tick);
+    if (tick < 0) begin
+      fail($sformatf("bench error: the scrub tick was not found (first late probe %0d, last kept %0d)", probe_first_late, probe_last_kept));
+      finish_run();
+    end
+    phase = (tick - core_release) % 1024;
+    $display("busy-bank scrubs: scrub tick at cycle %0d, %0d cycles after reset ended", tick, tick - core_release);
+    write_ts_rate(32'd0);
+
+    // stale words at d = 4
+    boundary = (longint'(released_ts_max) / UNITS_2_28 + 5) * UNITS_2_28;
+    advance_newest(boundary - 64'h10_0000);
+    stale_ts = boundary - UNITS_2_30 - 64'h8_0000;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int k = 0; k < WORDS; k++) begin
+        stale_qid[bank][k] = qid_counter + 32'(4 * k + bank);
+        send(bank, bank_word_slot(BUSY_SLICE, bank, FIRST_TICK - 1 + k), stale_ts, stale_qid[bank][k], 1, 1);
+      end
+    end
+    drain();
+    qid_counter += 32'(4 * WORDS);
+
+    // across the epoch boundary, d = 5
+    advance_newest(boundary);
+    window_start = core_release + 1024 * FIRST_TICK + phase - 200;
+    window_end = core_release + 1024 * LAST_TICK + phase + 200;
+    if (cycle > window_start) begin
+      fail("bench error: the stale words were not ready before the busy window");
+    end
+    wait_cycles(int'(window_start - cycle));
+
+    // Busy window. The stream goes to rows 1 and 3 of the bank, which no tick of the window visits, and
+    // every entry is accepted, so the bank alternates entry reads and write-buffer drains.
+    ts_origin = longint'(released_ts_max) + 100 - cycle;
+    sent = 0;
+    backlog_cycles = 0;
+    backlog_held = 0;
+    backlog_taken = 0;
+    backlog_gap = 0;
+    backlog_gap_max = 0;
+    while (cycle < window_end) begin
+      backlog_watch = cycle >= window_start + 100 && cycle < window_end - 100;
+      for (int p = 0; p < 4; p++) begin
+        if (directed[p].size() < 2) begin
+          word = 64 + sent % 64 + 128 * ((sent / 64) % 2);
+          send(p, bank_word_slot(BUSY_SLICE, BUSY_BANK, word), now_ts() + p, qid_counter + 32'(sent), 1);
+          sent++;
+        end
+      end
+      @(negedge core_clk);
+    end
+    backlog_watch = 1'b0;
+    drain();
+    qid_counter += 32'(sent);
+
+    // The watched span holds four ticks. An entry held at a port in every cycle, with takes at the bank's
+    // rate of one per two cycles, shows that the bank had an entry waiting in every cycle.
+    rate = real'(backlog_taken) / real'(backlog_cycles);
+    $display("busy-bank scrubs: %0d cycles around ticks %0d to %0d, %0d entries taken (%.3f per cycle), an entry held at a port in %0d cycles, longest gap between takes %0d cycles",
+             backlog_cycles, FIRST_TICK, LAST_TICK, backlog_taken, rate, backlog_held, backlog_gap_max);
+    if (backlog_cycles < 1024 * (LAST_TICK - FIRST_TICK) + 100) begin
+      fail($sformatf("bench error: the busy window was watched for only %0d cycles", backlog_cycles));
+    end
+    if (backlog_held != backlog_cycles) begin
+      fail($sformatf("the ingress backed up in only %0d of %0d cycles around the scrub ticks", backlog_held, backlog_cycles));
+    end
+    if (rate < LEAST_RATE || backlog_gap_max > LONGEST_GAP) begin
+      fail($sformatf("bank %0d of slice %0d took %.3f entries per cycle with gaps up to %0d cycles, not busy in every cycle",
+                     BUSY_BANK, BUSY_SLICE, rate, backlog_gap_max));
+    end
+
+    // A bank whose pointer fell behind would catch up on word 3 at tick 7, so the check must come first.
+    ts = now_ts() + 100;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int k = 0; k < WORDS; k++) begin
+        slot = bank_word_slot(BUSY_SLICE, bank, FIRST_TICK - 1 + k);
+        slot_code.delete(slot);
+        slot_version.delete(slot);
+        send(bank, slot, ts + 4 * k + bank, stale_qid[bank][k]);
+      end
+    end
+    drain();
+    if (max_accepted_released >= core_release + 1024 * (LAST_TICK + 1) + phase) begin
+      fail("bench error: the check entries were taken after the tick that follows the busy window");
+    end
+
+    // every due word cleared
+    cleared = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int k = 0; k < WORDS; k++) begin
+        slot = bank_word_slot(BUSY_SLICE, bank, FIRST_TICK - 1 + k);
+        if (!slot_code.exists(slot)) begin
+          fail($sformatf("word %0d of bank %0d in slice %0d (slot %03h) got no verdict", FIRST_TICK - 1 + k, bank, BUSY_SLICE, slot));
+        end else if (slot_code[slot] != 1 || slot_version[slot] != 1) begin
+          fail($sformatf("word %0d of %sbank %0d in slice %0d (slot %03h), due at scrub tick %0d: code %0d version %0d, so its scrub did not clear it",
+                         FIRST_TICK - 1 + k, bank == BUSY_BANK ? "busy " : "", bank, BUSY_SLICE, slot, FIRST_TICK + k,
+                         slot_code[slot], slot_version[slot]));
+        end else begin
+          cleared++;
+        end
+      end
+    end
+    $display("busy-bank scrubs: %0d of %0d words due in the busy window read as cleared", cleared, 4 * WORDS);
   endtask
 
   initial begin
