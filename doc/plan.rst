@@ -443,8 +443,9 @@ Scrub rule
 Every 1,024 cycles the scrub timer pulses ``scrub_req``. The timer restarts
 from zero with every core reset, so the ticks keep a fixed phase to the end of
 the reset, the first one 1,025 cycles after the timer leaves reset. Each bank
-counts the ticks, and for each one it reads its next word (the pointer runs 0
-to 255 and wraps) in a cycle with no entry read, no write-buffer drain and no
+counts the ticks, and for each one it reads its next word (the pointer starts
+at 0 with every core reset, runs to 255 and wraps, so tick k visits word
+k - 1 mod 256) in a cycle with no entry read, no write-buffer drain and no
 sweep write. It clears the word's version when
 
     d = (epoch - word.ts[31:28]) mod 16 is in 5..14.

@@ -98,7 +98,7 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 | slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`lock` 3 of 3 in the working tree) | slice-9, release 1.1 build |
 | top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lock` 3 of 3 in the working tree) | top-17, 5eaeed0 |
 | sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | release 1.1 build, 5eaeed0 |
-| throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices with their banks used evenly | 18 of 18 pass (3.989 to 3.994) | `make bench-depth`, f846f8d; again in CI at 1218188 |
+| throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices with their banks used evenly | 18 of 18 pass: `peak` 4.000 lowest on its equal-timestamp windows (the bench fails below 3.96); `full_load` 3.989 to 3.994 | `make bench-depth`, 803c6fc |
 | latency from idle | at most 16 cycles | 11 | bench `idle_latency`; top-17 and slice-9 sign-off |
 | bench, coverage, mutants (RTL) | all pass | pass at both levels; mutants: slice survivor 101, top survivor 18 (see below) | top-17 and slice-9 sign-off |
 | slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-9 sign-off (equal to slice-8) |
