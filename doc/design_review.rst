@@ -567,8 +567,12 @@ RTL and bench of commit 102d670, which stay the same up to commit 4be9170,
 that check catches 27 of 30 mutants over all modules and 19 of 20 in control
 logic, and four survive. Mutants 17, 19 and 30 change what the ports
 show, and the bench of commit 34482ed catches them, so the check there
-catches 30 of 30 and 19 of 20. Mutant 101 survives, because the
-specification leaves open the only pins on which it differs.
+catches 30 of 30 and 19 of 20. The draw on the RTL with the banks' scrub
+request count (commit 5c7e256) numbers the return-lane mutant 103, and with
+the ``bist`` run of commit 803c6fc mutant 30 survived. The ``bist`` run of
+release 1.2 catches it, so the check again catches 30 of 30 and 19 of 20.
+Mutant 103 survives, because the specification leaves open the only pins on
+which it differs.
 
 * Mutant 17 drops the compare stage (``cas_valid`` and ``result_write``) from
   bank 2's share of ``busy``, and mutant 19 drops the write buffer
@@ -583,15 +587,17 @@ specification leaves open the only pins on which it differs.
   slices stale words in different banks at 16 scrub ticks and requires equal
   enables for all slices whose scrubs clear a word. In the review build 17
   fails 4 and 19 fails 3 of its 16 reads.
-* Mutant 30 lets bank 2 take up a scrub request while BIST runs. Its scrub
-  pointer then moves once for every tick that falls in March C-, while the
-  other banks take the waiting request up once after the init sweep, so bank
-  2 visits other words from then on. The specification does not say how
-  requests that come during BIST are taken up, but every bank gets the same
-  ones, so the banks of a slice must stay in step. ``bist`` now makes words 0
-  to 8 of every bank of slice 5 stale after the last BIST and probes them two
-  ticks later. With the mutant, words 3 to 6 are cleared in some banks only.
-* Mutant 101 makes each return lane register load in every clocked cycle, so
+* Mutant 30 lets bank 2 read its scrubs while BIST runs. Its pointer then
+  moves once for every tick in BIST, while the other banks count at most
+  three requests and read them after the init sweep. With BIST over about
+  2.5 ticks both give the same moves. ``bist`` therefore holds
+  ``test_bist_run`` high for six ticks in one pass, makes words of every bank
+  of slice 5 stale after it, and probes them after each of the next three
+  ticks. Every bank must clear one word a tick, the next one each time, at
+  the place that the three dropped requests give, and each word after the
+  same tick in all four banks. With the mutant, bank 2 clears word 9 at the
+  tick at which the others clear word 6.
+* Mutant 103 makes each return lane register load in every clocked cycle, so
   in a cycle without a verdict for its lane ``retL_verdict`` goes to zero
   instead of holding the last verdict. The specification defines
   ``retL_verdict`` only together with ``retL_valid`` (*Carnotite-QSA

@@ -2453,7 +2453,9 @@ module qsa_tb;
   task automatic run_bist();
     bit [12:0] slot;
     int waited;
-    cycle_limit = 16000;
+    int ticks_low;
+    int ticks_high;
+    cycle_limit = 22000;
     start_block();
     slot = 13'h345;
     jitter = 64;
@@ -2462,7 +2464,7 @@ module qsa_tb;
     send(1, slot, now_ts() + 80, 32'd11, -1, -1, cycle + 40);
     wait_cycles(300);
 
-    // full March C- started in mid-traffic
+    // full March C- started in mid-traffic, then held high past test_bist_done
     #(period_ns * 0.3);
     test_bist_run = 1'b1;
     bist_rise = cycle;
@@ -2483,8 +2485,28 @@ module qsa_tb;
     if (test_bist_fail) begin
       fail("BIST reports a failure");
     end
-    wait_cycles(50);
+
+    // Held to halfway between two scrub ticks, five or more of them after the start, so that more requests
+    // come than the three that a bank keeps over BIST. The tick count is bounded with 100 cycles of margin
+    // for the drain before March C- and the tick's phase. The upper bound also counts a tick up to 1,100
+    // cycles before the start, whose request can still be pending then.
+    wait_cycles(int'(core_release + 1024 * ((bist_rise - core_release) / 1024 + 6) + 512 - cycle));
+    if (!test_bist_done || test_bist_fail) begin
+      fail($sformatf("test_bist_done %0b and test_bist_fail %0b while test_bist_run is held after BIST", test_bist_done,
+                     test_bist_fail));
+    end
     bist_end();
+    ticks_low = 0;
+    ticks_high = 0;
+    for (longint tick = core_release + 1024; tick <= bist_fall + 100; tick += 1024) begin
+      ticks_low += int'(tick >= bist_rise + 100 && tick <= bist_fall - 100);
+      ticks_high += int'(tick >= bist_rise - 1100);
+    end
+    $display("bist: test_bist_run held %0d cycles, over %0d to %0d scrub ticks", bist_fall - bist_rise, ticks_low,
+             ticks_high);
+    if (ticks_low < 5) begin
+      fail($sformatf("bench error: the long BIST spans only %0d scrub ticks", ticks_low));
+    end
     send(2, slot, now_ts() + 50, 32'd3, 1, 1);
     wait_cycles(500);
 
@@ -2509,29 +2531,42 @@ module qsa_tb;
     send(1, slot, now_ts() + 50, 32'd1, 1, 1);
     wait_cycles(400);
     drain();
-    scrub_after_bist();
+    scrub_after_bist(ticks_low - 3, ticks_high - 3);
     check_top_counters();
     check_slice_counters();
   endtask
 
-  // Scrub visits after BIST. The full March C- above spans at least two scrub ticks. However the banks take
-  // up requests that come during BIST, they all get the same ones and have no entry reads, so the four banks
-  // of a slice must go on visiting the same word at every tick. Each tick moves a scrub pointer by at most
-  // one word, so words 0 to ticks + 3 of every bank of slice 5 are written, made stale, and probed after two
-  // more ticks. Each word must read as cleared in all four banks or in none.
-  task automatic scrub_after_bist();
-    longint next_tick;
+  // Scrub visits after BIST. The banks get the same requests during BIST, keep at most three of them and have
+  // no entry reads, so the four banks of a slice must go on visiting the same word at every tick, and tick k
+  // visits word k - 1 less the requests dropped over BIST. Words 0 to ticks + 3 of every bank of slice 5 are
+  // made stale between two ticks, and after each of the next three ticks every word not yet seen cleared is
+  // probed with its own quote ID, a duplicate until the scrub clears it. Each bank must clear the next word
+  // at every tick, and each word first reads as cleared after the same tick in all four banks.
+  task automatic scrub_after_bist(int dropped_low, int dropped_high);
+    localparam int ROUNDS = 3;
+    longint base;
     longint ts;
+    int first_tick;
     int words;
-    int cleared [4];
+    int found;
+    int first [4][64];
+    int last_word [4];
     bit [3:0] banks_cleared;
-    bit [12:0] slot;
 
-    words = int'((cycle - core_release) / 1024) + 4;
+    // stale words, then newest_ts 5.5 epochs on
+    base = core_release + 1024 * ((cycle - core_release) / 1024 + 1);
+    first_tick = int'((base - core_release) / 1024) + 1;
+    wait_cycles(int'(base + 50 - cycle));
+    words = first_tick + ROUNDS;
+    if (words > 64) begin
+      fail($sformatf("bench error: %0d scrub words after BIST", words));
+      finish_run();
+    end
     ts = longint'(released_ts_max) + 100;
     for (int word = 0; word < words; word++) begin
       for (int bank = 0; bank < 4; bank++) begin
         send(bank, bank_word_slot(5, bank, word), ts, qid_counter + 32'(4 * word + bank), 1);
+        first[bank][word] = -1;
       end
     end
     drain();
@@ -2541,36 +2576,73 @@ module qsa_tb;
       drain();
     end
     ts_origin = longint'(released_ts_max) + 100 - cycle;
-    next_tick = core_release + 1024 * ((cycle - core_release) / 1024 + 1);
-    wait_cycles(int'(next_tick + 1024 + 100 - cycle));
+    if (cycle > base + 1024 - 50) begin
+      fail("bench error: the stale words of slice 5 were not ready before the next scrub tick");
+    end
 
-    ts = now_ts();
-    for (int word = 0; word < words; word++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        send(bank, bank_word_slot(5, bank, word), ts, qid_counter + 32'(4 * word + bank));
-      end
-    end
-    drain();
-    for (int bank = 0; bank < 4; bank++) begin
-      cleared[bank] = 0;
-    end
-    for (int word = 0; word < words; word++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        slot = bank_word_slot(5, bank, word);
-        banks_cleared[bank] = slot_code[slot] == 1;
-        if (slot_code[slot] == 1) begin
-          cleared[bank]++;
+    // probes between ticks
+    for (int round = 0; round < ROUNDS; round++) begin
+      wait_cycles(int'(base + 1024 * (round + 1) + 400 - cycle));
+      ts = now_ts();
+      for (int word = 0; word < words; word++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          if (first[bank][word] < 0) begin
+            send(bank, bank_word_slot(5, bank, word), ts, qid_counter + 32'(4 * word + bank));
+          end
         end
       end
-      if (banks_cleared != 4'b0000 && banks_cleared != 4'b1111) begin
-        fail($sformatf("after BIST the scrubs of slice 5 cleared word %0d in banks %04b only", word, banks_cleared));
+      drain();
+      for (int word = 0; word < words; word++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          if (first[bank][word] < 0 && slot_code[bank_word_slot(5, bank, word)] == 1) begin
+            first[bank][word] = first_tick + round;
+          end
+        end
+      end
+      if (cycle > base + 1024 * (round + 2) - 50) begin
+        fail("bench error: the scrub probes of slice 5 ran into the next tick");
       end
     end
-    $display("bist: the scrubs after BIST cleared %0d, %0d, %0d and %0d of %0d words in banks 0 to 3", cleared[0], cleared[1],
-             cleared[2], cleared[3], words);
-    if (cleared[0] < 2) begin
-      fail($sformatf("only %0d stale words were cleared in two scrub ticks", cleared[0]));
+
+    // one word a tick in every bank, in step
+    for (int bank = 0; bank < 4; bank++) begin
+      last_word[bank] = -1;
+      for (int tick = first_tick; tick < first_tick + ROUNDS; tick++) begin
+        found = -1;
+        for (int word = 0; word < words; word++) begin
+          if (first[bank][word] == tick) begin
+            if (found >= 0) begin
+              fail($sformatf("bank %0d of slice 5 cleared words %0d and %0d at scrub tick %0d after BIST", bank, found,
+                             word, tick));
+            end
+            found = word;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("bank %0d of slice 5 cleared no stale word at scrub tick %0d after BIST", bank, tick));
+        end else if (last_word[bank] < 0 && (found < tick - 1 - dropped_high || found > tick - 1 - dropped_low)) begin
+          fail($sformatf("bank %0d of slice 5 cleared word %0d at scrub tick %0d, with %0d to %0d requests dropped over BIST",
+                         bank, found, tick, dropped_low, dropped_high));
+        end else if (last_word[bank] >= 0 && found != last_word[bank] + 1) begin
+          fail($sformatf("bank %0d of slice 5 cleared word %0d at scrub tick %0d, after word %0d", bank, found, tick,
+                         last_word[bank]));
+        end
+        last_word[bank] = found;
+      end
     end
+    for (int word = 0; word < words; word++) begin
+      for (int tick = first_tick; tick < first_tick + ROUNDS; tick++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          banks_cleared[bank] = first[bank][word] == tick;
+        end
+        if (banks_cleared != 4'b0000 && banks_cleared != 4'b1111) begin
+          fail($sformatf("after BIST scrub tick %0d cleared word %0d of slice 5 in banks %04b only", tick, word,
+                         banks_cleared));
+        end
+      end
+    end
+    $display("bist: scrub ticks %0d to %0d after BIST cleared words up to %0d, %0d, %0d and %0d in banks 0 to 3 of slice 5",
+             first_tick, first_tick + ROUNDS - 1, last_word[0], last_word[1], last_word[2], last_word[3]);
     qid_counter += 32'(4 * words + 4);
   endtask
 
