@@ -96,3 +96,5 @@ top-17,qsa_top,5_1_grt,24.8,0.0,20.0,0,,,,5eaeed0,top-16 through the clock tree 
 top-17,qsa_top,signoff release,25.8,0,12.2,0,0,10382,74955,5eaeed0,release 1.1: SIGNOFF PASS at the release bars (29 checks; slice-9 28); detailed route 7 passes to 0; 933462 um of wire; DRC 0 markers over 379 of 1891 windows; power-final PASS 39.5% quarter (14.037 of 35.563 mW) 6.6% idle; flat timing +25.8 / +8.2 ps; 10002 hold buffers; floorplan-check-top failed on its 30-buffer walk (fixed in 72e604b)
 slice-10,qsa_slice,signoff release,15.9,0,5.3,0,0,2826,,60271aa,clean make signoff of the build inputs of 5eaeed0: SIGNOFF PASS (29 checks with lock); placement and tree databases and views equal to slice-9's
 top-18,qsa_top,signoff release,25.8,0,12.2,0,0,10382,74955,60271aa,clean make signoff of the build inputs of 5eaeed0: SIGNOFF PASS (30 checks with lock); 14 of 14 steps pass; every stage's database equal to top-17's (global route as DEF); quarter load 39.5% idle 6.6%
+slice-11,qsa_slice,5_2_route,,,,,0,,,5c7e256,release 1.2 make signoff from a clean checkout (scrub request count in the bank unit): slice flow 58.5 min on 8 threads; detailed route 8930 1409 894 49 5 5 and 0 violations in seven passes; 108011 um of wire
+slice-11,qsa_slice,signoff release,28.4,0,4.5,0,0,2858,17055,5c7e256,release 1.2: SIGNOFF PASS at the release bars (29 checks with lock) after --record renewed the slice's figures (the make signoff step failed only on record: wire 2.1% above slice-9's); mutants 30 of 30 and 19 of 20 with the bist run of 3355115 (survivor 103); 22.83 mW

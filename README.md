@@ -17,22 +17,32 @@ slice-7, whose layout slice-8 and slice-9 repeat).
 
 ## Status
 
+Release 1.2 mends two faults of release 1.1's RTL: a bank kept busy in every cycle lost scrub
+requests, so expired words kept their state, and after a core reset the register core could
+reload its read data while the port was still loading `csr_rdata` from it. Each bank now
+counts its scrub requests and stops its entry reads while two are pending, and the register
+core takes no access for 31 cycles after a core reset. The bench's `same_slot` and `bist` runs
+and `make csr-reset` fail on the old RTL and pass on the new. Both levels were laid out afresh
+from the layout inputs of commit 5c7e256 by `make signoff` from a clean checkout, as runs
+slice-11 and top-19 (`runs/qsa_release_1_2.rst`).
+
+Slice-11 passes sign-off at the release bars: SIGNOFF PASS with 29 checks (`lock` included),
+setup +28.4 ps at SS and hold +4.5 ps at FF, after a run with `--record` renewed its figures in
+`runs/signoff.csv` (its wire is 2.1% longer than slice-9's). Top-19, on slice-11, is not yet
+signed off: its layout run had reached detailed routing at this commit, and until it passes,
+the top's rows below and the picture above are those of release 1.1 (top-17), whose RTL has
+both faults.
+
 Release 1.1 is commit 5eaeed0, whose layout is runs slice-9 and top-17: SIGNOFF PASS at the
-release bars at both levels (slice 28 checks, top 29), setup +25.8 ps at SS and hold +12.2 ps
-at FF in every mode, and quarter-load power 39.5% of full load (14.037 of 35.563 mW), which
-meets the 40% target but not the plan's 38% aim; idle 6.6%, top flops gated 98.4%, 10,002 hold
-buffers. One `make signoff` from a clean checkout of commit 60271aa (the same build inputs
-and the top floorplan check's fix of commit 72e604b), with an empty build folder, rebuilt the
-same layout as runs slice-10 and top-18. The top's databases came out byte for byte equal to
-top-17's at every stage to `6_final.odb`, but for the global-route database, which differs in
-8 bytes and is equal as DEF; the slice's placement and tree databases and its views are equal
-to slice-9's (SPEF and GDS but for their date stamps), while its routed databases differ in
-bytes of equal size. The run ended with `14 passed, 0 failed`: SIGNOFF PASS at the release
-bars on both levels (slice 29 checks and top 30, `lock` included) and every own check
-passing, `power-final` and `floorplan-check-top` among them. Two more DRC draws
-(`--seed 2` and `--seed 3`) found no judged marker, and `runs/signoff.csv` holds the figures
-of top-17 and slice-9. `runs/qsa_release_1_1.rst` has both runs and the changes from 1.0; the
-picture above is top-17.
+release bars at both levels, setup +25.8 ps at SS and hold +12.2 ps at FF in every mode, and
+quarter-load power 39.5% of full load (14.037 of 35.563 mW), which meets the 40% target but
+not the plan's 38% aim; idle 6.6%, top flops gated 98.4%, 10,002 hold buffers. One
+`make signoff` from a clean checkout of commit 60271aa (the same build inputs and the top
+floorplan check's fix of commit 72e604b), with an empty build folder, rebuilt the same layout
+as runs slice-10 and top-18, byte for byte at the top but for the global-route database
+(equal as DEF), and ended with `14 passed, 0 failed`. Two more DRC draws (`--seed 2` and
+`--seed 3`) found no judged marker. `runs/qsa_release_1_1.rst` has both runs and the changes
+from 1.0.
 
 Release 1.0: signed off at both levels, with one own target missed. One `make signoff` from a
 clean checkout of commit 74920f0, with an empty build folder, rebuilt the slice (run slice-9)
@@ -95,14 +105,14 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 |---|---|---|---|
 | `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 14 of 14 steps pass; every database equal to slice-9's and top-17's | slice-10 and top-18, 60271aa (build inputs of 5eaeed0) |
 | `make signoff` steps on the release build | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 13 of 14 steps pass, `floorplan-check-top` failed on its walk limit (passes since 72e604b on the same database) | slice-9 and top-17, 5eaeed0 |
-| slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`lock` 3 of 3 in the working tree) | slice-9, release 1.1 build |
+| slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `lock`; mutants 30 of 30 and 19 of 20 | slice-11, release 1.2 (bench of 3355115) |
 | top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lock` 3 of 3 in the working tree) | top-17, 5eaeed0 |
 | sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | release 1.1 build, 5eaeed0 |
 | throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices with their banks used evenly | 18 of 18 pass: `peak` 4.000 lowest on its equal-timestamp windows (the bench fails below 3.96); `full_load` 3.989 to 3.994 | `make bench-depth`, 803c6fc |
 | latency from idle | at most 16 cycles | 11 | bench `idle_latency`; top-17 and slice-9 sign-off |
 | bench, coverage, mutants (RTL) | all pass | pass at both levels; mutants: slice survivor 101, top survivor 18 (see below) | top-17 and slice-9 sign-off |
-| slice setup SS, hold FF, routed | no violation | +15.9 ps, +5.3 ps | slice-9 sign-off (equal to slice-8) |
-| slice DRC, LVS, routing | clean | clean | slice-9 sign-off |
+| slice setup SS, hold FF, routed | no violation | +28.4 ps, +4.5 ps | slice-11 sign-off |
+| slice DRC, LVS, routing | clean | clean; detailed route 0 after seven passes | slice-11 sign-off |
 | top detailed route | no violation | 0 after seven passes (30,839, 5,319, 3,548, 86, 4, 4, 0); no antenna violation | top-17 |
 | top setup SS / hold FF, routed | no violation | +25.8 ps / +12.2 ps (release 1.0, top-14: +12.4 / +9.8) | top-17 sign-off |
 | top slew, capacitance | within the limits | none over (worst slew 307 ps of 320, capacitance 14.4 of 23.0 fF) | top-17 sign-off |
