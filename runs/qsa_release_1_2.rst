@@ -76,7 +76,23 @@ TOP_TABLE
 Steps
 -----
 
-STEPS_TABLE
+=====  ======================================  =======  ===========
+Group  Step                                    Verdict  Time
+=====  ======================================  =======  ===========
+1      ``views-slice`` (RTL to views)          PASS     58 min 33 s
+1      ``reset-x``                             PASS     1 s
+1      ``bench-seeds`` (seeds 1 to 30)         PASS     3 min 41 s
+2      ``views-top`` (RTL to views)            STEP_VIEWS_TOP
+2      ``signoff-slice`` (``--release -j 3``)  FAIL     21 min 21 s
+2      ``floorplan-check``                     PASS     9 s
+=====  ======================================  =======  ===========
+
+``signoff-slice`` failed only on ``record`` (above). ``bench-seeds`` gave
+3.977 lowest and 3.990 mean over seeds 1 to 30, as on release 1.1.
+``make csr-reset``, a step of group 1 since commit 8ab89b6, was not in the
+script of commit 5c7e256; it passed in a run of ``.ci/run`` on a clean
+checkout of commit 24bcaba, whose RTL is the same (12 of 12 steps).
+STEP3_TEXT
 
 What failed or went unchecked
 -----------------------------

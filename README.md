@@ -13,7 +13,7 @@ and is built in two levels: `qsa_slice` (hardened once, placed eight times, 4 SR
 
 The picture shows the routed top of run top-17 (M4 to M7, from its GDS with the eight slices
 merged), the layout of release 1.1. The routed slice is in `runs/qsa_slice_route.png` (run
-slice-7, whose layout slice-8 and slice-9 repeat).
+slice-11, release 1.2).
 
 ## Status
 
@@ -59,9 +59,11 @@ it). `make signoff` ends with `13 passed, 1 failed`, the failed step being
 
 Release 1.0 is commit 9ca7e28, which records this run. Its build inputs are those
 of commit 74920f0, at which the run was made: the commits after 74920f0 change only the
-README, `doc/` and `runs/`. Its figures are in `runs/qsa_release.rst`; the table below gives
-release 1.1's, each row naming its run, where "the release 1.1 build" is slice-9 and top-17
-with the project's own checks run on them.
+README, `doc/` and `runs/`. Its figures are in `runs/qsa_release.rst`. The table below names
+the run of each row: the slice's sign-off rows are release 1.2's (slice-11), the bench rows
+are measured on the release 1.2 RTL where they name a commit of it, and the other rows are
+still release 1.1's, where "the release 1.1 build" is slice-9 and top-17 with the project's
+own checks run on them.
 
 Top-14's global placement did not repeat in other clean builds of the same inputs, because
 `flow/qsa_top/pins.tcl` sorted port objects by their addresses and so placed the pins of each
@@ -110,7 +112,7 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 | sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | release 1.1 build, 5eaeed0 |
 | throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices with their banks used evenly | 18 of 18 pass: `peak` 4.000 lowest on its equal-timestamp windows (the bench fails below 3.96); `full_load` 3.989 to 3.994 | `make bench-depth`, 803c6fc |
 | latency from idle | at most 16 cycles | 11 | bench `idle_latency`; top-17 and slice-9 sign-off |
-| bench, coverage, mutants (RTL) | all pass | pass at both levels; mutants: slice survivor 101, top survivor 18 (see below) | top-17 and slice-9 sign-off |
+| bench, coverage, mutants (RTL) | all pass | pass at both levels; mutants: slice survivor 103, top survivor 18 (see below) | slice-11 sign-off (bench of 3355115); top: `.ci/run` at 24bcaba, bench again at 3355115 |
 | slice setup SS, hold FF, routed | no violation | +28.4 ps, +4.5 ps | slice-11 sign-off |
 | slice DRC, LVS, routing | clean | clean; detailed route 0 after seven passes | slice-11 sign-off |
 | top detailed route | no violation | 0 after seven passes (30,839, 5,319, 3,548, 86, 4, 4, 0); no antenna violation | top-17 |
@@ -157,11 +159,25 @@ What is open:
   where the 20 ps hold margin exceeds the 10 to 16 ps of a link at FF. The margin stays: on
   top-17 the worst hold at FF in sign-off is a scan link at +12.2 ps, so links lose up to 8 ps
   between the tree and sign-off (`runs/qsa_power_1_1.rst`).
-- The slice's mutants check catches all but mutant 101 (the return verdict register loading
-  in cycles without a verdict) and, at the top, mutant 18 (a slice root gate's test enable
-  inverted); neither changes anything that the specification defines at a port
-  (*Carnotite-QSA design review*, section *Mutants that no port shows*). Their better tests
-  wait until the bench may change again.
+- The slice's mutants check catches all but mutant 103 (the return verdict register loading
+  in cycles without a verdict; 101 in release 1.1's draw) and, at the top, mutant 18 (a slice
+  root gate's test enable inverted); neither changes anything that the specification defines
+  at a port (*Carnotite-QSA design review*, section *Mutants that no port shows*), so no port
+  test can catch them.
+- The bench checks that a busy bank clears every word due across four scrub ticks, but not
+  the bound of 1,024 + 5 cycles from a tick to its scrub read; the slice pipeline model checks
+  the four-cycle wait behind it (`doc/models.rst`). The run's check that the ports kept the bank
+  busy in every cycle is stricter than saturation needs, so a later RTL change could trip it
+  without a fault. In `bist`, the per-bank checks "one word a tick" and "the next word each
+  time" and the run's own timing guards have not been seen to fail on a bad input (the
+  planted fault trips the others). The reference model scrubs at the tick with that tick's
+  epoch, and a scrub delayed past the next tick compares with the later epoch
+  (`doc/models.rst`).
+- `make csr-reset` is a zero-delay RTL simulation at four fixed core-clock phases. It shows
+  that the read data stays steady around the port's load edge, which is what the crossing's
+  one-period bound relies on, but not metastability itself, and its 0.7 ns allowance after
+  the edge is an estimate of the two trees' insertion difference, not derived in the
+  documents.
 - The sign-off command's DRC reads 379 of the top's 1,891 windows and 36 of the slice's 110
   in a run. Two more draws on the release 1.1 build (`--seed 2` and `--seed 3`) found no
   judged marker; with the release run they read 521 distinct top windows, since the draws
