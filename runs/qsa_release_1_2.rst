@@ -23,15 +23,25 @@ both levels.
   0.68 ns after the port's load edge. The core now takes no access for 31
   cycles after a core reset, and no trial reloads it inside that window.
 
+The other users of the tick keep no pending request. The release stage
+advances the newest timestamp in the tick's own cycle, the slice control
+opens the slice's clock for it, and the slice takes ``epoch`` at each tick
+for its banks, so a scrub read after a later tick compares with the newer
+epoch, which can only make a word older and never clears one early. On the
+register port, the port itself passes a new request only after its copy of
+the core's response has fallen, and a reg reset lasts long enough that the
+core has taken the access registers of a request cut short before the port
+loads new ones, so the core's wait after its own reset is the only mend
+needed there.
+
 The layout inputs are those of commit 5c7e256. ``make signoff`` ran from a
 clean checkout of that commit in an empty build folder. The checkout was
 moved to commit 803c6fc during the slice's layout, before any sign-off step;
 the commits between change only the bench, the documents, the model and the
 own checks, so no layout input changed. The slice and the top were laid out
-by steps 1 and 2 of ``tests/signoff.sh`` as usual. Step 3 ran by hand with
-the same commands, but with ``--record`` on the top's sign-off, because the
-new layout moves the figures recorded in ``runs/signoff.csv``, and it read
-the bench of commit 3355115.
+by steps 1 and 2 of ``tests/signoff.sh`` as usual. Step 3 runs from a
+script outside the repository (*Steps* below) on the bench of commit
+3355115.
 
 Slice (slice-11)
 ----------------
@@ -43,15 +53,15 @@ synthesized cells                       16,732            17,055
 cell area                               2,826 um2         2,858 um2
 detailed route violations by pass       8,181, 1,212,     8,930, 1,409,
                                         969, 42, 3, 3, 0  894, 49, 5, 5, 0
-wire                                    105,783 um        108,010 um
+wire                                    105,783 um        108,011 um
 setup at SS / hold at FF                +15.9 / +5.3 ps   +28.4 / +4.5 ps
 power, full load                        22.80 mW          22.83 mW
 timed endpoints                         24,795            24,831
 ======================================  ================  ================
 
 The slice's sign-off at the release bars, in step 2, passed every check but
-``record``, whose wire length lay 2.1% above slice-9's figure (108,010
-against 105,783 um, within 2%). A run of its own with ``--record`` (not at the
+``record``, whose wire length lay 2.1% above slice-9's figure (108,011
+against 105,783 um, where the record allows 2%). A run of its own with ``--record`` (not at the
 release bars, which compare with the record) renewed the slice's figures,
 and the release run then passed, both on the bench of commit 3355115:
 
@@ -71,7 +81,43 @@ over six ticks and checks that the banks stay in step.
 Top (top-19)
 ------------
 
-TOP_TABLE
+==========================================  =====================  =====================
+Stage                                       top-17                 top-19
+==========================================  =====================  =====================
+placement, first HPWL                       1,122,666,360          1,122,888,840
+after detailed placement                    753,669 um             751,320 um
+repair after the clock tree                 setup +31.1 ps;        setup -9.6 ps (83
+                                            9,287 hold buffers     endpoints); 8,462
+                                                                   hold buffers
+global route, resistance-aware              no overflow;           no overflow;
+                                            1,085,505 um; setup    1,088,877 um; setup
+                                            +24.8 ps, hold         +30.0 ps, hold
+                                            +20.0 ps, 715 hold     +20.0 ps, 171 hold
+                                            buffers added          buffers added
+detailed route, 12 threads                  30,839, 5,319,         31,534, 5,808,
+                                            3,548, 86, 4, 4, 0;    4,129, 161, 1, 1, 0;
+                                            933,462 um             936,829 um; 1 h 47 min
+==========================================  =====================  =====================
+
+The setup figures are the worst slack that each repair step reports. The
+clock-tree repair of top-19 stopped at -9.6 ps with 83 endpoints left, and
+the repair after the global route ended at +30.0 ps with none.
+
+The finish step's Vt-swap ECO found setup at +27.0 ps and swapped one driver
+over the slew limit to SLVT. The flow's final report reads:
+
+::
+
+    worst slack max 27.05
+    Startpoint: test_scan_in[10] (input port clocked by core_clk)
+    Endpoint: u_dispatch.u_pool.timestamp[12][31]$_DFF_P_
+                                     -5.91   slack (VIOLATED)
+
+That hold path starts at a scan input port, which the flow times against an
+external delay 20 ps below the port budget (``constraints/qsa_top_func.sdc``,
+*Hold at the core_clk inputs*), so against the budget that sign-off reads it
+has about +14 ps at the flow's corner. Sign-off's hold at FF on the routed
+parasitics decides it.
 
 Steps
 -----
@@ -82,7 +128,8 @@ Group  Step                                    Verdict  Time
 1      ``views-slice`` (RTL to views)          PASS     58 min 33 s
 1      ``reset-x``                             PASS     1 s
 1      ``bench-seeds`` (seeds 1 to 30)         PASS     3 min 41 s
-2      ``views-top`` (RTL to views)            STEP_VIEWS_TOP
+2      ``views-top`` (RTL to views)            running  RTL to finish
+                                                        3 h 59 min
 2      ``signoff-slice`` (``--release -j 3``)  FAIL     21 min 21 s
 2      ``floorplan-check``                     PASS     9 s
 =====  ======================================  =======  ===========
@@ -92,9 +139,26 @@ Group  Step                                    Verdict  Time
 ``make csr-reset``, a step of group 1 since commit 8ab89b6, was not in the
 script of commit 5c7e256; it passed in a run of ``.ci/run`` on a clean
 checkout of commit 24bcaba, whose RTL is the same (12 of 12 steps).
-STEP3_TEXT
+
+``make signoff`` was stopped after step 2 had begun, because its step 3
+would have run the top's sign-off at the release bars only, which compares
+with the record of top-17 and so fails on ``record``. The build's
+``views-top`` went on to the end by itself. Step 3 runs from a script outside
+the repository with the same commands: the top's sign-off at the release bars
+(``-j 10``) starts as soon as the routed top is finished, beside its view
+generation, since it reads only the database, the GDS, the synthesized
+netlist and the slice's views; a run of its own with ``--record`` on the
+checks that give the recorded figures (``-j 4``) renews them beside it; and
+the own checks start when ``views-top`` ends.
 
 What failed or went unchecked
 -----------------------------
 
-UNCHECKED
+* The top's sign-off of release 1.2, its record run and the own checks on
+  top-19 had not ended when this record was written, so top-19 is not
+  signed off here and its power, IR, scan, BIST and flat-timing figures are
+  not yet read.
+* ``make ir-reports``, ``make timing-reports``, ``make scan-enable-delay`` and
+  the extra DRC draws are not part of ``make signoff`` and were not run on
+  release 1.2; the README's rows from them are release 1.1's.
+* ``make csr-reset`` ran in ``.ci/run`` rather than in this build (above).

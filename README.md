@@ -28,10 +28,14 @@ slice-11 and top-19 (`runs/qsa_release_1_2.rst`).
 
 Slice-11 passes sign-off at the release bars: SIGNOFF PASS with 29 checks (`lock` included),
 setup +28.4 ps at SS and hold +4.5 ps at FF, after a run with `--record` renewed its figures in
-`runs/signoff.csv` (its wire is 2.1% longer than slice-9's). Top-19, on slice-11, is not yet
-signed off: its layout run had reached detailed routing at this commit, and until it passes,
-the top's rows below and the picture above are those of release 1.1 (top-17), whose RTL has
-both faults.
+`runs/signoff.csv` (its wire is 2.1% longer than slice-9's). Top-19, on slice-11, is routed and
+finished: detailed routing ended at 0 violations after seven passes (936,829 um of wire), and
+the flow's final timing reads setup +27.0 ps and hold -6.2 ps, the worst hold path being
+`test_scan_in[10]` into a scan input, which the flow times 20 ps harder than the port budget
+that sign-off reads. Its sign-off at the release bars, the `--record` run that renews its
+figures and the own checks on it were still running at this commit, so top-19 is not signed
+off here. Until it is, the top's rows below and the picture above are those of release 1.1
+(top-17), whose RTL has both faults.
 
 Release 1.1 is commit 5eaeed0, whose layout is runs slice-9 and top-17: SIGNOFF PASS at the
 release bars at both levels, setup +25.8 ps at SS and hold +12.2 ps at FF in every mode, and
@@ -139,6 +143,10 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 
 What is open:
 
+- Release 1.2's top (top-19) is not signed off: its sign-off at the release bars and the own
+  checks on it had not ended at this commit (`runs/qsa_release_1_2.rst`). The hand-off reports
+  (`make timing-reports`, `make ir-reports`), `make scan-enable-delay` and the extra DRC draws
+  have not been run on release 1.2.
 - Quarter-load power is 39.5% on release 1.1 (top-17), within the 40% target but short of
   the plan's 38% aim; the top's always-on clock tree is the lever left (`doc/plan.rst`). The
   budget's tap-tree step is not achieved: gates at their taps (run top-15c) did not lower the
