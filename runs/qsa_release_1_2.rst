@@ -154,10 +154,23 @@ the own checks start when ``views-top`` ends.
 What failed or went unchecked
 -----------------------------
 
-* The top's sign-off of release 1.2, its record run and the own checks on
-  top-19 had not ended when this record was written, so top-19 is not
-  signed off here and its power, IR, scan, BIST and flat-timing figures are
-  not yet read.
+* The top's sign-off at the release bars fails ``clocks``; the rest of it,
+  its record run and the own checks on top-19 had not ended when this record
+  was written, so top-19 is not signed off and its power, IR, scan, BIST and
+  flat-timing figures are not yet read. Slack, power, LVS, routing and 20
+  other checks had passed:
+
+  ::
+
+      FAIL  clocks       22 of 24 items passed, 1654 s
+              fail port_skew/func/SS/core_clk: 0.063204 ns (at most 0.0588),
+                u_dispatch.entry_slot[12]$_DFF_P_/CLK at 0.3986, mean 0.4618; 2 of 448 port registers over
+              fail port_skew/bist/SS/core_clk: the same
+      PASS  slack        45 of 45 items passed, 787 s
+
+  Top-17 passed this check on the same clock-tree scripts, so the early
+  clock of ``entry_slot[12]`` comes from this build's tree or its repair; its
+  cause is not yet read from the tree.
 * ``make ir-reports``, ``make timing-reports``, ``make scan-enable-delay`` and
   the extra DRC draws are not part of ``make signoff`` and were not run on
   release 1.2; the README's rows from them are release 1.1's.

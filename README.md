@@ -32,9 +32,12 @@ setup +28.4 ps at SS and hold +4.5 ps at FF, after a run with `--record` renewed
 finished: detailed routing ended at 0 violations after seven passes (936,829 um of wire), and
 the flow's final timing reads setup +27.0 ps and hold -6.2 ps, the worst hold path being
 `test_scan_in[10]` into a scan input, which the flow times 20 ps harder than the port budget
-that sign-off reads. Its sign-off at the release bars, the `--record` run that renews its
-figures and the own checks on it were still running at this commit, so top-19 is not signed
-off here. Until it is, the top's rows below and the picture above are those of release 1.1
+that sign-off reads. Its sign-off at the release bars was still running at this commit and had
+already failed one check, `clocks`: the port-register skew at SS is 63.2 ps against 58.8 ps,
+with 2 of 448 port registers over (`u_dispatch.entry_slot[12]` is clocked at 398.6 ps against
+the port registers' mean of 461.8 ps) in the func and bist modes. Slack, power, LVS, routing
+and 20 other checks had passed. Top-19 is therefore not signed off, and the skew of those two
+registers is the next fix. Until it is, the top's rows below and the picture above are those of release 1.1
 (top-17), whose RTL has both faults.
 
 Release 1.1 is commit 5eaeed0, whose layout is runs slice-9 and top-17: SIGNOFF PASS at the
@@ -143,8 +146,10 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 
 What is open:
 
-- Release 1.2's top (top-19) is not signed off: its sign-off at the release bars and the own
-  checks on it had not ended at this commit (`runs/qsa_release_1_2.rst`). The hand-off reports
+- Release 1.2's top (top-19) is not signed off: its sign-off at the release bars fails
+  `clocks` on port-register skew (63.2 ps at SS against 58.8 ps, 2 of 448 port registers, the
+  earliest `u_dispatch.entry_slot[12]`), and the rest of that run and the own checks on
+  top-19 had not ended at this commit (`runs/qsa_release_1_2.rst`). The hand-off reports
   (`make timing-reports`, `make ir-reports`), `make scan-enable-delay` and the extra DRC draws
   have not been run on release 1.2.
 - Quarter-load power is 39.5% on release 1.1 (top-17), within the 40% target but short of
