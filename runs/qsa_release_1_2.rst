@@ -157,8 +157,8 @@ What failed or went unchecked
 * The top's sign-off at the release bars fails ``clocks``; the rest of it,
   its record run and the own checks on top-19 had not ended when this record
   was written, so top-19 is not signed off and its power, IR, scan, BIST and
-  flat-timing figures are not yet read. Slack, power, LVS, routing and 20
-  other checks had passed:
+  flat-timing figures are not yet read. The other 24 checks that had ended
+  passed, slack, power, LVS, IR and mutants among them:
 
   ::
 

@@ -35,10 +35,10 @@ the flow's final timing reads setup +27.0 ps and hold -6.2 ps, the worst hold pa
 that sign-off reads. Its sign-off at the release bars was still running at this commit and had
 already failed one check, `clocks`: the port-register skew at SS is 63.2 ps against 58.8 ps,
 with 2 of 448 port registers over (`u_dispatch.entry_slot[12]` is clocked at 398.6 ps against
-the port registers' mean of 461.8 ps) in the func and bist modes. Slack, power, LVS, routing
-and 20 other checks had passed. Top-19 is therefore not signed off, and the skew of those two
-registers is the next fix. Until it is, the top's rows below and the picture above are those of release 1.1
-(top-17), whose RTL has both faults.
+the port registers' mean of 461.8 ps) in the func and bist modes. The other 24 checks that had
+ended passed, slack, power, LVS, IR and mutants among them. Top-19 is therefore not signed
+off, and the skew of those two registers is the next fix. Until top-19 passes, the top's rows
+below and the picture above are those of release 1.1 (top-17), whose RTL has both faults.
 
 Release 1.1 is commit 5eaeed0, whose layout is runs slice-9 and top-17: SIGNOFF PASS at the
 release bars at both levels, setup +25.8 ps at SS and hold +12.2 ps at FF in every mode, and
