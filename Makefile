@@ -108,7 +108,7 @@ views-slice: $(if $(filter 3_place,$(VIEW_SOURCE)),place-slice,$(if $(filter 4_c
 
 # Top flow
 -include flow/qsa_top/top.mk
-TOP_RESULTS = $(CURDIR)/build/qsa_top/results/asap7/qsa_top/base
+TOP_RESULTS = $(CURDIR)/$(QSA_TOP_BASE)
 .PHONY: early-top
 
 early-top: synth-top

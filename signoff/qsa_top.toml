@@ -5,8 +5,8 @@ design = "design.json"
 # Slice views, written one corner per session by the slice flow
 [vars]
 slice_views = "build/qsa_slice/views"
-# Flow variant of the top that is judged
-variant = "base"
+# Flow variant of the top that is judged: the port-skew ECO's (make eco-top)
+variant = "skew"
 
 [files]
 synth = "build/qsa_top/results/asap7/qsa_top/$variant/1_2_yosys.v"

@@ -1,7 +1,7 @@
 # Memory BIST through the test port, simulated on the final netlists of the top and its eight slices
 
 BIST_BUILD ?= build/bist_final
-BIST_TOP_NETLIST ?= build/qsa_top/results/asap7/qsa_top/base/6_final.v
+BIST_TOP_NETLIST ?= $(QSA_TOP_RESULTS)/6_final.v
 BIST_SLICE_NETLIST ?= build/qsa_slice/views/qsa_slice.v
 BIST_SEEDS ?= 1 2
 # Stuck cells as SLICE,BANK,WORD,BIT,VALUE, both values, first and last words and bits

@@ -3,10 +3,10 @@
 OPENROAD ?= openroad
 DESIGN_CHECKS_BUILD = $(CURDIR)/build/design_checks
 DESIGN_CHECK_SLICE_RESULTS = $(CURDIR)/build/qsa_slice/results/asap7/qsa_slice/base
-DESIGN_CHECK_TOP_RESULTS = $(CURDIR)/build/qsa_top/results/asap7/qsa_top/base
+DESIGN_CHECK_TOP_RESULTS = $(CURDIR)/$(QSA_TOP_RESULTS)
 
 # Routed databases by default
-# Another stage is checked by naming it, for example DESIGN_CHECK_TOP_ODB=build/qsa_top/results/asap7/qsa_top/base/4_cts.odb.
+# Another stage is checked by naming it, for example DESIGN_CHECK_TOP_ODB=$(QSA_TOP_BASE)/4_cts.odb.
 DESIGN_CHECK_SLICE_ODB ?= $(DESIGN_CHECK_SLICE_RESULTS)/6_final.odb
 DESIGN_CHECK_SLICE_START_ODB ?= $(DESIGN_CHECK_SLICE_RESULTS)/1_synth.odb
 DESIGN_CHECK_TOP_ODB ?= $(DESIGN_CHECK_TOP_RESULTS)/6_final.odb

@@ -1,8 +1,8 @@
 # Flat timing across the hierarchy, included by the root Makefile
 
 FLAT_BUILD ?= build/flat_timing
-FLAT_TOP_NETLIST ?= build/qsa_top/results/asap7/qsa_top/base/6_final.v
-FLAT_TOP_SPEF ?= build/qsa_top/results/asap7/qsa_top/base/6_final.spef
+FLAT_TOP_NETLIST ?= $(QSA_TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(QSA_TOP_RESULTS)/6_final.spef
 FLAT_SLICE_NETLIST ?= build/qsa_slice/views/qsa_slice.v
 FLAT_SLICE_SPEF ?= build/qsa_slice/views/qsa_slice.spef
 FLAT_SLICES ?= u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7
@@ -65,5 +65,5 @@ flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
 # Netlist of the top's clock-tree database, for runs before the final one exists
 flat-timing-cts-netlist:
 	mkdir -p $(FLAT_BUILD)
-	FLAT_NETLIST_ODB=build/qsa_top/results/asap7/qsa_top/base/4_cts.odb FLAT_NETLIST_OUT=$(FLAT_BUILD)/qsa_top_4_cts.v \
+	FLAT_NETLIST_ODB=$(QSA_TOP_BASE)/4_cts.odb FLAT_NETLIST_OUT=$(FLAT_BUILD)/qsa_top_4_cts.v \
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/flat_timing/write_netlist.tcl

@@ -66,7 +66,7 @@ power-early: power-dump
 POWER_FINAL_BUILD ?= build/power_final
 POWER_TOP_STAGE ?= 6_final
 POWER_FINAL_TRACE ?= 1
-POWER_TOP_RESULTS = build/qsa_top/results/asap7/qsa_top/base
+POWER_TOP_RESULTS = $(if $(filter 6_final,$(POWER_TOP_STAGE)),$(QSA_TOP_RESULTS),$(QSA_TOP_BASE))
 POWER_SLICE_ODB = $(POWER_RESULTS)/6_final.odb
 POWER_SLICE_SPEF = $(POWER_RESULTS)/6_final.spef
 POWER_SLICE_NETLIST ?= $(POWER_FINAL_BUILD)/qsa_slice_6_final.v

@@ -4,7 +4,7 @@
 # Buffers that HOLD_BEFORE already holds are left out. The slice views are taken from the same build,
 # for example make hold-buffers HOLD_RESULTS=/var/cache/qsa/rel/build/qsa_top/results/asap7/qsa_top/base
 HOLD_BUILD ?= $(CURDIR)/build/hold_buffers
-HOLD_RESULTS ?= $(CURDIR)/build/qsa_top/results/asap7/qsa_top/base
+HOLD_RESULTS ?= $(CURDIR)/$(QSA_TOP_BASE)
 HOLD_STAGE ?= 4_cts
 HOLD_BEFORE ?= 3_place
 HOLD_SLICE_VIEWS ?= $(abspath $(HOLD_RESULTS)/../../../../../qsa_slice/views)

@@ -5,7 +5,7 @@ REPORT_CORES ?= 3
 # Names the runs in the reports' headings
 REPORT_LABEL ?= the databases under build/
 REPORT_SLICE_RESULTS = build/qsa_slice/results/asap7/qsa_slice/base
-REPORT_TOP_RESULTS = build/qsa_top/results/asap7/qsa_top/base
+REPORT_TOP_RESULTS = $(QSA_TOP_RESULTS)
 REPORT_SLICE_VIEWS = build/qsa_slice/views
 , := ,
 

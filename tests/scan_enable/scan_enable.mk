@@ -5,7 +5,7 @@
 
 SE_BUILD ?= build/scan_enable
 SE_PERIOD ?= 10000
-SE_TOP_RESULTS ?= build/qsa_top/results/asap7/qsa_top/base
+SE_TOP_RESULTS ?= $(QSA_TOP_RESULTS)
 SE_SLICE_VIEWS ?= build/qsa_slice/views
 
 .PHONY: scan-enable-delay

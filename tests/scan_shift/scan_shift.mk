@@ -2,7 +2,7 @@
 
 SCAN_SHIFT_BUILD ?= build/scan_shift
 SCAN_SLICE_NETLIST ?= build/qsa_slice/views/qsa_slice.v
-SCAN_TOP_NETLIST ?= build/qsa_top/results/asap7/qsa_top/base/6_final.v
+SCAN_TOP_NETLIST ?= $(QSA_TOP_RESULTS)/6_final.v
 # A database stage (such as 4_cts.odb) in place of the top netlist, written out before the run
 SCAN_TOP_ODB ?=
 SCAN_SEEDS ?= 1 2
