@@ -9,7 +9,8 @@
 # the bound. Each ingress gate whose earliest register is more than QSA_SKEW_ECO_MARGIN ps inside the bound
 # gets pads: BUFx4 buffers between the gate and its tree, as many as take that register back to the margin.
 # Only the pads are placed (every other cell is locked), and only the nets whose pins changed are routed
-# again; the rest of the layout keeps its wires.
+# again; the rest of the layout keeps its wires. The fillers are taken out for the placement and the route
+# and placed again at the end, as in the flow's route step.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
@@ -209,13 +210,15 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-filler_placement $::env(FILL_CELLS)
 foreach pad $pads {
   lassign [[$pad findITerm A] getAvgXY] found x y
   puts [format "skew_eco: %s at (%.2f, %.2f) um" [$pad getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # Routing of the changed nets
+# The router runs without fillers, as in the flow's route step, which places them after detailed routing. A
+# first ECO route with the fillers in place (run top-19e) ended its first two passes with 2,367 and 2,366
+# violations, all but one M1 and M2 spacing of clock nets, most of them against VDD or VSS, and was stopped.
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -224,16 +227,17 @@ foreach net $touched {
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/5_skew_eco_drc.rpt
 detailed_route -output_drc $drc_report {*}$::env(DETAILED_ROUTE_ARGS)
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
+if {![file exists $drc_report]} {
+  error "skew_eco.tcl: the router wrote no violation report"
 }
+set violations 0
+set report [open $drc_report]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $report
 if {$violations > 0} {
   error "skew_eco.tcl: $violations routing violations after the ECO"
 }
@@ -246,6 +250,8 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
   error "skew_eco.tcl: $unrouted nets without wires after the ECO"
 }
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
 global_connect
 
 # Arrivals after the ECO, with the new nets' pins but not their wires
