@@ -219,6 +219,15 @@ foreach pad $pads {
 # The router runs without fillers, as in the flow's route step, which places them after detailed routing. A
 # first ECO route with the fillers in place (run top-19e) ended its first two passes with 2,367 and 2,366
 # violations, all but one M1 and M2 spacing of clock nets, most of them against VDD or VSS, and was stopped.
+# Nets named in QSA_SKEW_ECO_REROUTE_NETS are routed again as well: on top-19 the pad's input net kept an M2
+# short with net26515, whose wire crosses the pad, through both passes of the third attempt.
+foreach name $::env(QSA_SKEW_ECO_REROUTE_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "skew_eco.tcl: no net $name to route again"
+  }
+  lappend touched $net
+}
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -226,9 +235,13 @@ foreach net $touched {
 }
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/5_skew_eco_drc.rpt
-set route_args [lreplace $::env(DETAILED_ROUTE_ARGS) \
-  [expr {[lsearch -exact $::env(DETAILED_ROUTE_ARGS) -droute_end_iter] + 1}] \
-  [expr {[lsearch -exact $::env(DETAILED_ROUTE_ARGS) -droute_end_iter] + 1}] $::env(QSA_SKEW_ECO_ROUTE_PASSES)]
+# -droute_end_iter N ends after pass N, counting from 0.
+set end_pass [lsearch -exact $::env(DETAILED_ROUTE_ARGS) -droute_end_iter]
+if {$end_pass < 0} {
+  error "skew_eco.tcl: DETAILED_ROUTE_ARGS gives no -droute_end_iter"
+}
+set route_args [lreplace $::env(DETAILED_ROUTE_ARGS) [expr {$end_pass + 1}] [expr {$end_pass + 1}] \
+  [expr {$::env(QSA_SKEW_ECO_ROUTE_PASSES) - 1}]]
 detailed_route -output_drc $drc_report {*}$route_args
 
 # Violations of the changed nets and cells
@@ -238,7 +251,7 @@ detailed_route -output_drc $drc_report {*}$route_args
 # the count (2,367 then 2,366 with the fillers in place; 1,912 unchanged through half of a second pass
 # without them: run top-19e, first and second attempts), so the route stops after QSA_SKEW_ECO_ROUTE_PASSES
 # passes. The others are left to sign-off's DRC; the ECO fails if any violation names a pad, a gate with
-# pads, or their nets.
+# pads, or a net that it routed again.
 if {![file exists $drc_report]} {
   error "skew_eco.tcl: the router wrote no violation report"
 }
@@ -253,6 +266,9 @@ foreach pad $pads {
 }
 foreach gate $early_gates {
   lappend changed "inst:$gate"
+}
+foreach net $touched {
+  lappend changed "net:[$net getName]"
 }
 set violations 0
 set own 0
@@ -272,7 +288,7 @@ foreach line [split [read $report] \n] {
   }
 }
 close $report
-puts "skew_eco: $violations router violations in all, $own of them naming a pad, a padded gate or their nets"
+puts "skew_eco: $violations router violations in all, $own of them naming a pad, a padded gate or a net routed again"
 if {$own > 0} {
   error "skew_eco.tcl: $own routing violations of the ECO's own cells or nets"
 }

@@ -47,7 +47,8 @@ QSA_TOP_ECO_MAKE = $(QSA_TOP_MAKE) FLOW_VARIANT=$(TOP_VARIANT)
 # routed again. The result is the eco variant's 6_1_fill.odb, from which the flow's own finish report and GDS
 # steps make its 6_final.*. The eco variant takes the base variant's SDC and synthesis netlist unchanged.
 QSA_SKEW_ECO_MARGIN ?= 10
-QSA_SKEW_ECO_ROUTE_PASSES ?= 1
+QSA_SKEW_ECO_ROUTE_PASSES ?= 2
+QSA_SKEW_ECO_REROUTE_NETS ?= net26515
 .PHONY: eco-top
 eco-top: final-top
 	$(MAKE) --no-print-directory $(QSA_TOP_RESULTS)/6_final.gds
@@ -58,7 +59,8 @@ $(QSA_TOP_RESULTS)/6_final.gds: $(QSA_TOP_BASE)/6_final.odb $(QSA_TOP_BASE)/6_fi
 	cp $(QSA_TOP_BASE)/6_final.odb $(QSA_TOP_RESULTS)/5_eco_in.odb
 	cp $(QSA_TOP_BASE)/6_final.sdc $(QSA_TOP_RESULTS)/5_eco_in.sdc
 	$(QSA_TOP_ECO_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) CORNERS=slow QSA_ECO_SPEF=$(CURDIR)/$(QSA_TOP_BASE)/6_final.spef \
-	  QSA_SKEW_ECO_MARGIN=$(QSA_SKEW_ECO_MARGIN) QSA_SKEW_ECO_ROUTE_PASSES=$(QSA_SKEW_ECO_ROUTE_PASSES) run RUN_SCRIPT=$(CURDIR)/flow/qsa_top/skew_eco.tcl RUN_LOG_NAME_STEM=5_skew_eco
+	  QSA_SKEW_ECO_MARGIN=$(QSA_SKEW_ECO_MARGIN) QSA_SKEW_ECO_ROUTE_PASSES=$(QSA_SKEW_ECO_ROUTE_PASSES) \
+	  QSA_SKEW_ECO_REROUTE_NETS="$(QSA_SKEW_ECO_REROUTE_NETS)" run RUN_SCRIPT=$(CURDIR)/flow/qsa_top/skew_eco.tcl RUN_LOG_NAME_STEM=5_skew_eco
 	rm $(QSA_TOP_RESULTS)/5_eco_in.odb
 	cp $(QSA_TOP_BASE)/6_1_fill.sdc $(QSA_TOP_BASE)/6_final.sdc $(QSA_TOP_BASE)/1_2_yosys.v $(QSA_TOP_RESULTS)/
 	$(QSA_TOP_ECO_MAKE) do-6_report do-gds

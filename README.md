@@ -215,7 +215,8 @@ What is open:
 | `make hold-buffers` | counts the hold buffers that repair put into the top after the clock tree (`HOLD_RESULTS`, `HOLD_STAGE`), sorts them by path class (scan links, input ports, output ports, slice paths, register paths) with the clock offset behind each, and fails on a database without any |
 | `make timing-reports` | the sign-off command's timing, clock and electrical reports at both levels for every mode and corner, flat timing at SS, TT and FF and the top's skew and insertion, summarized with the worst path of each |
 | `make ir-reports` | the sign-off command's static drop of slice and top, their sum at 1.25 times full load against 3%, and the drop maps |
-| `make final-top` | the top to GDS; its finish step repairs the last setup misses on the routed layout by Vt swaps in place (`flow/qsa_top/final_eco.tcl`) |
+| `make final-top` | the top to GDS (flow variant `base`); its finish step repairs the last setup misses on the routed layout by Vt swaps in place (`flow/qsa_top/final_eco.tcl`) |
+| `make eco-top` | the port-skew ECO on the routed top (`flow/qsa_top/skew_eco.tcl`): pads behind each ingress clock gate whose earliest port register is clocked more than `QSA_SKEW_ECO_MARGIN` (10) ps inside the bound of 5% of the period at SS, placed alone and routed incrementally, then the flow's finish report and GDS as flow variant `skew`, which the views, sign-off and the own checks read |
 | `make bench-seeds` | `full_load` at the package depth under seeds 1 to 30 against the specification's 3.96 entries a cycle (in `make signoff`) |
 | `make bench-depth` | the top bench at `INGRESS_DEPTH` 4 and 8: `full_load`, `peak` and `idle_latency` under three seeds against the specification's goals (in CI) |
 | `make bist-final` | March C- on all 32 SRAMs through the test port, on the top's final netlist with the eight slice netlists, then with planted stuck cells that must fail |
