@@ -119,6 +119,65 @@ external delay 20 ps below the port budget (``constraints/qsa_top_func.sdc``,
 has about +14 ps at the flow's corner. Sign-off's hold at FF on the routed
 parasitics decides it.
 
+Port-skew ECO (top-19e)
+-----------------------
+
+Top-19's sign-off at the release bars failed ``clocks``: sign-off wants
+every register on a port path clocked within 5% of the period (58.8 ps at
+SS) of ``core_clk``'s mean arrival, which is taken over all 8,941 registers
+of that clock (461.8 ps at SS). The 72 registers of clock gate
+``_108149_``, the entry registers of ingress port 0, were clocked 36 to
+63 ps ahead of that mean, and two of them past the bound:
+
+::
+
+    u_dispatch.entry_slot[12]  398.6 ps  (63.2 ps ahead; a split buffer with this flop alone)
+    u_dispatch.entry_slot[10]  400.3 ps  (61.5 ps ahead; the same)
+    u_dispatch.entry_slot[11]  404.1 ps, u_dispatch.entry_slot[9]  404.1 ps  (57.7 ps)
+    next 68: 54.3 to 36.2 ps ahead
+
+The other three ingress gates were 37 to 47 ps ahead. The tree stage aims
+the ingress gates ``QSA_INGRESS_CLOCK_LEAD`` (20) ps short of the latest
+gate of their tap, so that the input ports' hold paths take fewer buffers,
+and balances taps, not the mean of all registers; the split of gate
+``_108149_``'s long leaf nets gave four of its flops a buffer each
+(``clock_split_177`` to ``179``), which put them 4 to 9 ps ahead of the
+gate's other flops.
+
+``make eco-top`` (``flow/qsa_top/skew_eco.tcl``) works on a copy of
+top-19's finished database with its own extraction at SS: it finds each
+gate whose earliest port register is more than ``QSA_SKEW_ECO_MARGIN``
+(10) ps inside the bound, puts BUFx4 pads between that gate and its tree
+(one pad for each 15 ps short of the margin, at least one), places them
+with every other cell locked, and routes the changed nets. Only gate
+``_108149_`` qualifies, and it gets one pad, ``clock_skew_pad_1``, next to
+the gate. The result is flow variant ``skew``, whose finish report and GDS
+the flow's own steps make, and which sign-off, the views and the own checks
+read.
+
+The route took four attempts, three of them stopped:
+
+=======  ==================================  ==========================================
+Attempt  Set-up                              Outcome
+=======  ==================================  ==========================================
+1        fillers placed again before the     2,367 violations after the first pass,
+         route                               2,366 after the second; stopped
+2        fillers after the route, as in the  1,912 after the first pass, unchanged
+         flow's route step                   through half the second; stopped
+3        two passes                          1,911 after the second pass; the stage
+                                             failed on an M2 short between the pad's
+                                             input net ``_055571_`` and ``net26515``
+4        ``net26515`` routed again as well   (below)
+=======  ==================================  ==========================================
+
+Apart from that short, every violation that the router counted lay in nets
+that the ECO did not touch: 873 M1 and 1,037 M2 spacing violations and one
+M3 spacing, nearly all on clock nets with a non-default rule and most
+against VDD or VSS. The flow's own detailed route of those nets had ended at
+0, and the router's later passes did not lower the count, so the stage stops
+after two passes and fails only on a violation that names a pad, a padded
+gate or a net that it routed again. Sign-off's DRC judges the rest.
+
 Steps
 -----
 

@@ -306,10 +306,16 @@ check_placement -verbose
 global_connect
 
 # Arrivals after the ECO, with the new nets' pins but not their wires
+# This is a report, not a check: the timer may not reach the pads' registers through nets made in this
+# session (on run top-19e it printed nothing here). Sign-off's clock check measures them on the finished
+# layout.
 lassign [survey $port_registers] mean count earliest
-dict for {gate arrival} $earliest {
-  if {[lsearch -exact $early_gates $gate] >= 0} {
-    puts [format "skew_eco: gate %s, earliest port register now %.1f ps ahead of the mean" $gate [expr {$mean - $arrival}]]
+foreach gate $early_gates {
+  if {[dict exists $earliest $gate]} {
+    puts [format "skew_eco: gate %s, earliest port register now %.1f ps ahead of the mean" $gate \
+      [expr {$mean - [dict get $earliest $gate]}]]
+  } else {
+    puts "skew_eco: gate $gate, its port registers' arrivals not measured after the edit"
   }
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
