@@ -183,6 +183,7 @@ foreach gate $early_gates {
       $iterm connect $output
     }
     [$pad findITerm A] connect $gated
+    [$pad findITerm Y] connect $output
     $pad setLocation [expr {[$core xMin] + round(($x - [$core xMin]) / double($site_w)) * $site_w}] \
       [expr {[$core yMin] + round(($y - [$core yMin]) / double($row_h)) * $row_h}]
     $pad setPlacementStatus PLACED
@@ -194,6 +195,24 @@ foreach gate $early_gates {
 }
 if {![llength $pads]} {
   puts "skew_eco: no gate beyond the margin, layout unchanged"
+}
+
+# Every changed net has one driver and a load
+# Run top-19e's pad had no output connection, which left its gate's 72 registers without a clock; sign-off's
+# structure and crossings checks found it.
+foreach net $touched {
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$drivers != 1 || $loads < 1} {
+    error "skew_eco.tcl: net [$net getName] has $drivers drivers and $loads loads after the edit"
+  }
 }
 
 # Placement of the pads alone

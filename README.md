@@ -11,8 +11,8 @@ and is built in two levels: `qsa_slice` (hardened once, placed eight times, 4 SR
 
 ![routed top, M4 to M7](runs/qsa_top_route.png)
 
-The picture shows the routed top of run top-17 (M4 to M7, from its GDS with the eight slices
-merged), the layout of release 1.1. The routed slice is in `runs/qsa_slice_route.png` (run
+The picture shows the routed top of run top-19e (M4 to M7, from its GDS with the eight slices
+merged), the layout of release 1.2. The routed slice is in `runs/qsa_slice_route.png` (run
 slice-11, release 1.2).
 
 ## Status
@@ -28,17 +28,14 @@ slice-11 and top-19 (`runs/qsa_release_1_2.rst`).
 
 Slice-11 passes sign-off at the release bars: SIGNOFF PASS with 29 checks (`lock` included),
 setup +28.4 ps at SS and hold +4.5 ps at FF, after a run with `--record` renewed its figures in
-`runs/signoff.csv` (its wire is 2.1% longer than slice-9's). Top-19, on slice-11, is routed and
-finished: detailed routing ended at 0 violations after seven passes (936,829 um of wire), and
-the flow's final timing reads setup +27.0 ps and hold -6.2 ps, the worst hold path being
-`test_scan_in[10]` into a scan input, which the flow times 20 ps harder than the port budget
-that sign-off reads. Its sign-off at the release bars was still running at this commit and had
-already failed one check, `clocks`: the port-register skew at SS is 63.2 ps against 58.8 ps,
-with 2 of 448 port registers over (`u_dispatch.entry_slot[12]` is clocked at 398.6 ps against
-the port registers' mean of 461.8 ps) in the func and bist modes. The other 24 checks that had
-ended passed, slack, power, LVS, IR and mutants among them. Top-19 is therefore not signed
-off, and the skew of those two registers is the next fix. Until top-19 passes, the top's rows
-below and the picture above are those of release 1.1 (top-17), whose RTL has both faults.
+`runs/signoff.csv` (its wire is 2.1% longer than slice-9's). Top-19, on slice-11, routed to 0
+violations (936,829 um of wire), but its sign-off at the release bars failed `clocks`: sign-off
+wants every register on a port path clocked within 5% of the period (58.8 ps at SS) of
+`core_clk`'s mean arrival over all 8,941 of its registers (461.8 ps), and the 72 entry
+registers of ingress port 0, behind clock gate `_108149_`, were clocked 36 to 63 ps ahead of
+it, two of them past the bound. The port-skew ECO (`make eco-top`, commit d9d5681) puts one
+BUFx4 pad between that gate and its tree on top-19's routed database and routes the changed
+nets again; the result, run top-19e, is the top of release 1.2. @TOP19E@
 
 Release 1.1 is commit 5eaeed0, whose layout is runs slice-9 and top-17: SIGNOFF PASS at the
 release bars at both levels, setup +25.8 ps at SS and hold +12.2 ps at FF in every mode, and
