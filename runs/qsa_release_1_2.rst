@@ -167,7 +167,9 @@ Attempt  Set-up                              Outcome
 3        two passes                          1,911 after the second pass; the stage
                                              failed on an M2 short between the pad's
                                              input net ``_055571_`` and ``net26515``
-4        ``net26515`` routed again as well   (below)
+4        ``net26515`` routed again as well   1,937 after the first pass, 1,910 after the
+                                             second, none naming the pad, the gate or a
+                                             net routed again; finished (run top-19e)
 =======  ==================================  ==========================================
 
 Apart from that short, every violation that the router counted lay in nets
@@ -176,7 +178,33 @@ M3 spacing, nearly all on clock nets with a non-default rule and most
 against VDD or VSS. The flow's own detailed route of those nets had ended at
 0, and the router's later passes did not lower the count, so the stage stops
 after two passes and fails only on a violation that names a pad, a padded
-gate or a net that it routed again. Sign-off's DRC judges the rest.
+gate or a net that it routed again. Sign-off's DRC judges the rest. Why the
+router finds them in wiring that its own route had left at 0 is not known.
+
+The flow's finish report on top-19e read setup +27.0 ps and hold -5.9 ps
+(the same scan input path as top-19). Its sign-off at the release bars then
+failed at once:
+
+::
+
+    FAIL  structure    6 of 7 items passed, 74 s
+            fail undriven: 1 undriven nets and pins not listed under [[allow]]
+              what = "undriven": clkbuf_0__055571_.A
+    FAIL  crossings    6 of 8 items passed, 131 s
+            fail clocked/func: 72 registers whose clock pin can switch and takes no
+              clock of the SDC: u_dispatch.entry_qid[0], ... and 67 more
+            fail clocked/bist: the same
+
+The script of commit d9d5681 moved the gate's load to the pad's new output
+net but never connected the pad's output to that net, so the gate's tree had
+no driver. The stage's own checks did not see it: its unrouted-net check
+skips nets with one pin. The sign-off run, its ``--record`` run and the own
+checks on top-19e were stopped, and no figure of top-19e stands. Since
+commit 508d5fa the ECO connects the output and fails unless every net that
+it changed has exactly one driver and at least one load; on top-19e's
+database that check stops with ``net clock_skew_pad_1_clock has 0 drivers
+and 1 loads``. The mended ECO has not been run to the end at this record.
+
 
 Steps
 -----
@@ -213,11 +241,11 @@ the own checks start when ``views-top`` ends.
 What failed or went unchecked
 -----------------------------
 
-* The top's sign-off at the release bars fails ``clocks``; the rest of it,
-  its record run and the own checks on top-19 had not ended when this record
-  was written, so top-19 is not signed off and its power, IR, scan, BIST and
-  flat-timing figures are not yet read. The other 24 checks that had ended
-  passed, slack, power, LVS, IR and mutants among them:
+* Top-19's sign-off at the release bars failed ``clocks``; the session that
+  ran it ended before its other checks, its record run and the own checks on
+  top-19 had finished, and they were not run again, since top-19 is not the
+  layout that will stand. The 24 checks that had ended passed, slack, power,
+  LVS, IR and mutants among them:
 
   ::
 
@@ -227,9 +255,15 @@ What failed or went unchecked
               fail port_skew/bist/SS/core_clk: the same
       PASS  slack        45 of 45 items passed, 787 s
 
-  Top-17 passed this check on the same clock-tree scripts, so the early
-  clock of ``entry_slot[12]`` comes from this build's tree or its repair; its
-  cause is not yet read from the tree.
+  The mean is that of all 8,941 ``core_clk`` registers; the cause and the
+  ECO are in *Port-skew ECO* above.
+* Top-19e, the ECO's run, failed ``structure`` and ``crossings`` on the
+  unconnected pad (above). The mended ECO, the top's sign-off with
+  ``--record`` and at the release bars, the own checks and the top's views
+  on its result are still to run, so release 1.2's top is not signed off and
+  ``runs/signoff.csv`` still holds top-17's figures for the top.
+* The ECO's router counts about 1,910 spacing violations in top-19's
+  untouched wiring (above), whose cause is not found.
 * ``make ir-reports``, ``make timing-reports``, ``make scan-enable-delay`` and
   the extra DRC draws are not part of ``make signoff`` and were not run on
   release 1.2; the README's rows from them are release 1.1's.

@@ -11,9 +11,9 @@ and is built in two levels: `qsa_slice` (hardened once, placed eight times, 4 SR
 
 ![routed top, M4 to M7](runs/qsa_top_route.png)
 
-The picture shows the routed top of run top-19e (M4 to M7, from its GDS with the eight slices
-merged), the layout of release 1.2. The routed slice is in `runs/qsa_slice_route.png` (run
-slice-11, release 1.2).
+The picture shows the routed top of run top-17 (M4 to M7, from its GDS with the eight slices
+merged), the layout of release 1.1; release 1.2's top is not yet signed off (below). The routed
+slice is in `runs/qsa_slice_route.png` (run slice-11, release 1.2).
 
 ## Status
 
@@ -33,9 +33,15 @@ violations (936,829 um of wire), but its sign-off at the release bars failed `cl
 wants every register on a port path clocked within 5% of the period (58.8 ps at SS) of
 `core_clk`'s mean arrival over all 8,941 of its registers (461.8 ps), and the 72 entry
 registers of ingress port 0, behind clock gate `_108149_`, were clocked 36 to 63 ps ahead of
-it, two of them past the bound. The port-skew ECO (`make eco-top`, commit d9d5681) puts one
-BUFx4 pad between that gate and its tree on top-19's routed database and routes the changed
-nets again; the result, run top-19e, is the top of release 1.2. @TOP19E@
+it, two of them past the bound. The port-skew ECO (`make eco-top`) puts a BUFx4 pad between
+that gate and its tree on top-19's routed database and routes the changed nets again. Its run
+at commit d9d5681 (top-19e) routed the pad's input without a violation, but the script left the
+pad's output unconnected, so sign-off's `structure` check found `clkbuf_0__055571_.A` undriven
+and `crossings` found the gate's 72 registers without a clock; that run was stopped. Since
+commit 508d5fa the ECO connects the output and fails unless every net it changes has one driver
+and a load (seen to fail on top-19e's database). The ECO has not yet been run again, so release
+1.2's top is not signed off, and until it is, the top's rows below and the picture above are
+those of release 1.1 (top-17), whose RTL has both faults.
 
 Release 1.1 is commit 5eaeed0, whose layout is runs slice-9 and top-17: SIGNOFF PASS at the
 release bars at both levels, setup +25.8 ps at SS and hold +12.2 ps at FF in every mode, and
@@ -143,12 +149,22 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 
 What is open:
 
-- Release 1.2's top (top-19) is not signed off: its sign-off at the release bars fails
-  `clocks` on port-register skew (63.2 ps at SS against 58.8 ps, 2 of 448 port registers, the
-  earliest `u_dispatch.entry_slot[12]`), and the rest of that run and the own checks on
-  top-19 had not ended at this commit (`runs/qsa_release_1_2.rst`). The hand-off reports
-  (`make timing-reports`, `make ir-reports`), `make scan-enable-delay` and the extra DRC draws
-  have not been run on release 1.2.
+- Release 1.2's top is not signed off. Top-19's sign-off at the release bars failed `clocks` on
+  port-register skew (63.2 ps at SS against 58.8 ps; 2 port registers of gate `_108149_`
+  over). The port-skew ECO's run on it (top-19e, commit d9d5681) left the new pad's output
+  unconnected and failed `structure` and `crossings`; the fix (commit 508d5fa) has not yet been
+  run, so the skew, the ECO's timing and the rest of sign-off on the mended layout are not
+  measured. The next step is `make eco-top` on top-19's database, then the top's sign-off with
+  `--record` and at the release bars, and the own checks on the result
+  (`runs/qsa_release_1_2.rst`). The hand-off reports (`make timing-reports`,
+  `make ir-reports`), `make scan-enable-delay` and the extra DRC draws have not been run on
+  release 1.2.
+- The port-skew ECO's router counts about 1,910 spacing violations (M1 and M2, nearly all on
+  clock nets with a non-default rule, most against VDD or VSS) in wiring of top-19 that the ECO
+  does not touch, where the flow's own detailed route had ended at 0, and further passes do not
+  lower the count; the cause is not found. The ECO fails only on a violation that names its own
+  cells or nets and leaves the rest to sign-off's DRC, which reads a sample of the die's
+  windows (below).
 - Quarter-load power is 39.5% on release 1.1 (top-17), within the 40% target but short of
   the plan's 38% aim; the top's always-on clock tree is the lever left (`doc/plan.rst`). The
   budget's tap-tree step is not achieved: gates at their taps (run top-15c) did not lower the
