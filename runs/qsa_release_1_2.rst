@@ -203,7 +203,23 @@ checks on top-19e were stopped, and no figure of top-19e stands. Since
 commit 508d5fa the ECO connects the output and fails unless every net that
 it changed has exactly one driver and at least one load; on top-19e's
 database that check stops with ``net clock_skew_pad_1_clock has 0 drivers
-and 1 loads``. The mended ECO has not been run to the end at this record.
+and 1 loads``.
+
+The mended ECO's run (top-19f, commit 508d5fa, the same database and pad)
+passed that check, and its router ended with 1,944 violations after the
+first pass and 1,915 after the second. Five of them name the pad's nets, so
+the stage stopped without a database:
+
+::
+
+    skew_eco: violation of a changed object: srcs: net:_054192_ net:clock_skew_pad_1_clock   (two)
+    skew_eco: violation of a changed object: srcs: net:net25997 net:clock_skew_pad_1_clock
+    skew_eco: violation of a changed object: srcs: net:_000214_ net:_055571_
+    skew_eco: violation of a changed object: srcs: net:net25606 net:clock_skew_pad_1_clock
+    skew_eco: 1915 router violations in all, 5 of them naming a pad, a padded gate or a net routed again
+
+Those four nets are now in ``QSA_SKEW_ECO_REROUTE_NETS`` with ``net26515``,
+so that the router may move their wires too; that has not been run.
 
 
 Steps
@@ -258,7 +274,9 @@ What failed or went unchecked
   The mean is that of all 8,941 ``core_clk`` registers; the cause and the
   ECO are in *Port-skew ECO* above.
 * Top-19e, the ECO's run, failed ``structure`` and ``crossings`` on the
-  unconnected pad (above). The mended ECO, the top's sign-off with
+  unconnected pad, and top-19f, the mended ECO's, stopped on five router
+  violations of its own nets (above). The ECO with those nets routed again,
+  the top's sign-off with
   ``--record`` and at the release bars, the own checks and the top's views
   on its result are still to run, so release 1.2's top is not signed off and
   ``runs/signoff.csv`` still holds top-17's figures for the top.

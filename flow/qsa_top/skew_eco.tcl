@@ -239,7 +239,9 @@ foreach pad $pads {
 # first ECO route with the fillers in place (run top-19e) ended its first two passes with 2,367 and 2,366
 # violations, all but one M1 and M2 spacing of clock nets, most of them against VDD or VSS, and was stopped.
 # Nets named in QSA_SKEW_ECO_REROUTE_NETS are routed again as well: on top-19 the pad's input net kept an M2
-# short with net26515, whose wire crosses the pad, through both passes of the third attempt.
+# short with net26515, whose wire crosses the pad, through both passes of the third attempt, and with the
+# pad's output connected (run top-19f) its two nets kept five violations with the wires of _054192_,
+# net25997, _000214_ and net25606.
 foreach name $::env(QSA_SKEW_ECO_REROUTE_NETS) {
   set net [$block findNet $name]
   if {$net eq "NULL"} {

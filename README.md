@@ -39,9 +39,12 @@ at commit d9d5681 (top-19e) routed the pad's input without a violation, but the 
 pad's output unconnected, so sign-off's `structure` check found `clkbuf_0__055571_.A` undriven
 and `crossings` found the gate's 72 registers without a clock; that run was stopped. Since
 commit 508d5fa the ECO connects the output and fails unless every net it changes has one driver
-and a load (seen to fail on top-19e's database). The ECO has not yet been run again, so release
-1.2's top is not signed off, and until it is, the top's rows below and the picture above are
-those of release 1.1 (top-17), whose RTL has both faults.
+and a load (seen to fail on top-19e's database). Its run at that commit (top-19f) stopped on its
+own check: after two router passes, five violations joined the pad's two nets to wires of
+untouched nets (`_054192_`, `net25997`, `_000214_`, `net25606`). Those nets are now routed again
+with the ECO's own (`QSA_SKEW_ECO_REROUTE_NETS`), which has not been run. Release 1.2's top is
+therefore not signed off, and until it is, the top's rows below and the picture above are those
+of release 1.1 (top-17), whose RTL has both faults.
 
 Release 1.1 is commit 5eaeed0, whose layout is runs slice-9 and top-17: SIGNOFF PASS at the
 release bars at both levels, setup +25.8 ps at SS and hold +12.2 ps at FF in every mode, and
@@ -152,11 +155,12 @@ What is open:
 - Release 1.2's top is not signed off. Top-19's sign-off at the release bars failed `clocks` on
   port-register skew (63.2 ps at SS against 58.8 ps; 2 port registers of gate `_108149_`
   over). The port-skew ECO's run on it (top-19e, commit d9d5681) left the new pad's output
-  unconnected and failed `structure` and `crossings`; the fix (commit 508d5fa) has not yet been
-  run, so the skew, the ECO's timing and the rest of sign-off on the mended layout are not
-  measured. The next step is `make eco-top` on top-19's database, then the top's sign-off with
-  `--record` and at the release bars, and the own checks on the result
-  (`runs/qsa_release_1_2.rst`). The hand-off reports (`make timing-reports`,
+  unconnected and failed `structure` and `crossings`; the mended ECO's run (top-19f, commit
+  508d5fa) stopped on five router violations between its nets and untouched wires, whose nets
+  the ECO now routes again, untried. The skew, the ECO's timing and the rest of sign-off on a
+  mended layout are not measured. The next step is `make eco-top` on top-19's database, then
+  the top's sign-off with `--record` and at the release bars, the own checks and the views on
+  the result (`runs/qsa_release_1_2.rst`). The hand-off reports (`make timing-reports`,
   `make ir-reports`), `make scan-enable-delay` and the extra DRC draws have not been run on
   release 1.2.
 - The port-skew ECO's router counts about 1,910 spacing violations (M1 and M2, nearly all on
