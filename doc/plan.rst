@@ -444,9 +444,9 @@ Every 1,024 cycles the scrub timer pulses ``scrub_req``. The timer restarts
 from zero with every core reset, so the ticks keep a fixed phase to the end of
 the reset, the first one 1,025 cycles after the timer leaves reset. Each bank
 counts the ticks, and for each one it reads its next word (the pointer starts
-at 0 with every core reset, runs to 255 and wraps, so tick k visits word
-k - 1 mod 256) in a cycle with no entry read, no write-buffer drain and no
-sweep write. It clears the word's version when
+at 0 with every core reset, runs to 255 and wraps, so tick k visits word k - 1
+mod 256 until a BIST drops a tick, below) in a cycle with no entry read, no
+write-buffer drain and no sweep write. It clears the word's version when
 
     d = (epoch - word.ts[31:28]) mod 16 is in 5..14.
 
@@ -470,9 +470,12 @@ The bank drains its write buffer first, so that read comes within 5 cycles of
 the next tick. While no sweep or BIST runs, every tick therefore gives every
 bank one scrub read, within 1,024 + 5 cycles of the tick. A sweep in progress
 delays the read to the sweep's end. During BIST the count saturates at 3, and
-the init sweep that ends BIST clears every word. A bank that is busy in every
-cycle loses one entry-read cycle plus its drain per tick, well under 1% of its
-throughput.
+the init sweep that ends BIST clears every word. A tick beyond the third while
+``test_bist_run`` is high is dropped, and each one moves every later visit one
+tick later: a BIST that spans n > 3 ticks from an empty count drops n - 3, and
+from then on tick k visits word k - 1 - (n - 3) mod 256. A bank that is busy
+in every cycle loses one entry-read cycle plus its drain per tick, well under
+1% of its throughput.
 
 Every word is visited once in every 256 ticks, so two visits of one word are
 256 x 1,024 = 262,144 cycles (0.31 ms) apart, give or take one tick and 5

@@ -254,6 +254,18 @@ netlist and the slice's views; a run of its own with ``--record`` on the
 checks that give the recorded figures (``-j 4``) renews them beside it; and
 the own checks start when ``views-top`` ends.
 
+Specification correction
+------------------------
+
+*Scrub rule* of the block specification said that tick k visits word
+k - 1 mod 256 with no exception, while the same section lets each bank's
+request count saturate at 3 during BIST. A BIST that spans more than three
+ticks drops the ticks beyond the third, and every later visit comes that many
+ticks later (six ticks under BIST: each word is cleared at tick w + 4, not
+w + 1). The behaviour is kept, since the init sweep that ends BIST clears
+every word and each word is still visited once in every 256 ticks; the
+section now states the shift. No RTL, test or layout input changed.
+
 What failed or went unchecked
 -----------------------------
 
