@@ -47,8 +47,8 @@ QSA_TOP_ECO_MAKE = $(QSA_TOP_MAKE) FLOW_VARIANT=$(TOP_VARIANT)
 # routed again. The result is the eco variant's 6_1_fill.odb, from which the flow's own finish report and GDS
 # steps make its 6_final.*. The eco variant takes the base variant's SDC and synthesis netlist unchanged.
 QSA_SKEW_ECO_MARGIN ?= 10
-QSA_SKEW_ECO_ROUTE_PASSES ?= 2
-QSA_SKEW_ECO_REROUTE_NETS ?= net26515 _054192_ net25997 _000214_ net25606
+QSA_SKEW_ECO_ROUTE_PASSES ?= 3
+QSA_SKEW_ECO_REROUTE_NETS ?= net26515 _054192_ net25997 _000214_ net25606 net24777 net24540
 .PHONY: eco-top
 eco-top: final-top
 	$(MAKE) --no-print-directory $(QSA_TOP_RESULTS)/6_final.gds
