@@ -102,3 +102,4 @@ top-19,qsa_top,5_1_grt,30.0,0.0,20.0,0,,,,5c7e256,release 1.2 make signoff on sl
 top-19,qsa_top,signoff release,,,,0,0,,,5c7e256,detailed route 31534 5808 4129 161 1 1 0 in 1 h 47 min at 12 threads; 936829 um; flow final setup +27.0 ps hold -6.2 ps (test_scan_in[10] to a scan input with the flow's 20 ps input hold margin); sign-off at the release bars fails clocks: port skew 63.2 ps at SS against 58.8 (2 of 448 port registers; entry_slot[12] early) in func and bist; the 24 other checks that had ended passed (slack LVS IR power mutants among them); the rest of the run ended with the session and was not run again
 top-19e,qsa_top,6_report,27.0,,-5.9,,1910,,,d9d5681,port-skew ECO on top-19: one BUFx4 pad behind ingress gate _108149_ (72 registers 36 to 63 ps ahead of the mean at SS); fourth route attempt (fillers after the route; net26515 routed again) 1937 then 1910 router violations none on the ECO nets; flow final setup +27.0 ps hold -5.9 ps; sign-off failed structure (clkbuf_0__055571_.A undriven) and crossings (72 unclocked registers): the pad output was left unconnected (mended in 508d5fa); stopped
 top-19f,qsa_top,5_skew_eco,,,,,1915,,,508d5fa,mended port-skew ECO on top-19 (pad output connected; driver check passed): router 1944 then 1915 violations; 5 name the pad nets (with _054192_ net25997 _000214_ net25606); the stage stopped without a database; those nets are routed again since the next commit (not run)
+top-19g,qsa_top,5_skew_eco,,,,,1918,,,0993bce,port-skew ECO on top-19 with _054192_ net25997 _000214_ net25606 routed again: router 1973 then 1918 violations in two passes; 8 name the pad output net (M3/M4 spacing and an M4 short with net24777 and net24540 above its output pin); the stage stopped without a database; the next commit takes the tree's non-default rules off for the route and routes those two nets again
