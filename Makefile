@@ -60,8 +60,11 @@ image-slice: place-slice
 	  $(PYTHON_EXE) flow/common/image.py
 
 # Picture of the routed slice from its GDS, upper metals only
-image-slice-route: final-slice
-	IMAGE_GDS=$(SLICE_RESULTS)/6_final.gds IMAGE_LAYERS="40 50 60" IMAGE_FILE=runs/qsa_slice_route.png \
+# It reads the GDS of the slice's views and runs no flow step: the flow's finish step writes 6_final.gds
+# again on every call, with the time in its header, and the top's sign-off accepts the slice only if the
+# slice's own sign-off judged the very GDS that the top names (build/qsa_slice/views/qsa_slice.gds).
+image-slice-route:
+	IMAGE_GDS=$(SLICE_VIEWS)/qsa_slice.gds IMAGE_LAYERS="40 50 60" IMAGE_FILE=runs/qsa_slice_route.png \
 	  IMAGE_WIDTH=420 IMAGE_HEIGHT=500 $(PYTHON_EXE) flow/common/gds_image.py
 
 floorplan-check: place-slice
