@@ -1,5 +1,5 @@
-Release 1.2 build (slice-11, top-19)
-====================================
+Release 1.2 build (slice-11, top-19h)
+=====================================
 
 Release 1.2 mends two faults of release 1.1's RTL and is laid out afresh at
 both levels.
@@ -119,8 +119,8 @@ external delay 20 ps below the port budget (``constraints/qsa_top_func.sdc``,
 has about +14 ps at the flow's corner. Sign-off's hold at FF on the routed
 parasitics decides it.
 
-Port-skew ECO (top-19e)
------------------------
+Port-skew ECO (top-19e to top-19h)
+----------------------------------
 
 Top-19's sign-off at the release bars failed ``clocks``: sign-off wants
 every register on a port path clocked within 5% of the period (58.8 ps at
@@ -218,8 +218,103 @@ the stage stopped without a database:
     skew_eco: violation of a changed object: srcs: net:net25606 net:clock_skew_pad_1_clock
     skew_eco: 1915 router violations in all, 5 of them naming a pad, a padded gate or a net routed again
 
-Those four nets are now in ``QSA_SKEW_ECO_REROUTE_NETS`` with ``net26515``,
-so that the router may move their wires too; that has not been run.
+With those four nets routed again too (top-19g, commit 0993bce), the router
+ended with 1,973 violations after the first pass and 1,918 after the
+second, and eight of them again named the pad's output net: M3 and M4
+spacing, an M4 short and a V3 cut spacing with ``net24777`` and ``net24540``,
+whose wires run over the pad's output pin. The stage stopped without a
+database.
+
+Each of these routes spent its passes on the 1,910 or so violations of the
+untouched clock nets. Those nets carry the tree builder's non-default rules
+(``CTS_NDR_*``, double spacing; 666 nets), and every one of the violations
+lies between such a net and VDD, VSS or a neighbour, while sign-off's
+routing check, which holds those nets to the LEF's spacing, had found none on
+top-19. Since commit 2b0bbff the ECO takes the rules off every net before its
+route and puts them back afterwards on every net that it did not route;
+``net24777`` and ``net24540`` join the nets routed again, and the route may
+take three passes. Run top-19h (commit 2b0bbff):
+
+::
+
+    skew_eco: 8941 registers, mean arrival 461.8 ps, bound 58.8 ps, 561 port registers under 24 gates
+    skew_eco: gate _108149_, earliest port register 63.2 ps ahead of the mean
+    skew_eco: 1 pads behind _108149_
+    skew_eco: clock_skew_pad_1 at (283.37, 117.58) um
+    skew_eco: non-default rules taken off 666 nets for the route
+    [INFO DRT-0199]   Number of violations = 77.
+    [INFO DRT-0199]   Number of violations = 0.
+    skew_eco: 0 router violations in all, 0 of them naming a pad, a padded gate or a net routed again
+    skew_eco: non-default rules put back on 665 nets; 1 nets routed here keep the default rule
+    skew_eco: gate _108149_, earliest port register now 44.6 ps ahead of the mean
+
+The first pass took 10 min 37 s (27 min with the rules in place), and the
+route ended after the second. The net that keeps the default rule is
+``_055571_``, the gate's output and now the pad's input; the pad's output
+net never had a rule. The flow's finish report on top-19h reads setup
++27.1 ps and hold -6.1 ps, the same scan input path against the flow's
+20 ps input hold margin as on top-19.
+
+Top sign-off (top-19h)
+----------------------
+
+The top's sign-off ran twice on top-19h, each time with a run of its own
+with ``--record`` (``-j 4``) beside the release run (``-j 8``). The first
+release run passed every check but ``levels``:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail qsa_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  power        4 of 4 items passed, 848 s
+            note: the power of qsa_slice is only what Liberty and power.macro_mw state, if anything, ...
+    SIGNOFF FAIL qsa_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The top names the slice's view GDS (``build/qsa_slice/views/qsa_slice.gds``,
+written by ``make views-slice`` at 21:27 on the build's first day), and the
+slice's sign-off (from 23:17) had judged ``6_final.gds``, which a call of
+the slice's finish step at 22:53, most likely the one that drew the slice's
+picture, had written again. The two files differ in 672 bytes of GDS header time stamps and
+nowhere else. Without a slice run on its GDS the power check counted each
+slice at its Liberty's power, which gave 13.99 mW for the whole block, and
+the ``--record`` run beside it had written that figure into
+``runs/signoff.csv``. The view's GDS was copied again from the judged file,
+as ``make views-slice`` copies it, and both runs were repeated on the same
+layout:
+
+::
+
+    PASS  power        4 of 4 items passed, 844 s
+            note: each qsa_slice counts with the 22.83 mW of its own run
+    PASS  ir           2 of 2 items passed, 1706 s
+    PASS  drc          3 of 3 items passed, 3455 s
+            note: the deck ran on 379 of the die's 1891 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS qsa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``--record`` run renewed the top's figures in ``runs/signoff.csv``
+(power 196.601 mW, wire 936,829 um, setup +27.1 ps, hold +9.2 ps, 61,605
+synthesized cells).
+
+Since commit c7ca70c ``make image-slice-route`` reads the view's GDS and
+runs no flow step.
+
+=======================================  ==========================
+Figure (sign-off of top-19h)             Value
+=======================================  ==========================
+setup at SS, worst in every mode         +27.1 ps (top-17: +25.8)
+hold at FF, worst in every mode          +9.2 ps (top-17: +12.2)
+port-register skew, core_clk at SS       47.1 ps of 58.8
+worst slew / capacitance                 305 ps / 14.5 fF
+own logic cells (size check)             53,104 (top-17: 53,011)
+cell area                                10,355 um2
+wire / vias                              936,829 um / 1,042,868
+DRC (379 of 1,891 windows), LVS          clean
+mutants, all / control                   29 of 30 / 20 of 20
+power, full-load workload                196.60 mW (top-17: 196.47)
+static IR drop, VDD / VSS                1.18% / 1.07%
+=======================================  ==========================
 
 
 Steps
@@ -254,6 +349,43 @@ netlist and the slice's views; a run of its own with ``--record`` on the
 checks that give the recorded figures (``-j 4``) renews them beside it; and
 the own checks start when ``views-top`` ends.
 
+Step 3 on top-19h
+-----------------
+
+The checkout for the ECO and step 3 was a fresh clone of commit 2b0bbff on
+the build folder of top-19, with every tracked file dated before the build,
+so that only the changed ECO script and its make rule ran again
+(``git diff 5c7e256 2b0bbff`` changes no RTL, constraint or flow
+configuration). A script outside the repository ran ``make eco-top``, then,
+side by side, the top's sign-off at the release bars (``-j 8``), its
+``--record`` run (``-j 4``), ``make views-top`` and, once the views were
+written, the own checks in two groups:
+
+==========================  =======  ===================================
+Step                        Verdict  Result
+==========================  =======  ===================================
+``eco-top``                 PASS     ECO 23 min, finish and GDS 13 min
+``views-top``               PASS     16 min
+``design-checks``           PASS     skew across top flops 110.8 ps at
+                                     SS, 47.4 ps at FF
+``scan-shift``              PASS     17 top and 2 slice chains, 17,822
+                                     cycles
+``scan-capture``            PASS     17 chains, 40,242 flops, 32
+                                     patterns
+``bist-final``              PASS     2,573 cycles; planted stuck cells
+                                     fail
+``check-floorplan-top``     PASS
+``flat-timing``             PASS     +27.1 / +7.0 ps (setup SS / hold
+                                     FF)
+``power-final``             PASS     quarter 39.3%, idle 6.4%
+``scan-enable-delay``       PASS     4.01 ns to the last pin, 6.38 ns
+                                     slack
+``ir-reports``              PASS     VDD 1.697%, VSS 1.565% at 1.25
+                                     times full load
+signoff-top, first          FAIL     ``levels`` only (above)
+signoff-top, second         PASS     30 checks with ``lock``
+==========================  =======  ===================================
+
 Specification correction
 ------------------------
 
@@ -269,11 +401,8 @@ section now states the shift. No RTL, test or layout input changed.
 What failed or went unchecked
 -----------------------------
 
-* Top-19's sign-off at the release bars failed ``clocks``; the session that
-  ran it ended before its other checks, its record run and the own checks on
-  top-19 had finished, and they were not run again, since top-19 is not the
-  layout that will stand. The 24 checks that had ended passed, slack, power,
-  LVS, IR and mutants among them:
+* Top-19's sign-off at the release bars failed ``clocks`` on the port
+  registers of gate ``_108149_``:
 
   ::
 
@@ -281,20 +410,16 @@ What failed or went unchecked
               fail port_skew/func/SS/core_clk: 0.063204 ns (at most 0.0588),
                 u_dispatch.entry_slot[12]$_DFF_P_/CLK at 0.3986, mean 0.4618; 2 of 448 port registers over
               fail port_skew/bist/SS/core_clk: the same
-      PASS  slack        45 of 45 items passed, 787 s
 
-  The mean is that of all 8,941 ``core_clk`` registers; the cause and the
-  ECO are in *Port-skew ECO* above.
-* Top-19e, the ECO's run, failed ``structure`` and ``crossings`` on the
-  unconnected pad, and top-19f, the mended ECO's, stopped on five router
-  violations of its own nets (above). The ECO with those nets routed again,
-  the top's sign-off with
-  ``--record`` and at the release bars, the own checks and the top's views
-  on its result are still to run, so release 1.2's top is not signed off and
-  ``runs/signoff.csv`` still holds top-17's figures for the top.
-* The ECO's router counts about 1,910 spacing violations in top-19's
-  untouched wiring (above), whose cause is not found.
-* ``make ir-reports``, ``make timing-reports``, ``make scan-enable-delay`` and
-  the extra DRC draws are not part of ``make signoff`` and were not run on
-  release 1.2; the README's rows from them are release 1.1's.
+  The port-skew ECO mends it (top-19h, above). Top-19e failed ``structure``
+  and ``crossings`` on the unconnected pad; top-19f and top-19g stopped on
+  router violations of the pad's nets.
+* Top-19h's first sign-off at the release bars failed ``levels``, on a slice
+  view GDS that differed from the judged file by its time stamps (above).
+* The ECO's router counts about 1,910 spacing violations of the tree's
+  non-default rules in top-19's untouched wiring, whose cause is not found;
+  the ECO routes without those rules, and the pad's nets keep the default
+  rule.
+* ``make timing-reports`` and the extra DRC draws were not run on release
+  1.2.
 * ``make csr-reset`` ran in ``.ci/run`` rather than in this build (above).

@@ -103,3 +103,6 @@ top-19,qsa_top,signoff release,,,,0,0,,,5c7e256,detailed route 31534 5808 4129 1
 top-19e,qsa_top,6_report,27.0,,-5.9,,1910,,,d9d5681,port-skew ECO on top-19: one BUFx4 pad behind ingress gate _108149_ (72 registers 36 to 63 ps ahead of the mean at SS); fourth route attempt (fillers after the route; net26515 routed again) 1937 then 1910 router violations none on the ECO nets; flow final setup +27.0 ps hold -5.9 ps; sign-off failed structure (clkbuf_0__055571_.A undriven) and crossings (72 unclocked registers): the pad output was left unconnected (mended in 508d5fa); stopped
 top-19f,qsa_top,5_skew_eco,,,,,1915,,,508d5fa,mended port-skew ECO on top-19 (pad output connected; driver check passed): router 1944 then 1915 violations; 5 name the pad nets (with _054192_ net25997 _000214_ net25606); the stage stopped without a database; those nets are routed again since the next commit (not run)
 top-19g,qsa_top,5_skew_eco,,,,,1918,,,0993bce,port-skew ECO on top-19 with _054192_ net25997 _000214_ net25606 routed again: router 1973 then 1918 violations in two passes; 8 name the pad output net (M3/M4 spacing and an M4 short with net24777 and net24540 above its output pin); the stage stopped without a database; the next commit takes the tree's non-default rules off for the route and routes those two nets again
+top-19h,qsa_top,5_skew_eco,,,,,0,,,2b0bbff,port-skew ECO on top-19 with the tree's non-default rules off for its route and net24777 net24540 routed again too: router 77 then 0 violations in two passes (first pass 10 min 37 s); one BUFx4 pad behind _108149_; earliest port register of that gate 44.6 ps ahead of the mean at SS (was 63.2); rules put back on 665 nets; _055571_ keeps the default rule
+top-19h,qsa_top,6_report,27.1,,-6.1,,0,,,2b0bbff,flow finish report of the ECO variant: setup +27.1 ps; hold -6.1 ps on the scan input path against the flow's 20 ps input hold margin as on top-19
+top-19h,qsa_top,signoff release,27.1,0,9.2,0,0,10355,74366,2b0bbff,release 1.2: SIGNOFF PASS at the release bars (30 checks with lock) after a first release run failed only levels (slice view GDS differed from the judged file by header time stamps; copied again); port-register skew 47.1 of 58.8 ps at SS; power 196.60 mW; IR 1.18% VDD 1.07% VSS; DRC 0 over 379 of 1891 windows; own checks pass: flat timing +27.1 / +7.0 ps; quarter 39.3% idle 6.4%; scan shift and capture; bist-final; ir-reports 1.697% VDD at 1.25x

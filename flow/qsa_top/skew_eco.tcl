@@ -193,9 +193,8 @@ if {![llength $pads]} {
   puts "skew_eco: no gate beyond the margin, layout unchanged"
 }
 
-# Every changed net has one driver and a load
-# Run top-19e's pad had no output connection, which left its gate's 72 registers without a clock; sign-off's
-# structure and crossings checks found it.
+# Every changed net has one driver and a load (a pad without its output connection would leave its gate's
+# registers without a clock)
 foreach net $touched {
   set drivers 0
   set loads 0
@@ -231,14 +230,10 @@ foreach pad $pads {
 }
 
 # Routing of the changed nets
-# The router runs without fillers, as in the flow's route step, which places them after detailed routing. A
-# first ECO route with the fillers in place (run top-19e) ended its first two passes with 2,367 and 2,366
-# violations, all but one M1 and M2 spacing of clock nets, most of them against VDD or VSS, and was stopped.
-# Nets named in QSA_SKEW_ECO_REROUTE_NETS are routed again as well: on top-19 the pad's input net kept an M2
-# short with net26515, whose wire crosses the pad, through both passes of the third attempt; with the
-# pad's output connected (run top-19f) its two nets kept five violations with the wires of _054192_,
-# net25997, _000214_ and net25606; and with those routed again (run top-19g) the output net kept eight M3
-# and M4 violations with net24777 and net24540 above the pad's output pin.
+# The router runs without fillers, as in the flow's route step, which places them after detailed routing.
+# Nets named in QSA_SKEW_ECO_REROUTE_NETS are routed again with the pads' nets: on top-19 their wires cross
+# the pad or run over its pins, and the router left violations between them and the pad's nets when they
+# kept their wires.
 foreach name $::env(QSA_SKEW_ECO_REROUTE_NETS) {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -253,13 +248,12 @@ foreach net $touched {
 }
 global_route -end_incremental
 
-# The tree's non-default rules (double spacing on the root nets of the tree builder's clock nets) are taken
-# off for this route. With them in place the router counted about 1,910 M1 and M2 spacing violations of
-# those nets, nearly all against VDD or VSS, in wiring that the ECO did not touch and that the flow's own
-# route had ended at 0 (runs top-19e and top-19f); it spent its passes on them and left the pads' nets with
-# violations against neighbouring wires. Sign-off's routing check judges the technology LEF's rules, which
-# the untouched wires meet as routed. The rules go back on every net but those routed here, whose new wires
-# are drawn at the default width and spacing.
+# The tree's non-default rules (double spacing on the tree builder's clock nets) are taken off for this
+# route. With them in place, the router counts about 1,910 M1 and M2 spacing violations of those nets on
+# top-19, nearly all against VDD or VSS, in wiring that the ECO does not touch and that the flow's own route
+# ended at 0, and spends its passes on them. Sign-off's routing check judges the technology LEF's rules.
+# The rules go back on every net but those routed here, whose new wires are drawn at the default width and
+# spacing.
 set ndr_nets [dict create]
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -280,13 +274,9 @@ set route_args [lreplace $::env(DETAILED_ROUTE_ARGS) [expr {$end_pass + 1}] [exp
 detailed_route -output_drc $drc_report {*}$route_args
 
 # Violations of the changed nets and cells
-# On top-19 the router's first pass counted 1,912 violations (873 M1 and 1,037 M2 spacing, one M3 spacing,
-# one M2 short), nearly all of them on clock nets with a non-default rule, most against VDD or VSS, in nets
-# that the ECO did not touch; the flow's own route of those nets had ended at 0. Further passes did not lower
-# the count (2,367 then 2,366 with the fillers in place; 1,912 unchanged through half of a second pass
-# without them: run top-19e, first and second attempts), so the route stops after QSA_SKEW_ECO_ROUTE_PASSES
-# passes. The others are left to sign-off's DRC; the ECO fails if any violation names a pad, a gate with
-# pads, or a net that it routed again.
+# The route stops after QSA_SKEW_ECO_ROUTE_PASSES passes, or earlier once no violation is left. The ECO
+# fails if the router wrote no report or any violation names a pad, a gate with pads, or a net that it
+# routed again; any other is left to sign-off's routing check.
 if {![file exists $drc_report]} {
   error "skew_eco.tcl: the router wrote no violation report"
 }
@@ -350,9 +340,7 @@ check_placement -verbose
 global_connect
 
 # Arrivals after the ECO, with the new nets' pins but not their wires
-# This is a report, not a check: the timer may not reach the pads' registers through nets made in this
-# session (on run top-19e it printed nothing here). Sign-off's clock check measures them on the finished
-# layout.
+# This is a report, not a check: sign-off's clock check measures the finished layout.
 lassign [survey $port_registers] mean count earliest
 foreach gate $early_gates {
   if {[dict exists $earliest $gate]} {

@@ -11,9 +11,9 @@ and is built in two levels: `qsa_slice` (hardened once, placed eight times, 4 SR
 
 ![routed top, M4 to M7](runs/qsa_top_route.png)
 
-The picture shows the routed top of run top-17 (M4 to M7, from its GDS with the eight slices
-merged), the layout of release 1.1; release 1.2's top is not yet signed off (below). The routed
-slice is in `runs/qsa_slice_route.png` (run slice-11, release 1.2).
+The picture shows the routed top of run top-19h (M4 to M7, from its GDS with the eight slices
+merged), the layout of release 1.2. The routed slice is in `runs/qsa_slice_route.png` (run
+slice-11, release 1.2).
 
 ## Status
 
@@ -24,27 +24,36 @@ counts its scrub requests and stops its entry reads while two are pending, and t
 core takes no access for 31 cycles after a core reset. The bench's `same_slot` and `bist` runs
 and `make csr-reset` fail on the old RTL and pass on the new. Both levels were laid out afresh
 from the layout inputs of commit 5c7e256 by `make signoff` from a clean checkout, as runs
-slice-11 and top-19 (`runs/qsa_release_1_2.rst`).
+slice-11 and top-19 (`runs/qsa_release_1_2.rst`), rather than by an ECO on release 1.1's
+databases, so no patch of those databases exists; the port-skew ECO on top-19 below is a step
+of the build (`make eco-top`).
 
 Slice-11 passes sign-off at the release bars: SIGNOFF PASS with 29 checks (`lock` included),
 setup +28.4 ps at SS and hold +4.5 ps at FF, after a run with `--record` renewed its figures in
-`runs/signoff.csv` (its wire is 2.1% longer than slice-9's). Top-19, on slice-11, routed to 0
-violations (936,829 um of wire), but its sign-off at the release bars failed `clocks`: sign-off
+`runs/signoff.csv` (its wire is 2.1% longer than slice-9's).
+
+The top's layout is run top-19h: top-19 (routed to 0 violations, 936,829 um of wire) with the
+port-skew ECO (`make eco-top`, commit 2b0bbff). It passes sign-off at the release bars: SIGNOFF
+PASS with 30 checks (`lock` included), setup +27.1 ps at SS and hold +9.2 ps at FF in every
+mode, after a run with `--record` renewed the top's figures in `runs/signoff.csv`. Sign-off
 wants every register on a port path clocked within 5% of the period (58.8 ps at SS) of
-`core_clk`'s mean arrival over all 8,941 of its registers (461.8 ps), and the 72 entry
-registers of ingress port 0, behind clock gate `_108149_`, were clocked 36 to 63 ps ahead of
-it, two of them past the bound. The port-skew ECO (`make eco-top`) puts a BUFx4 pad between
-that gate and its tree on top-19's routed database and routes the changed nets again. Its run
-at commit d9d5681 (top-19e) routed the pad's input without a violation, but the script left the
-pad's output unconnected, so sign-off's `structure` check found `clkbuf_0__055571_.A` undriven
-and `crossings` found the gate's 72 registers without a clock; that run was stopped. Since
-commit 508d5fa the ECO connects the output and fails unless every net it changes has one driver
-and a load (seen to fail on top-19e's database). Its run at that commit (top-19f) stopped on its
-own check: after two router passes, five violations joined the pad's two nets to wires of
-untouched nets (`_054192_`, `net25997`, `_000214_`, `net25606`). Those nets are now routed again
-with the ECO's own (`QSA_SKEW_ECO_REROUTE_NETS`), which has not been run. Release 1.2's top is
-therefore not signed off, and until it is, the top's rows below and the picture above are those
-of release 1.1 (top-17), whose RTL has both faults.
+`core_clk`'s mean arrival over all 8,941 of its registers. On top-19 the 72 entry registers of
+ingress port 0, behind clock gate `_108149_`, were clocked 36 to 63 ps ahead of that mean, and
+its sign-off failed `clocks`. The ECO puts one BUFx4 pad between that gate and its tree on
+top-19's routed database, places it alone and routes only the changed nets and seven nets whose
+wires cross the pad or its pins. The worst port register is now 47.1 ps ahead at SS
+(`u_dispatch.entry_slot[38]`, 0 of 448 over). For that route the tree's non-default rules
+(double spacing) are taken off and put back afterwards on every net but the gate's output
+`_055571_`, now the pad's input, whose new wire keeps the default rule like the pad's output
+net: with the rules in place the router counted about 1,910 spacing violations of those clock
+nets, mostly against VDD and VSS, in wiring that the flow's own route had ended at 0, and left
+the pad's nets short of clean; without them the route ended at 0 after its second pass. The own
+checks pass on top-19h: flat timing (+27.1 ps setup at SS, +7.0 ps hold at FF), quarter-load
+power 39.3% and idle 6.4% of full load, scan shift and capture on every chain, memory BIST on
+the final netlists, and the top's clock checks. The layout inputs of top-19h are those of
+commit 2b0bbff; later commits change only comments, documents, records and `make
+image-slice-route`. `runs/qsa_release_1_2.rst` has the runs, including the earlier ECO runs
+(top-19e to top-19g) and a first release run of top-19h that failed only `levels` (below).
 
 Release 1.1 is commit 5eaeed0, whose layout is runs slice-9 and top-17: SIGNOFF PASS at the
 release bars at both levels, setup +25.8 ps at SS and hold +12.2 ps at FF in every mode, and
@@ -73,10 +82,9 @@ it). `make signoff` ends with `13 passed, 1 failed`, the failed step being
 Release 1.0 is commit 9ca7e28, which records this run. Its build inputs are those
 of commit 74920f0, at which the run was made: the commits after 74920f0 change only the
 README, `doc/` and `runs/`. Its figures are in `runs/qsa_release.rst`. The table below names
-the run of each row: the slice's sign-off rows are release 1.2's (slice-11), the bench rows
-are measured on the release 1.2 RTL where they name a commit of it, and the other rows are
-still release 1.1's, where "the release 1.1 build" is slice-9 and top-17 with the project's
-own checks run on them.
+the run of each row: "the release 1.2 build" is slice-11 and top-19h with the project's own
+checks run on them, the bench rows are measured on the release 1.2 RTL where they name a
+commit of it, and rows that name release 1.1 (slice-9 and top-17) were not measured again.
 
 Top-14's global placement did not repeat in other clean builds of the same inputs, because
 `flow/qsa_top/pins.tcl` sorted port objects by their addresses and so placed the pins of each
@@ -121,63 +129,64 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 | `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 14 of 14 steps pass; every database equal to slice-9's and top-17's | slice-10 and top-18, 60271aa (build inputs of 5eaeed0) |
 | `make signoff` steps on the release build | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 13 of 14 steps pass, `floorplan-check-top` failed on its walk limit (passes since 72e604b on the same database) | slice-9 and top-17, 5eaeed0 |
 | slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `lock`; mutants 30 of 30 and 19 of 20 | slice-11, release 1.2 (bench of 3355115) |
-| top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`lock` 3 of 3 in the working tree) | top-17, 5eaeed0 |
+| top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `lock`; mutants 29 of 30 and 20 of 20 | top-19h, 2b0bbff |
 | sustained throughput, full load | at least 3.96 entries a cycle | 3.977 lowest and 3.990 mean over seeds 1 to 30 (`make bench-seeds`); 3.989 in sign-off's bench | release 1.1 build, 5eaeed0 |
 | throughput at `INGRESS_DEPTH` 4 and 8 | at least 3.96, two a cycle into each of two slices with their banks used evenly | 18 of 18 pass: `peak` 4.000 lowest on its equal-timestamp windows (the bench fails below 3.96); `full_load` 3.989 to 3.994 | `make bench-depth`, 803c6fc |
-| latency from idle | at most 16 cycles | 11 | bench `idle_latency`; top-17 and slice-9 sign-off |
-| bench, coverage, mutants (RTL) | all pass | pass at both levels; mutants: slice survivor 103, top survivor 18 (see below) | slice-11 sign-off (bench of 3355115); top: `.ci/run` at 24bcaba, bench again at 3355115 |
+| latency from idle | at most 16 cycles | 11 | bench `idle_latency`; top-19h and slice-11 sign-off |
+| bench, coverage, mutants (RTL) | all pass | pass at both levels; mutants: slice survivor 103, top survivor 18 (see below) | slice-11 and top-19h sign-off (bench of 3355115, unchanged since) |
 | slice setup SS, hold FF, routed | no violation | +28.4 ps, +4.5 ps | slice-11 sign-off |
 | slice DRC, LVS, routing | clean | clean; detailed route 0 after seven passes | slice-11 sign-off |
-| top detailed route | no violation | 0 after seven passes (30,839, 5,319, 3,548, 86, 4, 4, 0); no antenna violation | top-17 |
-| top setup SS / hold FF, routed | no violation | +25.8 ps / +12.2 ps (release 1.0, top-14: +12.4 / +9.8) | top-17 sign-off |
-| top slew, capacitance | within the limits | none over (worst slew 307 ps of 320, capacitance 14.4 of 23.0 fF) | top-17 sign-off |
-| top DRC, LVS, routing | clean | no marker in the judged rules over 379 of 1,891 windows, nor in the draws `--seed 2` and `--seed 3` (521 distinct windows in all); LVS and routing pass | top-17 sign-off and its two draws |
-| flat timing, both levels | no violation | setup +25.8 ps SS, hold +8.2 ps FF; into a slice +225.0 / +24.3 ps, out of a slice +89.3 / +24.8 ps | `make flat-timing`, release 1.1 build |
-| top clock: skew across top flops | at most 150 ps | 70.8 ps at SS (32.2 ps at FF) | design checks, release 1.1 build |
-| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 528.1 ps; slices -29.4 to +17.4 ps from the top flops' mean | design checks, release 1.1 build |
-| top static IR drop | at most 2.0% | 1.18% (8.24 mV) VDD, 1.07% VSS, fed from the 216 bump points (estimate: each slice counts with its own run's power) | top-17 sign-off |
-| IR drop, both levels at 1.25 times full load | at most 3% | VDD 1.694%, VSS 1.564% (estimate) | `make ir-reports`, release 1.1 build |
-| scan shift, every chain | every bit through | 17 top chains and 2 slice chains, 17,619 cycles: pass | `make scan-shift`, release 1.1 build |
-| scan capture | each chain observes its logic | pass (17 chains, 40,205 flops, 32 patterns) | `make scan-capture`, release 1.1 build |
-| memory BIST on the final netlists | done, no fail; a planted stuck cell fails | done after 2,573 cycles with `test_bist_fail` low; every planted stuck cell raises it | `make bist-final`, release 1.1 build |
-| four-state reset simulation | no X after reset | pass | `make reset-x`, release 1.1 build |
-| idle power, standard cells | at most 15% of full load | 6.6% (2.337 of 35.563 mW) | `make power-final`, release 1.1 build |
-| quarter-load power, standard cells | at most 40% of full load | 39.5% (14.037 of 35.563 mW); the plan aims at 38%; release 1.0 (top-14): 40.3% | `make power-final`, release 1.1 build |
-| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final`, release 1.1 build |
-| top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 53,011 counted by the size check, buffers and ties aside (61,496 cells from synthesis): pass | top-17 sign-off |
-| flops behind clock gates | at least 92% at each level | slice 98.2%, top 98.4% of 9,021 | design checks, release 1.1 build |
-| SLVT share | at most 35% of instances | top 2.8%, whole design 1.6% | design checks, release 1.1 build |
-| slice utilization at start | 54% | 54.0% | design checks, release 1.1 build |
-| channel width between slices | at most 12 um | 10.75 um | design checks, release 1.1 build |
+| top detailed route | no violation | 0 after seven passes (31,534, 5,808, 4,129, 161, 1, 1, 0); the ECO's route 77, then 0; no antenna violation | top-19, top-19h |
+| top setup SS / hold FF, routed | no violation | +27.1 ps / +9.2 ps (release 1.1, top-17: +25.8 / +12.2) | top-19h sign-off |
+| top slew, capacitance | within the limits | none over (worst slew 305 ps of 320, capacitance 14.5 of 23.0 fF) | top-19h sign-off |
+| top DRC, LVS, routing | clean | no marker in the judged rules over 379 of 1,891 windows; LVS and routing pass; no `--seed` draw on release 1.2 | top-19h sign-off |
+| flat timing, both levels | no violation | setup +27.1 ps SS, hold +7.0 ps FF; into a slice +279.7 / +15.1 ps, out of a slice +49.8 / +44.7 ps | `make flat-timing`, release 1.2 build |
+| top clock: skew across top flops | at most 150 ps | 110.8 ps at SS (47.4 ps at FF) | design checks, release 1.2 build |
+| top clock: insertion, slices against top flops | at most 700 ps, within 100 ps | 534.2 ps; slices -17.4 to +28.5 ps from the top flops' mean | design checks, release 1.2 build |
+| top static IR drop | at most 2.0% | 1.18% (8.26 mV) VDD, 1.07% VSS, fed from the 216 bump points (estimate: each slice counts with its own run's power) | top-19h sign-off |
+| IR drop, both levels at 1.25 times full load | at most 3% | VDD 1.697%, VSS 1.565% (estimate) | `make ir-reports`, release 1.2 build |
+| scan shift, every chain | every bit through | 17 top chains and 2 slice chains, 17,822 cycles: pass | `make scan-shift`, release 1.2 build |
+| scan capture | each chain observes its logic | pass (17 chains, 40,242 flops, 32 patterns) | `make scan-capture`, release 1.2 build |
+| memory BIST on the final netlists | done, no fail; a planted stuck cell fails | done after 2,573 cycles with `test_bist_fail` low; every planted stuck cell raises it | `make bist-final`, release 1.2 build |
+| four-state reset simulation | no X after reset | pass | `make reset-x`, release 1.2 RTL (step 1 of `make signoff` at 5c7e256) |
+| idle power, standard cells | at most 15% of full load | 6.4% (2.283 of 35.603 mW) | `make power-final`, release 1.2 build |
+| quarter-load power, standard cells | at most 40% of full load | 39.3% (13.987 of 35.603 mW); the plan aims at 38%; release 1.1: 39.5% | `make power-final`, release 1.2 build |
+| SRAM enabled only in access cycles | every bank within its bound | 32 of 32 banks, every workload | `make power-final`, release 1.2 build |
+| top own logic cells | at most 78,000 (1.5 times the planned 52,000) | 53,104 counted by the size check, buffers and ties aside (61,605 cells from synthesis): pass | top-19h sign-off |
+| flops behind clock gates | at least 92% at each level | slice 98.3%, top 98.4% of 9,026 | design checks, release 1.2 build |
+| SLVT share | at most 35% of instances | top 2.2%, whole design 1.5% | design checks, release 1.2 build |
+| slice utilization at start | 54% | 54.3% | design checks, release 1.2 build |
+| channel width between slices | at most 12 um | 10.75 um | design checks, release 1.2 build |
 
 What is open:
 
-- Release 1.2's top is not signed off. Top-19's sign-off at the release bars failed `clocks` on
-  port-register skew (63.2 ps at SS against 58.8 ps; 2 port registers of gate `_108149_`
-  over). The port-skew ECO's run on it (top-19e, commit d9d5681) left the new pad's output
-  unconnected and failed `structure` and `crossings`; the mended ECO's run (top-19f, commit
-  508d5fa) stopped on five router violations between its nets and untouched wires, whose nets
-  the ECO now routes again, untried. The skew, the ECO's timing and the rest of sign-off on a
-  mended layout are not measured. The next step is `make eco-top` on top-19's database, then
-  the top's sign-off with `--record` and at the release bars, the own checks and the views on
-  the result (`runs/qsa_release_1_2.rst`). The hand-off reports (`make timing-reports`,
-  `make ir-reports`), `make scan-enable-delay` and the extra DRC draws have not been run on
-  release 1.2.
-- The port-skew ECO's router counts about 1,910 spacing violations (M1 and M2, nearly all on
-  clock nets with a non-default rule, most against VDD or VSS) in wiring of top-19 that the ECO
-  does not touch, where the flow's own detailed route had ended at 0, and further passes do not
-  lower the count; the cause is not found. The ECO fails only on a violation that names its own
-  cells or nets and leaves the rest to sign-off's DRC, which reads a sample of the die's
-  windows (below).
-- Quarter-load power is 39.5% on release 1.1 (top-17), within the 40% target but short of
-  the plan's 38% aim; the top's always-on clock tree is the lever left (`doc/plan.rst`). The
-  budget's tap-tree step is not achieved: gates at their taps (run top-15c) did not lower the
-  always-on tree.
-- The scan enable's buffer tree is 32 buffers deep from `test_scan_en` to the farthest 85
-  flops on top-17: the placement repair buffers the free enable for slew and load only, and
-  sign-off reads no delay on it, since every mode holds it by case analysis. Timed on its own
-  (`make scan-enable-delay`), it reaches its last pin 3.52 ns after the port at SS, 35% of the
-  10 ns test period, with 6.85 ns of slack (`runs/qsa_release_1_1.rst`).
+- The port-skew ECO takes the tree's non-default rules off for its route. In the ECO's session
+  the router finds about 1,910 M1 and M2 spacing violations of those clock nets, mostly against
+  VDD or VSS, in top-19's untouched wiring, which the flow's own detailed route had ended at 0;
+  why it counts them there and not in the flow's route is not known. The two nets at the pad are
+  drawn at the default width and spacing, not at the rule's double spacing. Sign-off's routing
+  check holds nets with such a rule to the LEF's spacing, not to the rule's, so nothing checks
+  that the tree keeps its double spacing.
+- The flow's finish step writes the slice's `6_final.gds` again whenever a make target calls it,
+  with the time in the GDS header. In the release 1.2 build a call between the slice's views and
+  its sign-off (most likely the one that drew the slice's picture) left the view's GDS, which
+  the top's sign-off names, different from the file that the slice's sign-off judged (672 header
+  bytes), so the first release run of top-19h failed `levels` and counted the slices at
+  Liberty's power only (13.99 mW for the whole block). The view was copied again from the judged
+  file and the second run passed. `make image-slice-route` now reads the view's GDS and runs no
+  flow step, but any other call of the slice's finish step between its views and the top's
+  sign-off would do the same.
+- `make timing-reports` and the extra DRC draws (`--seed 2`, `--seed 3`) have not been run on
+  release 1.2; the top's DRC reads 379 of its 1,891 windows (below).
+- Quarter-load power is 39.3% on release 1.2 (top-19h; 39.5% on top-17), within the 40% target
+  but short of the plan's 38% aim; the top's always-on clock tree is the lever left
+  (`doc/plan.rst`). The budget's tap-tree step is not achieved: gates at their taps (run
+  top-15c) did not lower the always-on tree.
+- The scan enable's buffer tree is 253 buffers and up to 32 deep from `test_scan_en` on top-19h:
+  the placement repair buffers the free enable for slew and load only, and sign-off reads no
+  delay on it, since every mode holds it by case analysis. Timed on its own (`make
+  scan-enable-delay`), it reaches its last pin 4.01 ns after the port at SS, 40% of the 10 ns
+  test period, with 6.38 ns of slack (release 1.2 build; 3.52 ns on top-17).
 - Top-14, the layout of release 1.0, cannot be rebuilt bit for bit, since its pin order came
   from object addresses; builds since commit ba5f408 repeat, and the clean run of release 1.1
   rebuilt top-17 byte for byte.
@@ -188,7 +197,8 @@ What is open:
 - About ten thousand hold buffers per top build (10,002 on top-17), 72% of them on scan links,
   where the 20 ps hold margin exceeds the 10 to 16 ps of a link at FF. The margin stays: on
   top-17 the worst hold at FF in sign-off is a scan link at +12.2 ps, so links lose up to 8 ps
-  between the tree and sign-off (`runs/qsa_power_1_1.rst`).
+  between the tree and sign-off (`runs/qsa_power_1_1.rst`); on top-19h it is a scan link at +9.2
+  ps.
 - The slice's mutants check catches all but mutant 103 (the return verdict register loading
   in cycles without a verdict; 101 in release 1.1's draw) and, at the top, mutant 18 (a slice
   root gate's test enable inverted); neither changes anything that the specification defines
@@ -233,7 +243,7 @@ What is open:
 | `make timing-reports` | the sign-off command's timing, clock and electrical reports at both levels for every mode and corner, flat timing at SS, TT and FF and the top's skew and insertion, summarized with the worst path of each |
 | `make ir-reports` | the sign-off command's static drop of slice and top, their sum at 1.25 times full load against 3%, and the drop maps |
 | `make final-top` | the top to GDS (flow variant `base`); its finish step repairs the last setup misses on the routed layout by Vt swaps in place (`flow/qsa_top/final_eco.tcl`) |
-| `make eco-top` | the port-skew ECO on the routed top (`flow/qsa_top/skew_eco.tcl`): pads behind each ingress clock gate whose earliest port register is clocked more than `QSA_SKEW_ECO_MARGIN` (10) ps inside the bound of 5% of the period at SS, placed alone and routed incrementally, then the flow's finish report and GDS as flow variant `skew`, which the views, sign-off and the own checks read |
+| `make eco-top` | the port-skew ECO on the routed top (`flow/qsa_top/skew_eco.tcl`): pads behind each ingress clock gate whose earliest port register is clocked more than `QSA_SKEW_ECO_MARGIN` (10) ps inside the bound of 5% of the period at SS, placed alone; the changed nets and `QSA_SKEW_ECO_REROUTE_NETS` routed again incrementally, with the tree's non-default rules off for that route; fails on a net without one driver and a load, or on a router violation that names a pad, a padded gate or a net routed again; then the flow's finish report and GDS as flow variant `skew`, which the views, sign-off and the own checks read |
 | `make bench-seeds` | `full_load` at the package depth under seeds 1 to 30 against the specification's 3.96 entries a cycle (in `make signoff`) |
 | `make bench-depth` | the top bench at `INGRESS_DEPTH` 4 and 8: `full_load`, `peak` and `idle_latency` under three seeds against the specification's goals (in CI) |
 | `make bist-final` | March C- on all 32 SRAMs through the test port, on the top's final netlist with the eight slice netlists, then with planted stuck cells that must fail |
