@@ -382,6 +382,7 @@ Step                        Verdict  Result
                                      slack
 ``ir-reports``              PASS     VDD 1.697%, VSS 1.565% at 1.25
                                      times full load
+``timing-reports``          PASS     0 misses (``qsa_reports.rst``)
 signoff-top, first          FAIL     ``levels`` only (above)
 signoff-top, second         PASS     30 checks with ``lock``
 ==========================  =======  ===================================
@@ -420,6 +421,6 @@ What failed or went unchecked
   non-default rules in top-19's untouched wiring, whose cause is not found;
   the ECO routes without those rules, and the pad's nets keep the default
   rule.
-* ``make timing-reports`` and the extra DRC draws were not run on release
+* The extra DRC draws (``--seed 2``, ``--seed 3``) were not run on release
   1.2.
 * ``make csr-reset`` ran in ``.ci/run`` rather than in this build (above).

@@ -1,5 +1,36 @@
-Timing and IR reports and hand-off views (release 1.1: top-17, slice-9)
-=======================================================================
+Timing and IR reports and hand-off views (release 1.2: top-19h, slice-11)
+=========================================================================
+
+Release 1.2 (top-19h, slice-11)
+-------------------------------
+
+``make timing-reports`` (4 threads) and ``make ir-reports`` (3 threads) ran on
+the release 1.2 build: the routed top of run top-19h and the routed slice of
+run slice-11 (``qsa_release_1_2.rst``); ``make views-top`` wrote and read back
+the top's views on the same build (PASS). Both summaries passed with no miss
+and no unreadable report; they, the worst paths and the IR maps are copied
+into ``runs/reports_top19h/``.
+
+=====  =====  ========================  ======================
+Mode   Level  Setup SS / TT / FF (ps)   Hold SS / TT / FF (ps)
+=====  =====  ========================  ======================
+func   slice  +28.4 / +107.4 / +148.7   +20.7 / +11.4 / +4.5
+func   top    +27.1 / +199.7 / +260.1   +14.2 / +18.1 / +9.2
+shift  slice  +3,117 / +3,196 / +3,237  +20.7 / +11.4 / +4.5
+shift  top    +4,379 / +4,553 / +4,647  +14.2 / +18.1 / +9.2
+func   flat   +27.1 / +199.7 / +260.2   +14.2 / +17.2 / +7.0
+shift  flat   +4,360 / +4,542 / +4,645  +23.4 / +17.2 / +7.0
+=====  =====  ========================  ======================
+
+Mode ``bist`` gives the same figures as ``func``. Static IR drop at full load:
+top 1.180% VDD and 1.074% VSS, slice 0.178% on each rail; both levels added
+and scaled to 1.25 times full load, 1.697% VDD and 1.565% VSS against 3%
+(an estimate, since the SRAMs count the specification's 3.0 mW per enabled
+macro).
+
+Release 1.1 (top-17, slice-9)
+-----------------------------
+
 
 These are the hand-off reports of the release 1.1 build: the routed top of
 run top-17 and the routed slice of run slice-9, commit 5eaeed0

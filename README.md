@@ -176,8 +176,8 @@ What is open:
   file and the second run passed. `make image-slice-route` now reads the view's GDS and runs no
   flow step, but any other call of the slice's finish step between its views and the top's
   sign-off would do the same.
-- `make timing-reports` and the extra DRC draws (`--seed 2`, `--seed 3`) have not been run on
-  release 1.2; the top's DRC reads 379 of its 1,891 windows (below).
+- The extra DRC draws (`--seed 2`, `--seed 3`, about two hours each at the top) have not been
+  run on release 1.2; its top's DRC reads 379 of 1,891 windows (below).
 - Quarter-load power is 39.3% on release 1.2 (top-19h; 39.5% on top-17), within the 40% target
   but short of the plan's 38% aim; the top's always-on clock tree is the lever left
   (`doc/plan.rst`). The budget's tap-tree step is not achieved: gates at their taps (run
