@@ -194,11 +194,11 @@ What is open:
   rows R25 to R30) with no port difference found; R29 passed with `make directed`, and R30
   (its timing) passed on routed top-17, where the gated route counts are still the worst setup
   endpoints at +25.8 ps.
-- About ten thousand hold buffers per top build (10,002 on top-17), 72% of them on scan links,
-  where the 20 ps hold margin exceeds the 10 to 16 ps of a link at FF. The margin stays: on
-  top-17 the worst hold at FF in sign-off is a scan link at +12.2 ps, so links lose up to 8 ps
-  between the tree and sign-off (`runs/qsa_power_1_1.rst`); on top-19h it is a scan link at +9.2
-  ps.
+- About ten thousand hold buffers per top build (10,002 on top-17, 72% of them on scan links;
+  9,557 on top-19 and so top-19h, 75.7% on scan links by `make hold-buffers`), where the 20 ps
+  hold margin exceeds the 10 to 16 ps of a link at FF. The margin stays: on top-17 the worst
+  hold at FF in sign-off is a scan link at +12.2 ps, so links lose up to 8 ps between the tree
+  and sign-off (`runs/qsa_power_1_1.rst`); on top-19h it is a scan link at +9.2 ps.
 - The slice's mutants check catches all but mutant 103 (the return verdict register loading
   in cycles without a verdict; 101 in release 1.1's draw) and, at the top, mutant 18 (a slice
   root gate's test enable inverted); neither changes anything that the specification defines
