@@ -132,6 +132,7 @@ early-top: synth-top
 -include tests/directed/directed.mk
 -include tests/scan_enable/scan_enable.mk
 -include tests/csr_reset/csr_reset.mk
+-include tests/signoff_script/signoff_script.mk
 
 # Continuous integration
 # Sources and benches of both levels, the slice through placement with its floorplan and
@@ -143,7 +144,8 @@ ci:
 	bash tests/ci.sh
 
 # Sign-off
-# Every level to GDS and its views, the sign-off command on each level and the project's own checks.
+# Every level to GDS and its views, the sign-off command on each level and the project's own checks; the last
+# line counts the steps in tests/signoff.sh's list that passed and failed (make signoff-script-test tests it).
 .PHONY: signoff
 
 signoff:

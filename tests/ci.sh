@@ -44,6 +44,7 @@ step model-selftest make --no-print-directory model-selftest
 step reset-x make --no-print-directory reset-x
 step directed make --no-print-directory directed
 step csr-reset make --no-print-directory csr-reset
+step signoff-script-test make --no-print-directory signoff-script-test
 
 # Slice through placement, its floorplan and scan targets, constraints before routing
 step place-slice make --no-print-directory place-slice

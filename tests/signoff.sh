@@ -11,11 +11,22 @@
 #   3. the top's sign-off (SIGNOFF_TOP_CORES, 10 by default) beside the own checks on the final netlists, in two
 #      groups side by side, each one step after the other (up to 3 threads a step).
 # Each group's output goes to build/signoff_steps/GROUP.log and is printed when the group ends.
+#
+# SIGNOFF_STEPS below lists every step. Each step leaves its verdict in build/signoff_steps/NAME.result, and
+# tests/signoff_tally.sh counts the verdicts against that list: a listed step without a verdict, and a verdict
+# of a step not listed, count as failed. With SIGNOFF_STEP_STUB set, each step runs that command with its name
+# in place of its own commands (the script's own test, make signoff-script-test).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+SIGNOFF_STEPS=(
+  reset-x bench-seeds csr-reset views-slice
+  signoff-slice floorplan-check views-top
+  design-checks scan-shift scan-capture bist-final floorplan-check-top flat-timing power-final signoff-top
+)
 SIGNOFF_SLICE_CORES=${SIGNOFF_SLICE_CORES:-3}
 SIGNOFF_TOP_CORES=${SIGNOFF_TOP_CORES:-10}
+SIGNOFF_STEP_STUB=${SIGNOFF_STEP_STUB:-}
 STEPS=build/signoff_steps
 rm -rf "$STEPS"
 mkdir -p "$STEPS"
@@ -24,6 +35,9 @@ mkdir -p "$STEPS"
 step() {
   local name=$1
   shift
+  if [ -n "$SIGNOFF_STEP_STUB" ]; then
+    set -- "$SIGNOFF_STEP_STUB" "$name"
+  fi
   echo "=== $name: $*"
   local started=$SECONDS
   if "$@"; then
@@ -110,23 +124,4 @@ step signoff-top signoff_step signoff/qsa_top.toml --release -j "$SIGNOFF_TOP_CO
 group_wait
 
 echo
-passed=0
-failed=0
-for result in "$STEPS"/*.result; do
-  [ -e "$result" ] || continue
-  name=$(basename "$result" .result)
-  if [ "$(cat "$result")" = PASS ]; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    echo "failed: $name"
-  fi
-done
-# Every step above must have left a verdict; a step that left none counts as failed.
-expected=14
-if [ $((passed + failed)) -ne "$expected" ]; then
-  echo "failed: $((expected - passed - failed)) step(s) left no verdict"
-  failed=$((failed + expected - passed - failed))
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+bash tests/signoff_tally.sh "$STEPS" "${SIGNOFF_STEPS[@]}"

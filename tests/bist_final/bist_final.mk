@@ -29,15 +29,16 @@ BIST_MODELS = $(BIST_BUILD)/stubs.v $(SCAN_SHIFT_BUILD)/cells.v tb/models/fakera
 $(BIST_BUILD)/port/sim/bist_sim: tests/bist_final/qsa_bist_final_tb.sv $(BIST_NETLISTS) $(BIST_BUILD)/stubs.v tb/models/fakeram_256x64.sv
 	rm -rf $(BIST_BUILD)/port/sim
 	mkdir -p $(BIST_BUILD)/port
-	$(BIST_VERILATOR) --top-module qsa_bist_final_tb --Mdir $(BIST_BUILD)/port/sim -o bist_sim \
+	@echo "bist-final: building the test port simulation, log $(BIST_BUILD)/port/build.log"
+	@$(BIST_VERILATOR) --top-module qsa_bist_final_tb --Mdir $(BIST_BUILD)/port/sim -o bist_sim \
 	  tests/bist_final/qsa_bist_final_tb.sv $(BIST_NETLISTS) $(BIST_MODELS) \
 	  > $(BIST_BUILD)/port/build.log 2>&1 || { grep -A3 '%Error' $(BIST_BUILD)/port/build.log | head -20; exit 1; }
 
 bist-final-port: $(BIST_BUILD)/port/sim/bist_sim
-	set -o pipefail; run() { \
+	@set -o pipefail; quiet=; run() { \
 	  log=$(BIST_BUILD)/port/$$1.log; shift; \
 	  $(BIST_BUILD)/port/sim/bist_sim "$$@" > $$log 2>&1; \
-	  grep -h '^stuck\|^BIST FINAL\|^test_bist\|^ingress\|walltime' $$log | sed 's/^/  /'; \
+	  [ -n "$$quiet" ] || grep -h '^stuck\|^BIST FINAL\|^test_bist\|^ingress\|walltime' $$log | sed 's/^/  /'; \
 	  grep -q '^BIST FINAL PASS' $$log && ! grep -q '^BIST FINAL FAIL' $$log; \
 	}; \
 	for seed in $(BIST_SEEDS); do \
@@ -46,13 +47,19 @@ bist-final-port: $(BIST_BUILD)/port/sim/bist_sim
 	for cell in $(BIST_STUCK); do \
 	  echo "stuck $$cell:"; run stuck_$$(echo $$cell | tr , _) +stuck=$$cell +verilator+rand+reset+2 +verilator+seed+1 || exit 1; \
 	done; \
-	first=$(firstword $(BIST_STUCK)); \
-	echo "own test, stuck $$first expected to pass:"; \
+	quiet=1; first=$(firstword $(BIST_STUCK)); \
 	if run own_stuck +stuck=$$first +expect=pass +verilator+rand+reset+2 +verilator+seed+1; then \
-	  echo "bist-final: a stuck cell passed"; exit 1; fi; \
-	echo "own test, good run expected to fail:"; \
+	  echo "bist-final: own test missed, stuck $$first judged against a pass was accepted (log $(BIST_BUILD)/port/own_stuck.log)"; \
+	  exit 1; fi; \
+	grep -q '^BIST FINAL FAIL' $(BIST_BUILD)/port/own_stuck.log || { \
+	  echo "bist-final: own test, stuck $$first judged against a pass ended without BIST FINAL FAIL (log $(BIST_BUILD)/port/own_stuck.log)"; exit 1; }; \
+	echo "own test: stuck $$first judged against a pass is rejected, as it must be"; \
 	if run own_good +expect=fail +verilator+rand+reset+2 +verilator+seed+1; then \
-	  echo "bist-final: a good run failed to fail"; exit 1; fi; \
+	  echo "bist-final: own test missed, a good run judged against a fail was accepted (log $(BIST_BUILD)/port/own_good.log)"; \
+	  exit 1; fi; \
+	grep -q '^BIST FINAL FAIL' $(BIST_BUILD)/port/own_good.log || { \
+	  echo "bist-final: own test, a good run judged against a fail ended without BIST FINAL FAIL (log $(BIST_BUILD)/port/own_good.log)"; exit 1; }; \
+	echo "own test: a good run judged against a fail is rejected, as it must be"; \
 	echo "BIST FINAL: every run as expected"
 
 # The bench's bist run on the same netlists: BIST started in mid-traffic, stopped early and withdrawn
@@ -60,12 +67,13 @@ bist-final-port: $(BIST_BUILD)/port/sim/bist_sim
 $(BIST_BUILD)/bench/sim/bench_sim: tb/qsa_tb.sv $(BIST_NETLISTS) $(BIST_BUILD)/stubs.v tb/models/fakeram_256x64.sv
 	rm -rf $(BIST_BUILD)/bench/sim
 	mkdir -p $(BIST_BUILD)/bench
-	$(BIST_VERILATOR) --top-module qsa_tb --Mdir $(BIST_BUILD)/bench/sim -o bench_sim \
+	@echo "bist-final: building the bench simulation, log $(BIST_BUILD)/bench/build.log"
+	@$(BIST_VERILATOR) --top-module qsa_tb --Mdir $(BIST_BUILD)/bench/sim -o bench_sim \
 	  tb/qsa_tb.sv $(BIST_NETLISTS) $(BIST_MODELS) \
 	  > $(BIST_BUILD)/bench/build.log 2>&1 || { grep -A3 '%Error' $(BIST_BUILD)/bench/build.log | head -20; exit 1; }
 
 bist-final-bench: $(BIST_BUILD)/bench/sim/bench_sim
-	for seed in $(BIST_SEEDS); do \
+	@for seed in $(BIST_SEEDS); do \
 	  log=$(BIST_BUILD)/bench/bist_$$seed.log; \
 	  $(BIST_BUILD)/bench/sim/bench_sim +test=bist +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; \
 	  echo "bench bist, seed $$seed:"; grep -h '^BIST\|^BENCH\|^run\|walltime' $$log | sed 's/^/  /'; \

@@ -254,7 +254,8 @@ module qsa_bist_final_tb;
     if (fail_rise >= 0) begin
       $display("test_bist_fail rose %0d cycles after test_bist_run", fail_rise - run_rise);
     end
-    $display("test_bist_fail %b, slice bist_fail %b", test_bist_fail, slice_fail);
+    $display("test_bist_fail %b (expected %b), slice bist_fail %b (expected %b)", test_bist_fail, expect_fail, slice_fail,
+             expected_slices);
     if (test_bist_fail !== expect_fail) begin
       fail($sformatf("test_bist_fail is %b, expected %b", test_bist_fail, expect_fail));
     end

@@ -22,7 +22,8 @@ csr-reset:
 	@for file in $(CSR_RESET_RTL); do test -f $$file || { echo "csr-reset: $$file not found"; exit 1; }; done
 	rm -rf $(CSR_RESET_BUILD)/obj
 	mkdir -p $(CSR_RESET_BUILD)
-	verilator $(CSR_RESET_FLAGS) --top-module qsa_csr_reset_tb --Mdir $(CSR_RESET_BUILD)/obj -o csr_reset \
+	@echo "csr-reset: building the simulation, log $(CSR_RESET_BUILD)/build.log"
+	@verilator $(CSR_RESET_FLAGS) --top-module qsa_csr_reset_tb --Mdir $(CSR_RESET_BUILD)/obj -o csr_reset \
 	  $(CSR_RESET_MODELS) $(CSR_RESET_RTL) $(CSR_RESET_BENCH) > $(CSR_RESET_BUILD)/build.log 2>&1 \
 	  || { echo "csr-reset: build failed, see $(CSR_RESET_BUILD)/build.log"; exit 1; }
 	@log=$(CSR_RESET_BUILD)/csr_reset.log; \

@@ -35,7 +35,8 @@ directed:
 	@test -n "$(strip $(DIRECTED_SEEDS))" || { echo "directed: no seeds"; exit 1; }
 	rm -rf $(DIRECTED_BUILD)/obj
 	mkdir -p $(DIRECTED_BUILD)
-	verilator $(DIRECTED_FLAGS) --top-module qsa_directed_tb --Mdir $(DIRECTED_BUILD)/obj -o directed \
+	@echo "directed: building the simulation, log $(DIRECTED_BUILD)/build.log"
+	@verilator $(DIRECTED_FLAGS) --top-module qsa_directed_tb --Mdir $(DIRECTED_BUILD)/obj -o directed \
 	  $(DIRECTED_MODELS) $(DIRECTED_RTL) $(DIRECTED_BENCH) > $(DIRECTED_BUILD)/build.log 2>&1 \
 	  || { echo "directed: build failed, see $(DIRECTED_BUILD)/build.log"; exit 1; }
 	@failed=0; \

@@ -26,7 +26,8 @@ power-sim:
 	  $(OPENROAD) -no_init -no_splash -exit tests/power/netlist.tcl
 	yosys -q -p "read_liberty -ignore_miss_func $(POWER_CELL_LIBS); write_verilog -noattr $(POWER_BUILD)/cells.v"
 	rm -rf $(POWER_BUILD)/sim
-	verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+	@echo "power: building the simulation, log $(POWER_BUILD)/sim.log"
+	@verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
 	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  --Mdir $(POWER_BUILD)/sim --prefix Vpower -o power_sim $(POWER_COMPILE) \
 	  tests/power/qsa_power.vlt $(POWER_RTL) $(POWER_BUILD)/qsa_slice_$(POWER_STAGE).v $(POWER_BUILD)/cells.v \
@@ -37,7 +38,7 @@ power-sim:
 # Each workload runs twice: in full, where the netlist must pass the bench and the run prints
 # its window, then again with the dump, which ends the run at the close of that window.
 power-dump: power-sim
-	set -e; for workload in $(POWER_WORKLOADS); do \
+	@set -e; for workload in $(POWER_WORKLOADS); do \
 	  $(POWER_BUILD)/sim/power_sim +test=$$workload > $(POWER_BUILD)/$$workload.bench.log 2>&1 || true; \
 	  grep -qx "BENCH PASS" $(POWER_BUILD)/$$workload.bench.log || { echo "power: $$workload fails on the netlist"; exit 1; }; \
 	  start=$$(sed -n 's/^FIGURE power_window_start_ns //p' $(POWER_BUILD)/$$workload.bench.log); \
@@ -96,7 +97,8 @@ $(POWER_FINAL_SIM): $(POWER_SLICE_NETLIST) $(POWER_TOP_NETLIST) $(POWER_FINAL_SO
 	@test -n "$(POWER_CELL_LIBS)" || { echo "power: no typical Liberty files under $(POWER_LIB_DIR)"; exit 1; }
 	yosys -q -p "read_liberty -ignore_miss_func $(POWER_CELL_LIBS); write_verilog -noattr $(POWER_FINAL_BUILD)/cells.v"
 	rm -rf $(POWER_FINAL_BUILD)/sim
-	verilator --binary --timing $(if $(filter 1,$(POWER_FINAL_TRACE)),--trace --trace-underscore tests/power/qsa_power_final.vlt) \
+	@echo "power: building the simulation, log $(POWER_FINAL_BUILD)/sim.log"
+	@verilator --binary --timing $(if $(filter 1,$(POWER_FINAL_TRACE)),--trace --trace-underscore tests/power/qsa_power_final.vlt) \
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
 	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  --Mdir $(POWER_FINAL_BUILD)/sim --prefix Vpower -o power_sim $(POWER_COMPILE) \
@@ -109,7 +111,7 @@ $(POWER_FINAL_SIM): $(POWER_SLICE_NETLIST) $(POWER_TOP_NETLIST) $(POWER_FINAL_SO
 # As above, each workload runs in full on the netlists first. The second run repeats it with the
 # window, which the dump closes, and every slice's bound monitor reports its four banks at the end.
 power-final-runs: $(POWER_FINAL_SIM)
-	set -e; for workload in $(POWER_WORKLOADS); do \
+	@set -e; for workload in $(POWER_WORKLOADS); do \
 	  $(POWER_FINAL_BUILD)/sim/power_sim +test=$$workload > $(POWER_FINAL_BUILD)/$$workload.bench.log 2>&1 || true; \
 	  grep -qx "BENCH PASS" $(POWER_FINAL_BUILD)/$$workload.bench.log && ! grep -q "BENCH FAIL" $(POWER_FINAL_BUILD)/$$workload.bench.log \
 	    || { echo "power: $$workload fails on the netlists"; exit 1; }; \
@@ -132,7 +134,7 @@ power-final-runs: $(POWER_FINAL_SIM)
 # the dump once for each of the eight instances.
 POWER_ANNOTATION_FLOOR ?= 95
 power-final: power-final-runs
-	set -e; for level in slice top; do \
+	@set -e; for level in slice top; do \
 	  pids=""; \
 	  for workload in $(POWER_WORKLOADS); do \
 	    if [ $$level = slice ]; then \
@@ -174,7 +176,7 @@ $(POWER_FINAL_DUMPS) $(POWER_FINAL_BUILD)/power_final.tsv &:
 
 power-breakdown: | $(POWER_FINAL_DUMPS) $(POWER_FINAL_BUILD)/power_final.tsv
 	mkdir -p $(POWER_BREAKDOWN_BUILD)
-	set -e; for level in slice top; do \
+	@set -e; for level in slice top; do \
 	  pids=""; \
 	  for workload in $(POWER_WORKLOADS); do \
 	    if [ $$level = slice ]; then \

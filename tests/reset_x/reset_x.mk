@@ -13,5 +13,5 @@ reset-x:
 	iverilog -g2012 -s qsa_reset_x_tb -o $(RESET_X_BUILD)/reset_x.vvp tests/reset_x/qsa_reset_x_tb.sv \
 	  tests/reset_x/icg_low_vt.v $(RESET_X_RTL) tb/models/fakeram_256x64.sv $(RESET_X_CELLS)
 	vvp -n $(RESET_X_BUILD)/reset_x.vvp > $(RESET_X_BUILD)/reset_x.log; status=$$?; cat $(RESET_X_BUILD)/reset_x.log; exit $$status
-	grep -qx "RESET-X PASS" $(RESET_X_BUILD)/reset_x.log
-	! grep -q "RESET-X FAIL" $(RESET_X_BUILD)/reset_x.log
+	@grep -qx "RESET-X PASS" $(RESET_X_BUILD)/reset_x.log
+	@! grep -q "RESET-X FAIL" $(RESET_X_BUILD)/reset_x.log

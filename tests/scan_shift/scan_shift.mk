@@ -36,7 +36,8 @@ define scan_shift_level
 	  | tee $(SCAN_SHIFT_BUILD)/$(1)/chains.log
 	test $$(wc -l < $(SCAN_SHIFT_BUILD)/$(1)/chains.txt) -eq $(5)
 	rm -rf $(SCAN_SHIFT_BUILD)/$(1)/sim
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+	@echo "scan-shift: building the $(1) simulation, log $(SCAN_SHIFT_BUILD)/$(1)/build.log"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
 	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  --top-module $(2) --Mdir $(SCAN_SHIFT_BUILD)/$(1)/sim -o shift_sim -j 3 --build-jobs 3 \
 	  --output-split 20000 --output-split-cfuncs 2000 -CFLAGS -O1 -MAKEFLAGS OPT_SLOW=-O0 \
@@ -95,7 +96,8 @@ define scan_capture_level
 	  > $(SCAN_SHIFT_BUILD)/$(1)/chains.log || { cat $(SCAN_SHIFT_BUILD)/$(1)/chains.log; exit 1; }
 	test $$(wc -l < $(SCAN_SHIFT_BUILD)/$(1)/chains.txt) -eq $(5)
 	rm -rf $(SCAN_SHIFT_BUILD)/$(1)/sim
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+	@echo "scan-capture: building the $(1) simulation, log $(SCAN_SHIFT_BUILD)/$(1)/build.log"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
 	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  --top-module $(2) --Mdir $(SCAN_SHIFT_BUILD)/$(1)/sim -o capture_sim -j 3 --build-jobs 3 \
 	  --output-split 20000 --output-split-cfuncs 2000 -CFLAGS -O1 -MAKEFLAGS OPT_SLOW=-O0 \
@@ -110,7 +112,7 @@ define scan_capture_level
 	  echo "seed $$seed:"; grep -v '^- ' $$log; grep -h walltime $$log; \
 	  test $$status -eq 0 && grep -q '^SCAN CAPTURE PASS' $$log || exit 1; \
 	done
-	for fault in $(SCAN_CAPTURE_FAULTS); do \
+	@for fault in $(SCAN_CAPTURE_FAULTS); do \
 	  log=$(SCAN_SHIFT_BUILD)/$(1)/fault_$$fault.log; \
 	  $(SCAN_SHIFT_BUILD)/$(1)/sim/capture_sim +chains=$(SCAN_SHIFT_BUILD)/$(1)/chains.txt \
 	    +flops=$(SCAN_SHIFT_BUILD)/$(1)/flops.txt +patterns=2 +capture_fault=$$fault \
