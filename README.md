@@ -230,8 +230,9 @@ What is open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls after installing what it needs: sign-off of sources, bench, coverage and mutants at both levels, model self-test, four-state reset check, the directed test, the slice through placement with its floorplan and scan check, the top's synthesis, and early constraint checks on both levels; its last line counts passed and failed steps |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs the sign-off command on both levels at the release bars (`--release`) and the project's own checks (`tests/signoff.sh`, which runs independent steps side by side on pinned thread counts within 15 cores, keeps each step's verdict in `build/signoff_steps` and counts passed and failed steps on its last line) |
+| `make ci` | the test command, which `.ci/run` calls after installing what it needs: sign-off of sources, bench, coverage and mutants at both levels, model self-test, four-state reset check, the directed test, the test of `make signoff`'s script, the slice through placement with its floorplan and scan check, the top's synthesis, and early constraint checks on both levels; its last line counts passed and failed steps |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs the sign-off command on both levels at the release bars (`--release`) and the project's own checks (`tests/signoff.sh`, which runs independent steps side by side on pinned thread counts within 15 cores and keeps each step's verdict in `build/signoff_steps`); its last line counts the verdicts against the script's list of 15 steps (`SIGNOFF_STEPS`), where a listed step without a verdict and a step not listed count as failed, and it exits 0 only when all 15 passed |
+| `make signoff-script-test` | the own test of `make signoff`'s script and tally, in seconds and without building anything: the tally on good and bad folders of verdicts, and the whole script in a scratch copy with its steps stubbed, where all pass, one fails, a group dies in a step, or a step runs that the list lacks (in CI) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) in `build/qsa_slice/views` and `build/qsa_top/views`, each read back by the tool that uses it; `make views-slice` builds the slice's alone |
 | `make csr-reset` | sweeps a core reset's length and start against a register read whose response is crossing to the port, at four core-clock phases, and fails if the core's read data changes within one core period before the edge at which the port loads `csr_rdata`, or just after it, or if the word read is neither the one before the reset nor the retaken read's (in CI and `make signoff`) |
 | `make design-checks` | utilization, channels, clock-gated share and SLVT share of each level's database, and at the top every flop traced to `core_clk` or `reg_clk`, skew across the top flops, slice registers against the top flops' mean and insertion of both clocks at SS, and the same figures at FF, reported without a limit |
