@@ -387,6 +387,63 @@ signoff-top, first          FAIL     ``levels`` only (above)
 signoff-top, second         PASS     30 checks with ``lock``
 ==========================  =======  ===================================
 
+Clean make signoff at commit 2cf1683 (slice-12, top-20)
+-------------------------------------------------------
+
+One ``make signoff`` ran from a clean checkout of commit 2cf1683 in an empty
+build folder, with ``tests/signoff.sh`` as it stands there: its 15 listed
+steps, the port-skew ECO as part of ``views-top``, and the tally against the
+list. The layout inputs are those of commit 2b0bbff (the commits between
+change the own checks' scripts, the documents, the records and ``make
+image-slice-route``). It ended with ``15 passed, 0 failed`` and exit status 0
+after 4 h 37 min. The slice (slice-12) repeated slice-11 and the top with its
+ECO (top-20) repeated top-19h in every figure recorded for them: detailed
+route 8,930 to 0 violations in seven passes at the slice and 31,534, 5,808,
+4,129, 161, 1, 1, 0 at the top, the ECO's route 77 then 0, and sign-off's
+setup, hold, wire, vias, cells and power below.
+
+=====  ======================================  =======  ===========
+Group  Step                                    Verdict  Time
+=====  ======================================  =======  ===========
+1      ``views-slice`` (RTL to views)          PASS     46 min 36 s
+1      ``reset-x``                             PASS     1 s
+1      ``bench-seeds`` (seeds 1 to 30)         PASS     3 min 22 s
+1      ``csr-reset``                           PASS     1 min 16 s
+2      ``views-top`` (RTL to views, with ECO)  PASS     3 h 7 min
+2      ``signoff-slice`` (``--release -j 3``)  PASS     16 min 54 s
+2      ``floorplan-check``                     PASS     5 s
+3      ``signoff-top`` (``--release -j 10``)   PASS     41 min 4 s
+3      ``design-checks``                       PASS     1 min 50 s
+3      ``scan-shift``                          PASS     9 min 8 s
+3      ``scan-capture``                        PASS     7 min 37 s
+3      ``bist-final``                          PASS     9 min 6 s
+3      ``floorplan-check-top``                 PASS     6 s
+3      ``flat-timing``                         PASS     17 min 5 s
+3      ``power-final``                         PASS     24 min 32 s
+=====  ======================================  =======  ===========
+
+::
+
+    SIGNOFF PASS qsa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qsa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+==========================================  =====================
+Figure                                      slice-12 / top-20
+==========================================  =====================
+slice setup at SS / hold at FF              +28.4 / +4.5 ps
+slice wire, synthesized cells, power        108,011 um, 17,055, 22.83 mW
+top setup at SS / hold at FF                +27.1 / +9.2 ps
+top wire / vias                             936,829 um / 1,042,868
+top own logic cells / placed cells          53,104 / 74,366
+top power, full-load workload               196.60 mW
+top static IR drop                          1.18%
+ECO: earliest port register of _108149_     44.6 ps ahead (63.2 before)
+skew across top flops at SS                 110.8 ps; insertion 534.2 ps
+flat timing, hold at FF                     +7.0 ps
+quarter-load / idle power                   39.3% / 6.4%
+memory BIST on the final netlists           2,573 cycles, test_bist_fail low
+==========================================  =====================
+
 Specification correction
 ------------------------
 

@@ -108,3 +108,5 @@ top-19h,qsa_top,6_report,27.1,,-6.1,,0,,,2b0bbff,flow finish report of the ECO v
 top-19h,qsa_top,signoff release,27.1,0,9.2,0,0,10355,74366,2b0bbff,release 1.2: SIGNOFF PASS at the release bars (30 checks with lock) after a first release run failed only levels (slice view GDS differed from the judged file by header time stamps; copied again); port-register skew 47.1 of 58.8 ps at SS; power 196.60 mW; IR 1.18% VDD 1.07% VSS; DRC 0 over 379 of 1891 windows; own checks pass: flat timing +27.1 / +7.0 ps; quarter 39.3% idle 6.4%; scan shift and capture; bist-final; ir-reports 1.697% VDD at 1.25x
 top-19h,qsa_top,reports,27.1,0,9.2,,,,,2b0bbff,make timing-reports (4 threads) and make ir-reports (3 threads) on slice-11 and top-19h: both PASS with 0 misses; flat timing +27.1 / +7.0 ps (setup SS / hold FF); IR at 1.25 times full load 1.697% VDD 1.565% VSS; summaries in runs/reports_top19h
 top-19,qsa_top,hold-buffers,,,,,,,,2b0bbff,make hold-buffers HOLD_STAGE=6_final on top-19's finished database (the same hold buffers as top-19h): 9557 hold buffers; scan links 7234 (75.7%); input ports 1938 (20.3%); register to register 383; into or out of a slice 2
+slice-12,qsa_slice,signoff release,28.4,0,4.5,0,0,2858,17055,2cf1683,clean make signoff of commit 2cf1683 (layout inputs of 2b0bbff): slice flow 46.6 min on 8 threads; detailed route 8930 1409 894 49 5 5 0 as slice-11; SIGNOFF PASS (29 checks with lock); every figure equal to slice-11's (108011 um; 22.83 mW)
+top-20,qsa_top,signoff release,27.1,0,9.2,0,0,10355,74366,2cf1683,clean make signoff of commit 2cf1683 (layout inputs of 2b0bbff) with the port-skew ECO inside views-top: detailed route 31534 5808 4129 161 1 1 0 and ECO route 77 then 0 as top-19h; SIGNOFF PASS (30 checks with lock); every figure equal to top-19h's (936829 um; 196.60 mW); 15 of 15 steps pass; tally 15 passed 0 failed with exit 0 after 4 h 37 min

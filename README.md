@@ -51,8 +51,11 @@ the pad's nets short of clean; without them the route ended at 0 after its secon
 checks pass on top-19h: flat timing (+27.1 ps setup at SS, +7.0 ps hold at FF), quarter-load
 power 39.3% and idle 6.4% of full load, scan shift and capture on every chain, memory BIST on
 the final netlists, and the top's clock checks. The layout inputs of top-19h are those of
-commit 2b0bbff; later commits change only comments, documents, records and `make
-image-slice-route`. `runs/qsa_release_1_2.rst` has the runs, including the earlier ECO runs
+commit 2b0bbff; later commits change only comments, documents, records, the own checks' scripts
+and `make image-slice-route`. One `make signoff` from a clean checkout of commit 2cf1683, with
+an empty build folder, rebuilt both levels with the ECO (runs slice-12 and top-20), repeated
+slice-11 and top-19h in every recorded figure, passed all 15 of its steps and ended with
+`15 passed, 0 failed` and exit status 0 after 4 h 37 min. `runs/qsa_release_1_2.rst` has the runs, including the earlier ECO runs
 (top-19e to top-19g) and a first release run of top-19h that failed only `levels` (below).
 
 Release 1.1 is commit 5eaeed0, whose layout is runs slice-9 and top-17: SIGNOFF PASS at the
@@ -126,7 +129,8 @@ its cause and fix, and the figures before and after are in `runs/qsa_top_closure
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 14 of 14 steps pass; every database equal to slice-9's and top-17's | slice-10 and top-18, 60271aa (build inputs of 5eaeed0) |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 15 of 15 steps pass, last line `15 passed, 0 failed`, exit 0, in 4 h 37 min; every recorded figure equal to slice-11's and top-19h's | slice-12 and top-20, 2cf1683 (layout inputs of 2b0bbff) |
+| `make signoff` from a clean checkout, release 1.1 | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 14 of 14 steps pass; every database equal to slice-9's and top-17's | slice-10 and top-18, 60271aa (build inputs of 5eaeed0) |
 | `make signoff` steps on the release build | SIGNOFF PASS at both levels, own checks pass | SIGNOFF PASS at both levels at the release bars; 13 of 14 steps pass, `floorplan-check-top` failed on its walk limit (passes since 72e604b on the same database) | slice-9 and top-17, 5eaeed0 |
 | slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `lock`; mutants 30 of 30 and 19 of 20 | slice-11, release 1.2 (bench of 3355115) |
 | top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `lock`; mutants 29 of 30 and 20 of 20 | top-19h, 2b0bbff |
